@@ -1,0 +1,68 @@
+..
+   ---------------------------------------------------------------------------
+   design_review.rst
+   Review findings against the plan
+   ---------------------------------------------------------------------------
+
+==========================
+Malindi-TPG design review
+==========================
+
+1. Findings
+===========
+
+The plan was reviewed by reading, with concrete cases worked step by step.
+Each finding that held is listed in the following table with its fix and the
+test or run that covers it. Bench runs are named by their ``+test`` argument.
+
+=====  ========  ===========================================  ===========================================  =================================
+ id     severity  failing case                                 fix or reason for none                       covered by
+=====  ========  ===========================================  ===========================================  =================================
+ DR1    high      At the sustained maximum ToT rate every M    Each SRAM reads in any free port-1 slot      max_tot
+                  slot holds an RMW read, so a release that    into a two-entry staging buffer, and an
+                  needs all SRAMs idle never happens, and a    output FIFO of 4 words lets the release
+                  20-cycle ready-low burst leaves a backlog    go on while trg_ready is low
+                  for good
+ DR2    high      A start dropped while its channel holds a    The tracker counts only starts that the      restart
+                  pulse was still counted as pending, so its   state machines accepted
+                  crossing was never released
+ DR3    high      A late code after a clamp, or a code after   After a clamp or a dropped start the state   clamp
+                  a dropped start or a core reset, made a      machine absorbs the pulse's busy words and
+                  second correction with a stale origin        its next code; an orphan code is a
+                                                               protocol error; a zero-count decrement is
+                                                               counted and not applied
+ DR4    medium    With one linearizer, 16 clamps need 35       A 64-crossing tracker window, derived for    sim-numlin1
+                  crossings to write back, beyond a            both values of NUM_LIN
+                  32-entry window
+ DR5    high      A register access during loss of lock       PLL control and status stay reachable; an    registers
+                  waited for ever on the core in reset         access to a domain in reset is refused at
+                                                               once
+ DR6    medium    A ToT load on one half of a partition is     None in the architecture: one SRAM takes     one_half
+                  served at one completion per crossing        one correction per crossing. The rate per
+                                                               half is specified
+ DR7    medium    The SRAM placement and orientations could    Orientation table, 60 um channels, read-     floorplan check, top global
+                  not be met and read capture was too far      capture flops within 100 um                  route, sign-off capacitance
+                  from the read pins
+ DR8    high      The west edge had no room for its 111 pins   A 100 um west strip below the PLL halo       floorplan check, top global
+                                                                                                            route
+ DR9    medium    The ToT latency budget left out the          The stage is in the budget (13 to 15 of 16   latency
+                  release choice                               cycles)
+ R1     high      fe_first had no defined period, so two       fe_first marks the phase-0 half of tag 0     fe_first
+                  chips that lock at different times give      only; every later mark is checked against
+                  one crossing different tags without error    phase and tag
+ R2     high      A reset of the sc or ref domain alone        A 4-phase request and acknowledge that       registers, reset_each
+                  toggled the PLL-settings crossing and        resets to idle, with held values without
+                  reloaded TRIM under a running PLL            reset
+ R3     medium    Disabling a channel during a live pulse      Enable masks only ADC samples and new        enable
+                  left its crossing pending for ever or        starts; a live pulse sends its correction
+                  added a clamped energy
+ R4     high      With a full ring, the lost newest            The lost crossing is marked in its tracker   overflow
+                  crossing's ToT energy was added to the       entry; its corrections decrement but never
+                  older crossing that owns the row             touch the SRAM, and it is never released
+=====  ========  ===========================================  ===========================================  =================================
+
+2. Not examined
+===============
+
+The LOCK term of the core reset during scan shift is bypassed in test mode and
+has no review case of its own.

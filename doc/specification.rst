@@ -1,0 +1,515 @@
+..
+   ---------------------------------------------------------------------------
+   specification.rst
+   Malindi-TPG design specification
+   ---------------------------------------------------------------------------
+
+============================
+Malindi-TPG specification
+============================
+
+1. Design
+=========
+
+Malindi-TPG is the trigger-primitive generator of a 64-channel calorimeter
+front-end ASIC in sky130 (sky130_fd_sc_hd cells, OpenRAM SRAM macros). Every
+37.5 MHz bunch crossing it takes one 14-bit word per channel and emits sixteen
+trigger-cell sums, compressed to 7-bit floating point and tagged with an 8-bit
+crossing number. The core runs at 75 MHz from an on-chip PLL, so a crossing
+lasts two core cycles and half of the channels arrive in each.
+
+The top level ``tpg_top`` contains four instances of one hardened partition
+``tpg_part`` (``u_part0`` to ``u_part3``, 16 channels each), eight
+256 x 32 SRAMs (``u_ram0`` to ``u_ram7``), the PLL macro ``u_pll`` and the
+top logic. A partition subtracts pedestals, applies thresholds, follows
+time-over-threshold (ToT) pulses, linearizes ToT codes into energy and sums
+four channels into each of its four trigger cells. The top holds a 256-crossing
+ring of partial sums in the SRAMs, adds every ToT energy back into the crossing
+in which its pulse started, releases each crossing once no pulse of it is
+pending, and compresses the sums. Sums therefore leave late and out of order,
+with their crossing tag.
+
+The size parameter ``NUM_LIN`` is the number of linearizer pipelines per
+partition. The design is built with ``NUM_LIN`` = 2. The value 1 is supported
+and simulated.
+
+2. Channel data and crossings
+=============================
+
+2.1 Channel word
+----------------
+
+A channel word is ``{type[3:0], payload[9:0]}``. The types are listed in the
+following table.
+
+======  ============  =====================================================
+ type    name          meaning
+======  ============  =====================================================
+ 0       no hit        nothing to add
+ 1       ADC sample    payload is a 10-bit ADC sample
+ 2       ToT start     the sample saturated and a ToT measurement started;
+                       this crossing is the pulse's origin
+ 3       ToT busy      the ToT measurement continues
+ 4       ToT code      payload is the ToT code of the running pulse
+ 5..15   reserved      counted as a protocol error, otherwise no hit
+======  ============  =====================================================
+
+2.2 Half words and phases
+-------------------------
+
+Each core cycle carries one half word of 112 bits per partition. In phase 0
+partition p receives its channels 0 to 7, in phase 1 its channels 8 to 15, on
+``fe_data[112p+111:112p]``. Channel 8h+k of partition p is on bits
+``112p+14k +: 14`` in phase h. Trigger cell j of partition p sums channels
+4j to 4j+3, so cells 0 and 1 complete in phase 0 and cells 2 and 3 in phase 1.
+Output sum s is cell j of partition p with s = 4p+j.
+
+Cycles are counted from the core clock edge E0 at which a word is sampled from
+``fe_data``. Ek is the edge k cycles later.
+
+2.3 Crossing counter and fe_first
+---------------------------------
+
+``fe_first`` is high only with the phase-0 half word of a crossing whose tag is
+0, that is once every 256 crossings. The mark is aligned on every chip of the
+detector, so the same crossing carries the same tag on every chip.
+
+After a core reset the crossing counter is idle and every word is ignored. The
+first ``fe_first`` sampled while idle starts the counter: that word is phase 0
+of tag 0. Crossing 0 of this first turn is not processed, because the counter
+learns the phase only after the word is sampled. Processing starts with phase 0
+of tag 1 and continues until the next core reset. From the start on, every
+sampled ``fe_first`` is compared with the counter. A mark that is missing,
+early or late sets the sticky FE_FIRST_ERROR bit. The counter is realigned only
+by a core reset.
+
+3. Partition
+============
+
+3.1 Pipeline
+------------
+
+The partition pipeline is listed in the following table. Every partition
+input goes straight to a flop, and every output comes from a flop.
+
+=====  ===================  ==================================================
+ edge   stage                work
+=====  ===================  ==================================================
+ E0     input register       112-bit half word, xing_run, xing_phase, xing_tag
+ E1     lanes                pedestal, clamp and threshold for 8 lanes;
+                             ToT state machines of the half
+ E2     adder trees          two 4-input cell sums and the count of accepted
+                             starts into the output flops; code arbiter grant
+ E3     linearizer 1         d = max(0, code - offset), gain
+ E4     linearizer 2         partial products
+ E5     linearizer 3         energy into the correction output flops
+=====  ===================  ==================================================
+
+3.2 Lanes
+---------
+
+Lane k of the half in phase h serves channel c = 8h+k. For an ADC sample on an
+enabled channel the lane computes v = payload - pedestal[c], clamped at 0, and
+gives 0 when v is below threshold[c]. Every other word gives 0. Values are
+10 bits wide. The two cell sums of a half are at most 4 x 1023 and are carried
+in 12 bits, so they cannot saturate.
+
+3.3 ToT state machine
+---------------------
+
+Each channel has a pulse state (idle, live, absorb) and a holder for one
+correction request (empty or full with code and origin tag). The state machine
+of channel c updates once per crossing, in the phase of its half, while the
+counter runs. Its transitions are listed in the following table.
+
+========  =================================  ===================================
+ state     word                               action
+========  =================================  ===================================
+ idle      start, enabled, holder empty       accepted: live, origin = tag
+ idle      start, enabled, holder full        dropped, DROP_COUNT + 1, absorb
+ idle      start, channel disabled            absorb, nothing counted
+ idle      code                               orphan, PROTOCOL_ERRORS + 1
+ live      code, crossings c+1 to c+16        holder = (code, c), idle
+ live      no code by crossing c+16           clamp: holder = (1023, c),
+                                              CLAMP_COUNT + 1, absorb
+ live      start                              PROTOCOL_ERRORS + 1, as busy
+ absorb    busy, no hit, ADC sample           stay
+ absorb    code                               absorbed, idle
+ absorb    start                              as in idle
+========  =================================  ===================================
+
+Here c is the crossing of the accepted start. A pulse that is already live
+ignores the channel enable, so every accepted start produces exactly one
+correction with its own energy. The enable masks only ADC samples and new
+starts. A held request is never overwritten, and it is cleared only by its
+arbiter's grant.
+
+3.4 Code arbiters and linearizers
+---------------------------------
+
+Each linearizer has one round-robin arbiter, which grants at most one full
+holder per crossing. The channel after the last granted one has the highest
+priority. With ``NUM_LIN`` = 2, linearizer h serves channels 8h to 8h+7 and
+grants at E2 after that half's update. With ``NUM_LIN`` = 1 one arbiter serves
+all 16 channels and grants at E2 after the phase-1 update.
+
+The linearizer computes energy = saturate16(gain[c] x max(0, code -
+offset[c])) with a 12-bit gain and a 10-bit offset, in three pipeline stages.
+Its output carries the energy, the cell (c / 4) and the origin tag.
+
+3.5 Configuration
+-----------------
+
+Each channel has a pedestal (10 bits), threshold (10 bits), gain (12 bits),
+offset (10 bits) and enable, all reset to 0. Each partition counts dropped
+starts, protocol errors and clamps in 16-bit saturating counters. The
+register map is in the interface specification, section 4.
+
+4. SRAM ring
+============
+
+4.1 Rows and SRAMs
+------------------
+
+The ring has 256 rows, one per crossing tag. SRAM ``u_ram(2p)`` holds cells 0
+(bits 15:0) and 1 (bits 31:16) of partition p, and ``u_ram(2p+1)`` holds cells
+2 and 3. The OpenRAM macro latches its inputs at the rising clock edge, writes
+and reads after the falling edge, and its read data is captured at the next
+rising edge.
+
+4.2 Port schedule
+-----------------
+
+Each SRAM alternates between an R edge and an M edge. Its R edges are those at
+which its base write is latched: E3 of a phase-0 word for the even SRAMs and E3
+of a phase-1 word for the odd SRAMs. The use of each port is fixed by the
+following table.
+
+=====================  =======================================  ===============================
+ port                   R edge                                   M edge
+=====================  =======================================  ===============================
+ port 0 (write)         base write of the newest crossing        RMW write-back
+ port 1 (read)          release read                             RMW read, else release read
+=====================  =======================================  ===============================
+
+4.3 Read-modify-write
+---------------------
+
+SRAM 2p+h takes the corrections of linearizer h of partition p. With
+``NUM_LIN`` = 1 the single linearizer's correction goes to SRAM 2p + cell[1].
+A correction is read at the SRAM's next M edge n, which is at most one cycle
+after it arrives. The word is captured at n+1, the energy is added to its
+cell's 16-bit half with saturation at 0xFFFF, and the result is written back
+at n+2, the next M edge. A correction read at n+2 of the row that is written
+back at n+2 reads a stale word, because the write lands after the same falling
+edge. The engine replaces that word by the write-back value, so back-to-back
+updates of one row add correctly. Each SRAM takes one correction per crossing,
+so no other stall exists.
+
+4.4 Pending-pulse tracker
+-------------------------
+
+The tracker keeps one entry per crossing in a window of 64 crossings, indexed
+by tag[5:0], with a pending count, a base-done flag, a lost flag and the full
+tag. The entry of crossing t is opened at the even SRAMs' base write with the
+accepted starts of half 0 of all four partitions. The odd SRAMs' base write
+adds the starts of half 1 and sets base-done. Every RMW write-back decrements
+its origin's count at the write-back edge, up to four in one cycle. A crossing
+is complete when base-done is set and its count is 0.
+
+The window must exceed the longest time from a start to its write-back. A
+pulse clamps at 16 crossings, waits for its arbiter at most one crossing for
+each other channel of its linearizer, and needs at most 4 crossings from grant
+to write-back (E2 to E8 and one cycle of phase wait). The bound is therefore
+16 + 7 + 4 = 27 crossings with ``NUM_LIN`` = 2 and 16 + 15 + 4 = 35 with
+``NUM_LIN`` = 1. A window of 64 covers both.
+
+A correction whose origin is 64 or more crossings older than the newest
+crossing, or a decrement of a zero count, is counted in TRACKER_ERRORS and not
+applied. An entry reopened while its old crossing is incomplete completes that
+crossing as it stands, and TRACKER_ERRORS counts it. Neither case occurs in
+operation.
+
+4.5 Release
+-----------
+
+A complete crossing that is not lost becomes ready at the edge at which it
+completes. One cycle later a chooser moves the oldest ready crossing into the
+release queue, at most one per cycle. The oldest is the first found when the
+tags are scanned upwards from one past the newest crossing whose base was
+written. Each SRAM follows the release queue on its own. It reads its half row
+of the next queued crossing in any free port-1 slot into its own two-entry
+staging buffer. When all eight staging buffers hold the head crossing and the
+output FIFO has room, the sixteen sums are compressed and written to the FIFO
+with the tag, and the eight heads are removed.
+
+A release read never meets a write of its row. A crossing becomes ready only at
+its last write-back edge, and its first release read follows at least two edges
+later.
+
+4.6 Output FIFO and backlog
+---------------------------
+
+The output FIFO holds 4 words of 120 bits under ``trg_valid`` and
+``trg_ready``. The serializer holds ``trg_ready`` low for at most 8 core cycles
+at a time, followed by at least 8 cycles high (interface specification,
+section 3). A low burst of 8 cycles receives at most 4 crossings, which the
+FIFO holds, so the staging buffers and the release never stop. The following 8
+high cycles transfer up to 8 words while at most 4 arrive, so the FIFO is empty
+again before the next burst. No crossing then waits in the ring for the output.
+In operation the ring holds at most the 35 crossings of the tracker window and
+the 6 crossings in the staging buffers and the FIFO.
+
+4.7 Ring full
+-------------
+
+The ring fills only when ``trg_ready`` stays low beyond the serializer's limit.
+A row is held from its base write until all eight SRAMs have read it for
+release. If the row of the newest crossing is still held at its even-SRAM base
+write, the newest crossing is lost. None of the eight SRAMs writes it,
+LOST_COUNT counts it and its tracker entry is marked lost. Its starts are still
+counted, and its corrections decrement the count but never read or write the
+SRAM, so no energy of a lost crossing reaches the crossing that owns the row.
+A lost crossing is never released. Only the newest crossing is lost.
+
+4.8 Compression
+---------------
+
+A 16-bit sum v is compressed to 7 bits ``{e[3:0], m[2:0]}``. A value below 8
+gives e = 0 and m = v. Otherwise, with p the position of the leading one
+(3 to 15), e = p - 2 and m = v[p-1:p-3], truncated. The value is recovered as m
+for e = 0 and as (8 + m) x 2^(e-1) otherwise.
+
+5. Latency and throughput
+=========================
+
+5.1 Latency
+-----------
+
+Latency is counted in core cycles from the edge that samples the word to the
+edge at which the output transfer happens. The stages without contention are
+listed in the following table.
+
+===========  ==================================================  =========  =======
+ path         stages                                              cycles     limit
+===========  ==================================================  =========  =======
+ plain        input register, lanes, sums, base write and         8 to 9     12
+              ready, choice, release read, capture, FIFO,
+              transfer
+ ToT          input register, state machine, grant, linearizer    13 to 15   16
+              (3), RMW read, capture, write-back and ready,
+              choice, release read, capture, FIFO, transfer
+===========  ==================================================  =========  =======
+
+The plain path counts from the crossing's last word (phase 1). The ToT path
+counts from the code word. A wait for an M slot adds one cycle to the ToT
+path, and with ``NUM_LIN`` = 1 the arbiter's phase adds one more.
+
+5.2 Throughput
+--------------
+
+The block accepts every channel every crossing and never stalls the front end.
+It emits one crossing per two core cycles on average and at most one transfer
+per cycle.
+
+A partition completes ``NUM_LIN`` ToT pulses per crossing when the load is
+spread over both halves of its channels. A load confined to one half is served
+at one completion per crossing, because one SRAM takes one correction per
+crossing. The excess waits in the state machines up to the clamp, and further
+starts on those channels are dropped and counted.
+
+6. Clocks, resets and modes
+===========================
+
+6.1 Clocks
+----------
+
+The clocks are listed in the following table.
+
+============  ===========  =========  ==========================================
+ clock         source       period     use
+============  ===========  =========  ==========================================
+ clk_core      u_pll/CLKOUT 13.333 ns  partitions, SRAMs, ring, core registers
+ clk_ref       ref_clk      26.667 ns  PLL reference and PLL control registers
+ clk_sc        sc_clk       100 ns     register port and status
+ clk_scan      scan_clk     40 ns      every flop in test mode
+============  ===========  =========  ==========================================
+
+``clk_core`` is the reference multiplied by two. ``clk_ref`` and ``clk_sc``
+are asynchronous to ``clk_core`` and to each other. In test mode
+``tpg_clock_mux`` cells replace ``clk_core``, ``clk_ref`` and ``clk_sc`` by
+``clk_scan``, so the PLL is bypassed. The PLL's REF pin takes ``ref_clk``
+ahead of the mux.
+
+6.2 Crossings between clocks
+----------------------------
+
+The clock-domain crossings are listed in the following table.
+
+=============================================  ==============================================
+ crossing                                       scheme
+=============================================  ==============================================
+ register request, sc to core and sc to ref     4-phase request and acknowledge through
+                                                ``tpg_sync``; address, write flag and data
+                                                held without reset while the request is up
+ acknowledge and read data, core or ref to sc   acknowledge through ``tpg_sync``, read data
+                                                held and qualified by it
+ PLL LOCK to core reset and to sc               ``tpg_reset_sync`` and ``tpg_sync``
+ reset state of core and ref to sc              ``tpg_sync``
+ each reset pin                                 ``tpg_reset_sync`` in its domain
+=============================================  ==============================================
+
+The PLL settings use the same 4-phase crossing as every other register, so a
+reset of one side returns the request and acknowledge to idle and never loads
+the PLL control again.
+
+6.3 Resets
+----------
+
+Each domain has its own reset with asynchronous assertion and synchronized
+release. In test mode the synchronizers pass the pins through. The core domain
+is also held in reset while the PLL is not locked, except in test mode. Each
+reset pin must be held low for at least 500 ns, five cycles of ``clk_sc``,
+while the clocks run. The sc domain samples the reset state of the other
+domains through a two-flop synchronizer, so it sees any reset of that length.
+The effect of each reset alone is listed in the following table.
+
+=============  ===========================================================================
+ reset          effect
+=============  ===========================================================================
+ core_rst_n     Every core flop returns to its reset value: partitions, configuration,
+                counters, counter, tracker, release queue, staging and FIFO. SRAM
+                contents stay but are no longer tracked. ``trg_valid`` is 0 and
+                ``fe_data`` is ignored until the next ``fe_first``. Register accesses
+                to the core are refused.
+ ref_rst_n      PLL_CTRL returns to EN = 1 and TRIM = 0x80. If that changes the
+                settings, the PLL may lose lock, which resets the core. Accesses to
+                PLL_CTRL are refused.
+ sc_rst_n       The register port returns to idle and the sticky bits clear. An access
+                in flight is abandoned. A write that its target had already taken
+                stays applied exactly once.
+=============  ===========================================================================
+
+No port accepts a transfer while its domain is in reset. The register port
+refuses an access to a domain in reset at once, as the interface
+specification describes, so software never waits on a domain that cannot
+answer. The PLL control and the status registers stay reachable while the
+core is in reset.
+
+6.4 Modes
+---------
+
+The modes are listed in the following table.
+
+=========  ===========  =========  ==========================================
+ mode       test_mode    scan_en    clocks
+=========  ===========  =========  ==========================================
+ func       0            0          clk_core, clk_ref, clk_sc
+ shift      1            1          clk_scan, 25 MHz
+ capture    1            0          clk_scan
+=========  ===========  =========  ==========================================
+
+There are ten scan chains, two per partition on ``scan_in[2p+1:2p]`` and two
+in the top on ``scan_in[9:8]``.
+
+7. Floorplan
+============
+
+7.1 Outline and area
+--------------------
+
+The die is a rectangle of about 3:1 with its long side south, planned at
+3,520 x 1,175 um (4.14 mm2). The eight SRAMs and their pin-access channels set
+the height. The area budget is given in the following table.
+
+==========================================  ============  ================================
+ item                                        area (mm2)    basis
+==========================================  ============  ================================
+ 8 SRAMs, 479.78 x 397.5 um                  1.53          macro size
+ 4 partitions, 540 x 481 um                  1.04          140,000 um2 of cells at 54%
+ PLL with its 20 um halo, 200 x 200 um       0.04          macro size and keep-out
+ top logic, about 14,000 cells               0.13          cell area, in the north band,
+                                                           the west strip and beside SRAMs
+ channels and strips                         1.40          remainder
+==========================================  ============  ================================
+
+The partition outline and the die outline are derived again at RTL freeze from
+the measured partition area.
+
+7.2 Placement
+-------------
+
+The floorplan places the objects as in the following table, with x measured
+from the west edge.
+
+================  ============================================================
+ object            place
+================  ============================================================
+ west strip        x 0 to 100 below the PLL halo: west-edge pins, register
+                   port, reset synchronizers, scan ports
+ u_ram0, u_ram1    stack in the south-west corner, x about 160 to 640
+ partitions        a row along the south edge from x about 700 to 2,920, 20 um
+                   channels between them and a 25 um strip below them for the
+                   top's input buffers; u_part0 and u_part1 in orientation N,
+                   u_part2 and u_part3 mirrored (FN)
+ u_ram2 to u_ram5  one row above the partitions, centred
+ u_ram6, u_ram7    stack in the south-east corner, mirror image of the west
+ u_pll             north-west corner above the west stack, 20 um halo
+ top logic         RMW engines and read-capture flops beside their SRAMs;
+                   tracker, release, compression and output FIFO in the north
+                   band under the trg_* pins; PLL control beside the PLL halo
+================  ============================================================
+
+Each partition keeps its 112 front-end pins in a 180 um window at its west end
+(1.6 um pitch), so every window lies inside its own quarter of the die edge.
+
+7.3 SRAM orientation and channels
+---------------------------------
+
+Each SRAM is turned so that port 0 faces the channel that leads to the
+partition that writes it. The orientations are given in the following table.
+
+=============  ====================  =============  ================  ================
+ SRAM           place                 orientation    port 0 edges      port 1 edges
+=============  ====================  =============  ================  ================
+ u_ram0         west stack, lower     S              top, east         bottom, west
+ u_ram1         west stack, upper     FN             bottom, east      top, west
+ u_ram2..5      inner row             N              bottom, west      top, east
+ u_ram6         east stack, lower     FS             top, west         bottom, east
+ u_ram7         east stack, upper     N              bottom, west      top, east
+=============  ====================  =============  ================  ================
+
+Every SRAM channel is 60 um wide. The channel inside a stack carries both
+port-0 buses, about 94 nets. The read data pins allow 27.6 fF, about 120 um of
+wire, so every read-capture flop is placed within 100 um of its pins.
+
+7.4 Power
+---------
+
+Partitions route on met1 to met4 with their supply pins on met4. The top
+routes on met1 to met5. Its grid has met4 straps outside the partitions and
+met5 straps over everything except the PLL and its halo, joined to the supply
+pins of the partitions and SRAMs by macro grids, and fed only at its pins along
+the die edge. VDDA and VSSA are separate met5 straps from their west-edge pins
+to the PLL and never join the digital grid.
+
+The digital IR-drop limit of 3% per rail is shared as 2% at the top and 1% in
+the partition, because the drops of the two levels add. The PLL supply is held
+to 2% at 3 mA, and each SRAM is taken to draw 3 mA.
+
+7.5 Keep-outs
+-------------
+
+The PLL has a 20 um halo with no cells, and no met1 to met4 routing crosses
+the PLL or its halo. The PLL abstract obstructs met1 to met4 over the whole
+macro, and its pins are on met5 at its east and south edges.
+
+8. Clock tree
+=============
+
+The top clock tree starts at the test mux beside the PLL and runs a trunk east
+along the north band. Branches drop to each partition's clock pin (centre of
+its north edge), to each SRAM's two clock pins and to the top's registers. The
+branches are balanced to the farthest partition, including that partition's
+own insertion delay. Insertion from ``u_pll/CLKOUT`` to any flop or SRAM is
+limited to 6.0 ns and planned at 5.0 ns.
