@@ -94,16 +94,16 @@ flop's clock to output, and the sign-off limits hold the port registers of each
 level to the mean arrival.
 
 In the shift and capture modes the partition clock is ``clk_scan``, and every
-port gets half of its 40 ns period on each side. In the flow, ``scan_en`` is
-timed against ``clk_core`` with the whole cycle, so that its distribution to
-every flop is built, since no sign-off mode times it.
+port gets half of its 40 ns period on each side. Every sign-off mode holds
+``scan_en`` by case analysis, so only the flow times it, against ``clk_core``
+with the whole cycle, to build its distribution to every flop.
 
 4. Partition pins
 =================
 
 The partition is 540 um wide, one fourth of the partition row less its 20 um
 channels. Its height follows from the cell area after scan replacement, with
-the well taps, at 54% utilization, and is 334.56 um for the netlist of this
+the well taps, at 54% utilization, and is 345.44 um for the netlist of this
 revision. Signal pins are on met2 at the north and south edges, and the supply
 pins are the met4 straps, 1.6 um wide at a 27.14 um pitch. The pins are placed
 as in the following table, with x measured from the partition's west edge in

@@ -1,0 +1,45 @@
+# -----------------------------------------------------------------------------
+# Makefile
+# Build, simulation, flow and sign-off targets
+# -----------------------------------------------------------------------------
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eu -o pipefail -c
+BUILD        := build
+THREADS      ?= 8
+export THREADS
+
+.PHONY: all check ci-test model sim sim-numlin1 signoff views clean
+
+all: check
+
+# -----------------------------------------------------------------------------
+# Fragments by area
+# -----------------------------------------------------------------------------
+
+-include model/murphi/model.mk
+include tb/bench.mk
+include flow/flow.mk
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+ci-test: check-lock check-function check-early-part check-early-top check-floorplan check-floorplan-bad check-flow-bad
+
+check-lock:
+	signoff lock
+
+check-function:
+	signoff run signoff/tpg_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-top-function
+
+check-early-part: part-place
+	signoff run signoff/tpg_part.toml --early $(PART_PLACED_ODB) --out $(BUILD)/signoff/ci-part-early
+
+check-early-top: top-synth
+	signoff run signoff/tpg_top.toml --early $(TOP_EARLY_INPUT) --out $(BUILD)/signoff/ci-top-early
+
+check: ci-test
+
+clean:
+	rm -rf $(BUILD)/*

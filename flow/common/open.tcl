@@ -1,0 +1,51 @@
+# -----------------------------------------------------------------------------
+# open.tcl
+# Libraries, design and constraints for a stage
+# -----------------------------------------------------------------------------
+
+# A stage sets stage_input (netlist or database) and scan_stitched before
+# sourcing this file.
+set level   $::env(DESIGN_NAME)
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+file mkdir $reports
+set_thread_count $::env(NUM_CORES)
+
+# Design and libraries
+if {[file extension $stage_input] eq ".odb"} {
+  read_db $stage_input
+} else {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  if {[info exists ::env(ADDITIONAL_LEFS)]} {
+    foreach lef $::env(ADDITIONAL_LEFS) {
+      read_lef $lef
+    }
+  }
+}
+
+define_corners {*}$::env(CORNERS)
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+
+if {[file extension $stage_input] ne ".odb"} {
+  read_verilog $stage_input
+  link_design $level
+}
+set block [ord::get_db_block]
+
+# Constraints
+# The read is captured so that checks.tcl can count objects that match nothing.
+utl::teeStringBegin
+read_sdc $::env(SDC_FILE)
+if {$scan_stitched} {
+  read_sdc $::env(SCAN_SDC_FILE)
+}
+set sdc_log [utl::teeStringEnd]
+
+# Parasitics estimate
+source $::env(PLATFORM_DIR)/setRC.tcl

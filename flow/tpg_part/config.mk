@@ -1,0 +1,72 @@
+# -----------------------------------------------------------------------------
+# config.mk
+# Partition flow settings
+# -----------------------------------------------------------------------------
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+KIT_LIB_DIR  = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+
+export DESIGN_NAME     = tpg_part
+export DESIGN_NICKNAME = tpg_part
+export PLATFORM        = sky130hd
+export NUM_CORES       = 6
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+export VERILOG_FILES         ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE               = $(PROJECT_DIR)/constraints/tpg_part.sdc
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_HIERARCHICAL     = 1
+export ABC_CLOCK_PERIOD_IN_PS = 13333
+
+# ABC's area script maps for delay. On the partition it placed 0.5 ns better
+# than the speed script for 3% more area.
+export ABC_AREA               = 1
+
+# -----------------------------------------------------------------------------
+# Timing corners
+# -----------------------------------------------------------------------------
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+export FAST_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+export SCAN_SDC_FILE  = $(PROJECT_DIR)/constraints/tpg_part_scan.sdc
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# The die is as wide as the top's partition row allows, and the height follows
+# from the cell area after scan replacement.
+export CORE_UTILIZATION = 54
+export DIE_WIDTH        = 540
+export CORE_MARGIN_X    = 2.76
+export CORE_MARGIN_Y    = 2.72
+export FE_PIN_PITCH     = 1.6
+export FE_WINDOW        = 180
+
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+export SCAN_CHAINS     = 2
+export SCAN_FIRST_PORT = 0
+export SCAN_GROUPS     = clk
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+export PLACE_DENSITY                      = 0.62
+export GPL_TIMING_DRIVEN                  = 1
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0

@@ -1,0 +1,100 @@
+# -----------------------------------------------------------------------------
+# config.mk
+# Top-level flow settings
+# -----------------------------------------------------------------------------
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+KIT_LIB_DIR  = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+VIEWS        = $(PROJECT_DIR)/views
+RUN_VIEWS    = $(PROJECT_DIR)/build/flow/views
+PARTITION    = $(PROJECT_DIR)/build/flow/tpg_part
+SRAM         = sky130_sram_1kbyte_1rw1r_32x256_8
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+
+export DESIGN_NAME     = tpg_top
+export DESIGN_NICKNAME = tpg_top
+export PLATFORM        = sky130hd
+export NUM_CORES       = 6
+
+# -----------------------------------------------------------------------------
+# Macro views
+# -----------------------------------------------------------------------------
+
+# The SRAM views are run-time copies with antenna areas and without the
+# 0.04 ns pin slew limit. The partition views are its abstract.
+export ADDITIONAL_LEFS = $(RUN_VIEWS)/$(SRAM).lef $(VIEWS)/tpg_pll.lef $(PARTITION)/tpg_part.lef
+export ADDITIONAL_LIBS = $(RUN_VIEWS)/$(SRAM)_TT_1p8V_25C.lib $(VIEWS)/tpg_pll_tt_025C_1v80.lib
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+# The partition is a hardened block, kept as a black box.
+export VERILOG_FILES         ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE               = $(PROJECT_DIR)/constraints/tpg_top.sdc
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_HIERARCHICAL     = 1
+export SYNTH_BLACKBOXES       = tpg_part
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/tpg_top/synth_canonicalize.tcl
+export ABC_CLOCK_PERIOD_IN_PS = 13333
+
+export ABC_AREA               = 0
+
+# -----------------------------------------------------------------------------
+# Timing corners
+# -----------------------------------------------------------------------------
+
+# The SRAM has a typical view only, which stands in both corners with its own
+# derate in the SDC.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \
+                        $(RUN_VIEWS)/$(SRAM)_TT_1p8V_25C.lib \
+                        $(VIEWS)/tpg_pll_ss_100C_1v60.lib \
+                        $(PARTITION)/tpg_part_ss_100C_1v60.lib
+export FAST_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+                        $(RUN_VIEWS)/$(SRAM)_TT_1p8V_25C.lib \
+                        $(VIEWS)/tpg_pll_ff_n40C_1v95.lib \
+                        $(PARTITION)/tpg_part_ff_n40C_1v95.lib
+export SCAN_SDC_FILE  = $(PROJECT_DIR)/constraints/tpg_top_scan.sdc
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+export DIE_WIDTH      = 3520
+export DIE_HEIGHT     = 1175
+export CORE_MARGIN_X  = 2.76
+export CORE_MARGIN_Y  = 2.72
+export INPUT_STRIP    = 25
+export SRAM_CHANNEL   = 60
+export PART_CHANNEL   = 20
+export PLL_HALO       = 20
+export WEST_STRIP     = 100
+
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met5
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+# Chain 8 holds the core domain, chain 9 the ref domain and then the sc
+# domain, so only one link of a chain joins two clock trees.
+export SCAN_CHAINS     = 2
+export SCAN_FIRST_PORT = 8
+export SCAN_GROUPS     = u_core_clock_mux u_ref_clock_mux+u_sc_clock_mux
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+# Timing-driven placement stops here in the resizer's rebuffering of the core
+# reset net (RSZ-2008, wire step options empty), so the top is placed for
+# wire length and repaired afterwards.
+export PLACE_DENSITY                      = 0.55
+export GPL_TIMING_DRIVEN                  = 0
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0

@@ -1,0 +1,134 @@
+/* -----------------------------------------------------------------------------
+ * tpg_pll_ss_100C_1v60.lib
+ * Core clock PLL timing model, ss corner
+ * ----------------------------------------------------------------------------- */
+
+library (tpg_pll_ss_100C_1v60) {
+  technology (cmos);
+  delay_model : table_lookup;
+  revision : 1.0;
+
+  time_unit               : "1ns";
+  voltage_unit            : "1V";
+  current_unit            : "1mA";
+  leakage_power_unit      : "1nW";
+  pulling_resistance_unit : "1kohm";
+  capacitive_load_unit (1.0, pf);
+
+  input_threshold_pct_rise       : 50.0;
+  input_threshold_pct_fall       : 50.0;
+  output_threshold_pct_rise      : 50.0;
+  output_threshold_pct_fall      : 50.0;
+  slew_lower_threshold_pct_rise  : 20.0;
+  slew_upper_threshold_pct_rise  : 80.0;
+  slew_lower_threshold_pct_fall  : 20.0;
+  slew_upper_threshold_pct_fall  : 80.0;
+
+  nom_process     : 1.0;
+  nom_voltage     : 1.60;
+  nom_temperature : 100;
+  operating_conditions (ss_100C_1v60) {
+    process     : 1.0;
+    voltage     : 1.60;
+    temperature : 100;
+  }
+  default_operating_conditions : ss_100C_1v60;
+
+  default_max_transition : 1.5;
+  default_input_pin_cap  : 0.002;
+  default_output_pin_cap : 0.0;
+
+  voltage_map (VDDA, 1.60);
+  voltage_map (VSSA, 0.0);
+
+  type (trim_bus) {
+    base_type : array;
+    data_type : bit;
+    bit_width : 8;
+    bit_from  : 7;
+    bit_to    : 0;
+    downto    : true;
+  }
+
+  cell (tpg_pll) {
+    area       : 25600.0;
+    dont_touch : true;
+    dont_use   : true;
+    interface_timing : true;
+    cell_leakage_power : 0.0;
+
+    pg_pin (VDDA) {
+      voltage_name : VDDA;
+      pg_type      : primary_power;
+    }
+    pg_pin (VSSA) {
+      voltage_name : VSSA;
+      pg_type      : primary_ground;
+    }
+
+    /* Reference */
+    pin (REF) {
+      direction        : input;
+      clock            : true;
+      capacitance      : 0.004;
+      max_transition   : 1.0;
+      related_power_pin  : VDDA;
+      related_ground_pin : VSSA;
+    }
+
+    /* Control, sampled on the rising edge of REF */
+    pin (EN) {
+      direction        : input;
+      capacitance      : 0.002;
+      related_power_pin  : VDDA;
+      related_ground_pin : VSSA;
+      timing () {
+        related_pin : "REF";
+        timing_type : setup_rising;
+        rise_constraint (scalar) { values ("1.5"); }
+        fall_constraint (scalar) { values ("1.5"); }
+      }
+      timing () {
+        related_pin : "REF";
+        timing_type : hold_rising;
+        rise_constraint (scalar) { values ("0.8"); }
+        fall_constraint (scalar) { values ("0.8"); }
+      }
+    }
+    bus (TRIM) {
+      bus_type         : trim_bus;
+      direction        : input;
+      capacitance      : 0.002;
+      related_power_pin  : VDDA;
+      related_ground_pin : VSSA;
+      timing () {
+        related_pin : "REF";
+        timing_type : setup_rising;
+        rise_constraint (scalar) { values ("1.5"); }
+        fall_constraint (scalar) { values ("1.5"); }
+      }
+      timing () {
+        related_pin : "REF";
+        timing_type : hold_rising;
+        rise_constraint (scalar) { values ("0.8"); }
+        fall_constraint (scalar) { values ("0.8"); }
+      }
+    }
+
+    /* Outputs. CLKOUT is the clk_core source and LOCK is asynchronous, so neither has an arc. */
+    pin (CLKOUT) {
+      direction        : output;
+      max_capacitance  : 0.10;
+      max_transition   : 0.50;
+      related_power_pin  : VDDA;
+      related_ground_pin : VSSA;
+    }
+    pin (LOCK) {
+      direction        : output;
+      max_capacitance  : 0.05;
+      max_transition   : 1.50;
+      related_power_pin  : VDDA;
+      related_ground_pin : VSSA;
+    }
+  }
+}
