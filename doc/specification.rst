@@ -234,8 +234,10 @@ operation.
 -----------
 
 A complete crossing that is not lost becomes ready at the edge at which it
-completes. One cycle later a chooser moves the oldest ready crossing into the
-release queue, at most one per cycle. The oldest is the first found when the
+completes. The ready flag is kept with the ring row, one per row for all 256
+rows, and not in the tracker entry, so a ready crossing stays ready when its
+tracker entry is reused. One cycle later a chooser moves the oldest ready
+crossing into the two-entry release queue, at most one per cycle. The oldest is the first found when the
 tags are scanned upwards from one past the newest crossing whose base was
 written. Each SRAM follows the release queue on its own. It reads its half row
 of the next queued crossing in any free port-1 slot into its own two-entry
@@ -243,7 +245,9 @@ staging buffer. When all eight staging buffers hold the head crossing and the
 output FIFO has room, the sixteen sums are compressed and written to the FIFO
 with the tag, and the eight heads are removed.
 
-A release read never meets a write of its row. A crossing becomes ready only at
+A row is held from its even-SRAM base write until the edge at which the last
+of the eight SRAMs latches its release read of that row. A release read never
+meets a write of its row. A crossing becomes ready only at
 its last write-back edge, and its first release read follows at least two edges
 later.
 
@@ -264,13 +268,16 @@ the 6 crossings in the staging buffers and the FIFO.
 -------------
 
 The ring fills only when ``trg_ready`` stays low beyond the serializer's limit.
-A row is held from its base write until all eight SRAMs have read it for
-release. If the row of the newest crossing is still held at its even-SRAM base
-write, the newest crossing is lost. None of the eight SRAMs writes it,
+If the row of the newest crossing is still held at its even-SRAM base write,
+the newest crossing is lost. The test uses the held flag as it was before that
+edge, so a last release read latched at the same edge still counts as held.
+The decision also covers the odd SRAMs' base write one cycle later. None of the eight SRAMs writes it,
 LOST_COUNT counts it and its tracker entry is marked lost. Its starts are still
 counted, and its corrections decrement the count but never read or write the
 SRAM, so no energy of a lost crossing reaches the crossing that owns the row.
-A lost crossing is never released. Only the newest crossing is lost.
+Such a correction keeps its M slot unused, and forwarding never takes its value.
+A lost crossing is never released, and the chooser's scan start stays one past
+the newest crossing whose base was written. Only the newest crossing is lost.
 
 4.8 Compression
 ---------------
@@ -513,3 +520,42 @@ its north edge), to each SRAM's two clock pins and to the top's registers. The
 branches are balanced to the farthest partition, including that partition's
 own insertion delay. Insertion from ``u_pll/CLKOUT`` to any flop or SRAM is
 limited to 6.0 ns and planned at 5.0 ns.
+
+9. Verification
+===============
+
+9.1 Models of the SRAM ring
+---------------------------
+
+The ordering rules of section 4 were model-checked in Murphi before the ring
+RTL was written. Both models run under ``make model``. Their sizes and results
+are listed in the following table.
+
+==================  ==========================================  ===========  =======
+ model               size                                        states       time
+==================  ==========================================  ===========  =======
+ crossing messages   one partition (two SRAMs), ring of 4,       2,511,354    43 s
+                     window of 2, release queue of 2
+ RMW cycles          one even SRAM, the other seven as one       970,085      101 s
+                     group, same ring, window and queue
+==================  ==========================================  ===========  =======
+
+Both models check that a row holds one crossing from its base write to its
+release, that every released crossing carries its base and all of its
+corrections, that no RMW read precedes the base write and no release read
+precedes the last write-back, and that from every state the ring, queue and
+FIFO can drain. Three broken copies are built by the same target and must fail:
+forwarding removed, the tracker decrement moved to the RMW read, and a row
+freed by a release read in the same edge as a base write.
+
+The models found that the ready flag must live with the ring row and that a
+row must stay held until the edge of its last release read. Decrementing the
+tracker at the capture edge was found to be safe, and at the RMW read edge not.
+
+The models leave out saturation and compression (sums are counted modulo 4),
+oldest-first order, resets, the crossing counter and the register port,
+latency and throughput, the window bound (assumed, so the tracker-error paths
+are unreachable there), and the partition's state machines, which are reduced
+to accepted starts and their corrections. The message model has one partition,
+because two partitions passed 43.6 million states in 10 minutes without
+finishing.
