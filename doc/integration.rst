@@ -15,7 +15,10 @@ Each level is delivered as GDS, LEF, Liberty (slow, typical and fast),
 gate-level netlist, SPEF and SDC, built by ``make views``. The PLL is delivered
 as an abstract (LEF), Liberty for the three corners and a behavioral model.
 The PLL views are written from the analog team's figures and are estimates
-until the analog team delivers its own.
+until the analog team delivers its own. The behavioral model locks 256
+reference cycles (6.8 us) after EN is sampled high or TRIM changes, multiplies
+the reference by two from the second reference edge on, and stops its output
+when EN is low.
 
 2. Partition ports
 ==================

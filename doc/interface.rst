@@ -162,7 +162,10 @@ counter saturates at 0xFFFF, and any write to it clears it.
 In partition addresses, p is ``reg_addr[9:8]`` and c is the channel, 0 to 15.
 Bits 11:10 and 7 of a partition address are ignored. STATUS.LOCK is the PLL
 lock seen through a synchronizer, and LOCK_LOST is set when it falls.
-CORE_RESET and REF_RESET show that domain in reset. TRACKER_ERRORS counts
+CORE_RESET and REF_RESET show that domain in reset. RUNNING rises with phase 0
+of crossing 1 after the first ``fe_first`` mark. A sticky bit that is set and
+written with 1 in the same cycle stays set. ``reg_rdata`` is undefined while
+``reg_ack`` acknowledges a write. TRACKER_ERRORS counts
 corrections outside the tracker window, decrements of a zero count and
 crossings completed when their entry was reopened.
 

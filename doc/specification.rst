@@ -151,11 +151,16 @@ Each linearizer has one round-robin arbiter, which grants at most one full
 holder per crossing. The channel after the last granted one has the highest
 priority. With ``NUM_LIN`` = 2, linearizer h serves channels 8h to 8h+7 and
 grants at E2 after that half's update. With ``NUM_LIN`` = 1 one arbiter serves
-all 16 channels and grants at E2 after the phase-1 update.
+all 16 channels and grants at E2 after the phase-1 update. That edge is also
+the phase-0 update of the next crossing, which still sees a holder granted at
+the same edge as full, so a start on that channel in that word is dropped.
+After a core reset every arbiter gives channel 0 of its range the highest
+priority.
 
 The linearizer computes energy = saturate16(gain[c] x max(0, code -
 offset[c])) with a 12-bit gain and a 10-bit offset, in three pipeline stages.
-Its output carries the energy, the cell (c / 4) and the origin tag.
+Its output carries the energy, the cell (c / 4) and the origin tag. The gain
+and offset are those in force at the grant edge.
 
 3.5 Configuration
 -----------------

@@ -13,7 +13,7 @@ module tpg_pll (
   output reg        LOCK
 );
 
-  localparam integer LOCK_CYCLES = 32;
+  localparam integer LOCK_CYCLES = 256;
 
   realtime  ref_last;
   realtime  quarter;
