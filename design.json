@@ -7,6 +7,7 @@
     "rtl/tpg_clock_gate.sv",
     "rtl/tpg_clock_mux.sv",
     "rtl/tpg_code_arbiter.sv",
+    "rtl/tpg_compress.sv",
     "rtl/tpg_core_regs.sv",
     "rtl/tpg_crossing_counter.sv",
     "rtl/tpg_event_counter.sv",
@@ -14,6 +15,7 @@
     "rtl/tpg_handshake_tx.sv",
     "rtl/tpg_lane.sv",
     "rtl/tpg_linearizer.sv",
+    "rtl/tpg_out_fifo.sv",
     "rtl/tpg_part.sv",
     "rtl/tpg_part_input.sv",
     "rtl/tpg_part_regs.sv",
@@ -21,11 +23,16 @@
     "rtl/tpg_pll_stub.sv",
     "rtl/tpg_ram_256x32.sv",
     "rtl/tpg_reg_port.sv",
+    "rtl/tpg_release.sv",
+    "rtl/tpg_release_choice.sv",
     "rtl/tpg_reset_sync.sv",
     "rtl/tpg_ring.sv",
+    "rtl/tpg_rmw.sv",
+    "rtl/tpg_staging.sv",
     "rtl/tpg_sync.sv",
     "rtl/tpg_top.sv",
-    "rtl/tpg_tot_fsm.sv"
+    "rtl/tpg_tot_fsm.sv",
+    "rtl/tpg_tracker.sv"
   ],
   "inc": [],
   "clocks": [

@@ -89,8 +89,13 @@ stage  = "layout"
 reason = "scan chains are stitched after placement; scan_en only reaches the inserted scan flops"
 
 # -----------------------------------------------------------------------------
-# Bench
+# Bench and power activity
 # -----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
 
 [[extra_bench]]
 top      = "tpg_tb"
