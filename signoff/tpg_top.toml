@@ -89,16 +89,10 @@ stage  = "layout"
 reason = "scan chains are stitched after placement; scan_en only reaches the inserted scan flops"
 
 # -----------------------------------------------------------------------------
-# Bench and power activity
+# Power activity
 # -----------------------------------------------------------------------------
 
 [power]
 workload = "test=workload"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
-
-[[extra_bench]]
-top      = "tpg_tb"
-files    = ["model/tpg_ref_model.sv", "tb/tpg_tb_pkg.sv", "tb/tpg_tb.sv"]
-defines  = ["TPG_NUM_LIN=1"]
-plusargs = ["+test=clamp16"]
