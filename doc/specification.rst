@@ -211,16 +211,25 @@ edge. The engine replaces that word by the write-back value, so back-to-back
 updates of one row add correctly. Each SRAM takes one correction per crossing,
 so no other stall exists.
 
+The RMW engine tests the window of section 4.4 at the read edge n. The tracker
+looks up the count and the lost flag of the correction's entry in the cycle
+before the capture edge n+1. A correction outside the window, to an entry with
+a count of zero, or to a lost crossing keeps its M slot and its read, but the
+word is dropped and nothing is written back.
+
 4.4 Pending-pulse tracker
 -------------------------
 
 The tracker keeps one entry per crossing in a window of 64 crossings, indexed
-by tag[5:0], with a pending count, a base-done flag, a lost flag and the full
-tag. The entry of crossing t is opened at the even SRAMs' base write with the
-accepted starts of half 0 of all four partitions. The odd SRAMs' base write
-adds the starts of half 1 and sets base-done. Every RMW write-back decrements
-its origin's count at the write-back edge, up to four in one cycle. A crossing
-is complete when base-done is set and its count is 0.
+by tag[5:0], with a pending count and a lost flag. The entry of crossing t is
+opened at the even SRAMs' base write with the accepted starts of half 0 of all
+four partitions. The odd SRAMs' base write adds the starts of half 1. Because
+the starts come from all four partitions, they are registered in the tracker
+and each count is written one edge after its base write, long before any
+correction can reach it. Every RMW write-back decrements its origin's count at
+the write-back edge, up to four in one cycle. A crossing with no accepted
+start is complete at its odd base write. Any other crossing is complete at the
+write-back that brings its count to 0.
 
 The window must exceed the longest time from a start to its write-back. A
 pulse clamps at 16 crossings, waits for its arbiter at most one crossing for
@@ -278,9 +287,10 @@ the newest crossing is lost. The test uses the held flag as it was before that
 edge, so a last release read latched at the same edge still counts as held.
 The decision also covers the odd SRAMs' base write one cycle later. None of the eight SRAMs writes it,
 LOST_COUNT counts it and its tracker entry is marked lost. Its starts are still
-counted, and its corrections decrement the count but never read or write the
-SRAM, so no energy of a lost crossing reaches the crossing that owns the row.
-Such a correction keeps its M slot unused, and forwarding never takes its value.
+counted, and its corrections decrement the count but never write the SRAM, so
+no energy of a lost crossing reaches the crossing that owns the row. Such a
+correction keeps its M slot, the word that it reads is dropped, and forwarding
+never takes its value.
 A lost crossing is never released, and the chooser's scan start stays one past
 the newest crossing whose base was written. Only the newest crossing is lost.
 
@@ -556,6 +566,9 @@ freed by a release read in the same edge as a base write.
 The models found that the ready flag must live with the ring row and that a
 row must stay held until the edge of its last release read. Decrementing the
 tracker at the capture edge was found to be safe, and at the RMW read edge not.
+
+The RTL reads the SRAM for a refused or lost correction too and drops the
+word. The models leave that read out, because its data reaches no state.
 
 The models leave out saturation and compression (sums are counted modulo 4),
 oldest-first order, resets, the crossing counter and the register port,

@@ -57,6 +57,7 @@ module tpg_core_regs (
   logic [31:0]                         read_value;
 
   logic [15:0]                         lost_count;
+  logic [TRACKER_ERROR_LANES-1:0]      tracker_event;
   logic [15:0]                         tracker_errors;
   logic [TRACKER_ERROR_COUNT_BITS-1:0] tracker_added;
   logic [16:0]                         tracker_total;
@@ -144,10 +145,20 @@ module tpg_core_regs (
   end
 
   // TRACKER_ERRORS
+  // The events come from the ring across the die, so they are registered
+  // here before they are counted.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tracker_event <= '0;
+    end else begin
+      tracker_event <= tracker_error_event;
+    end
+  end
+
   always_comb begin
     tracker_added = '0;
     for (int lane = 0; lane < TRACKER_ERROR_LANES; lane++) begin
-      tracker_added = tracker_added + {{(TRACKER_ERROR_COUNT_BITS-1){1'b0}}, tracker_error_event[lane]};
+      tracker_added = tracker_added + {{(TRACKER_ERROR_COUNT_BITS-1){1'b0}}, tracker_event[lane]};
     end
   end
 

@@ -12,13 +12,13 @@ module tpg_release_choice (
 );
 
   logic [15:0]       group_any;
+  logic [15:0][3:0]  group_first;
   logic [15:0]       start_bits;
   logic [15:0]       upper_bits;
   logic [15:0]       later_groups;
   logic              upper_found;
   logic [3:0]        upper_first;
   logic [3:0]        other_group;
-  logic [15:0]       other_bits;
   logic [3:0]        other_first;
 
   // Lowest set bit of 16
@@ -31,9 +31,10 @@ module tpg_release_choice (
     end
   endfunction
 
-  // Groups of 16 rows
+  // Groups of 16 rows, each with its first ready row found in parallel
   for (genvar j = 0; j < 16; j++) begin : g_group
-    assign group_any[j] = |ready[16*j +: 16];
+    assign group_any[j]   = |ready[16*j +: 16];
+    assign group_first[j] = first_one(ready[16*j +: 16]);
   end
 
   // The scan runs from the start row to the end of its group, then through
@@ -47,8 +48,7 @@ module tpg_release_choice (
 
   assign later_groups = group_any & (16'hFFFE << start[7:4]);
   assign other_group  = (|later_groups) ? first_one(later_groups) : first_one(group_any);
-  assign other_bits   = ready[16*other_group +: 16];
-  assign other_first  = first_one(other_bits);
+  assign other_first  = group_first[other_group];
 
   assign group = upper_found ? start[7:4] : other_group;
   assign index = upper_found ? upper_first : other_first;

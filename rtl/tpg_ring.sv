@@ -56,16 +56,12 @@ module tpg_ring (
   logic                   newest_lost;
 
   logic [7:0]             port_busy;
-  logic [7:0][7:0]        read_row;
   logic [7:0]             writeback_valid;
   logic [7:0][7:0]        writeback_row;
   logic [7:0]             writeback_error;
 
-  logic [3:0][7:0]        lane_read_row;
-  logic [3:0]             lane_read_lost;
-  logic [3:0]             lane_read_accept;
-  logic [3:0]             lane_writeback_valid;
-  logic [3:0][7:0]        lane_writeback_row;
+  logic [3:0]             capture_pending;
+  logic [3:0]             capture_lost;
   logic [3:0]             lane_writeback_accept;
   logic [255:0]           ready_set;
   logic                   reopen_error;
@@ -148,12 +144,13 @@ module tpg_ring (
     end
 
     tpg_rmw #(
+      .HALF (1'(H)),
       .WAIT (NUM_LIN == 1 && H == 0)
     ) u_rmw (
       .clk              (clk),
       .rst_n            (rst_n),
       .test_mode        (test_mode),
-      .slot_r           (base_half == 1'(H)),
+      .phase_next       (xing_phase),
       .base_slot        (sum_valid[P] & (sum_half[P] == 1'(H))),
       .base_blocked     ((H == 1) ? newest_lost : base_held),
       .base_row         (base_tag),
@@ -163,9 +160,8 @@ module tpg_ring (
       .cor_energy       (cor_sram_energy),
       .cor_upper        (cor_sram_upper),
       .cor_row          (cor_sram_row),
-      .read_row         (read_row[r]),
-      .read_lost        (lane_read_lost[P]),
-      .read_accept      (lane_read_accept[P]),
+      .capture_pending  (capture_pending[P]),
+      .capture_lost     (capture_lost[P]),
       .writeback_valid  (writeback_valid[r]),
       .writeback_row    (writeback_row[r]),
       .writeback_accept (lane_writeback_accept[P]),
@@ -196,16 +192,6 @@ module tpg_ring (
   // Tracker
   // ---------------------------------------------------------------------------
 
-  // Lane p serves the SRAM of partition p that has an M edge next, which is
-  // the odd one while the even SRAMs take their base write. Write-backs are
-  // handed over a cycle early, from the SRAM whose M edge follows the next
-  // one, so the tracker registers them next to its counts.
-  for (genvar p = 0; p < 4; p++) begin : g_lane
-    assign lane_read_row[p]        = base_half ? read_row[2*p] : read_row[2*p+1];
-    assign lane_writeback_valid[p] = base_half ? writeback_valid[2*p+1] : writeback_valid[2*p];
-    assign lane_writeback_row[p]   = base_half ? writeback_row[2*p+1] : writeback_row[2*p];
-  end
-
   tpg_tracker u_tracker (
     .clk                  (clk),
     .rst_n                (rst_n),
@@ -214,11 +200,12 @@ module tpg_ring (
     .base_tag             (base_tag),
     .base_starts          (sum_starts),
     .base_lost            (base_held),
-    .read_row             (lane_read_row),
-    .read_lost            (lane_read_lost),
-    .read_accept          (lane_read_accept),
-    .writeback_next_valid (lane_writeback_valid),
-    .writeback_next_row   (lane_writeback_row),
+    .xing_phase           (xing_phase),
+    .xing_tag             (xing_tag),
+    .writeback_next_valid (writeback_valid),
+    .writeback_next_row   (writeback_row),
+    .capture_pending      (capture_pending),
+    .capture_lost         (capture_lost),
     .writeback_accept     (lane_writeback_accept),
     .ready_set            (ready_set),
     .reopen_error         (reopen_error)

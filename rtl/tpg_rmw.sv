@@ -4,14 +4,15 @@
 // -----------------------------------------------------------------------------
 
 module tpg_rmw #(
+  parameter bit HALF = 1'b0,
   parameter bit WAIT = 1'b0
 ) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_mode,
 
-  // R edge next
-  input  logic         slot_r,
+  // Phase of the crossing on sum_* at the coming edge
+  input  logic         phase_next,
 
   // Base write from the partition's sum flops
   input  logic         base_slot,
@@ -26,10 +27,9 @@ module tpg_rmw #(
   input  logic         cor_upper,
   input  logic [7:0]   cor_row,
 
-  // RMW read to the tracker
-  output logic [7:0]   read_row,
-  input  logic         read_lost,
-  input  logic         read_accept,
+  // Tracker entry of the correction captured at the coming edge
+  input  logic         capture_pending,
+  input  logic         capture_lost,
 
   // Write-back to the tracker
   output logic         writeback_valid,
@@ -51,14 +51,18 @@ module tpg_rmw #(
   input  logic [31:0]  ram_rd_data
 );
 
+  logic          slot_r;
+  logic [7:0]    read_age;
+  logic          read_window;
+
   logic          request_valid;
   logic [15:0]   request_energy;
   logic          request_upper;
   logic [7:0]    request_row;
   logic          read_valid;
-  logic          rmw_read;
 
   logic          stage_valid;
+  logic          stage_window;
   logic          stage_write;
   logic          stage_decrement;
   logic          stage_forward;
@@ -71,11 +75,28 @@ module tpg_rmw #(
   logic          capture_load;
 
   logic [15:0]   old_value;
+  logic [8:0]    low_sum;
+  logic [8:0]    high_sum;
+  logic [8:0]    high_sum_carry;
   logic [16:0]   total;
   logic [15:0]   new_value;
   logic [31:0]   merged;
   logic          writeback_slot;
   logic          writeback_write;
+
+  // ---------------------------------------------------------------------------
+  // Slot
+  // ---------------------------------------------------------------------------
+
+  // Each engine keeps its own copy of the phase, which would otherwise fan
+  // out to every SRAM port across the die. slot_r is high before an R edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_r <= ~HALF;
+    end else begin
+      slot_r <= phase_next == HALF;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Correction buffer
@@ -120,24 +141,36 @@ module tpg_rmw #(
   // RMW read, edge n
   // ---------------------------------------------------------------------------
 
-  // The tracker answers for the correction read at the coming M edge. A lost
-  // or refused correction keeps its M slot but reads nothing.
-  assign read_valid = request_valid & ~slot_r;
-  assign read_row   = request_row;
-  assign rmw_read   = read_valid & read_accept & ~read_lost;
-  assign port_busy  = read_valid;
+  // The window is tested here at the read edge: a correction is outside it
+  // when its crossing is 64 or more older than the crossing on sum_*, taken
+  // modulo 256. The read itself does not wait for the tracker.
+  assign read_age    = base_row - request_row;
+  assign read_window = read_age < 8'd64;
+  assign read_valid  = request_valid & ~slot_r;
+  assign port_busy   = read_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_valid     <= 1'b0;
-      stage_write     <= 1'b0;
-      stage_decrement <= 1'b0;
-      stage_forward   <= 1'b0;
+      stage_valid   <= 1'b0;
+      stage_window  <= 1'b0;
+      stage_forward <= 1'b0;
     end else if (!slot_r) begin
-      stage_valid     <= request_valid;
-      stage_write     <= rmw_read;
-      stage_decrement <= read_valid & read_accept;
-      stage_forward   <= writeback_write & (stage_row == request_row);
+      stage_valid   <= request_valid;
+      stage_window  <= read_valid & read_window;
+      stage_forward <= writeback_write & (stage_row == request_row);
+    end
+  end
+
+  // The tracker looks up the entry's count and lost flag in the cycle
+  // before the capture edge. A refused or lost correction keeps its M slot,
+  // and the word that it read is dropped.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_decrement <= 1'b0;
+      stage_write     <= 1'b0;
+    end else if (slot_r) begin
+      stage_decrement <= stage_window & capture_pending;
+      stage_write     <= stage_window & capture_pending & ~capture_lost;
     end
   end
 
@@ -162,7 +195,7 @@ module tpg_rmw #(
   // A word read at the edge that also latches a write-back of its row is
   // stale. The write-back word is loaded into the capture register at that
   // edge and kept over the stale read data.
-  assign capture_load = writeback_write | (slot_r & stage_write & ~stage_forward);
+  assign capture_load = writeback_write | (slot_r & stage_window & ~stage_forward);
 
   tpg_clock_gate u_capture_gate (
     .clk         (clk),
@@ -179,13 +212,18 @@ module tpg_rmw #(
   // Saturating add and write-back, edge n+2
   // ---------------------------------------------------------------------------
 
-  assign old_value = stage_upper ? captured[31:16] : captured[15:0];
-  assign total     = {1'b0, old_value} + {1'b0, stage_energy};
+  // Carry-select add: both upper sums are formed while the lower byte's
+  // carry ripples, which keeps the forwarding path within the cycle.
+  assign old_value      = stage_upper ? captured[31:16] : captured[15:0];
+  assign low_sum        = {1'b0, old_value[7:0]} + {1'b0, stage_energy[7:0]};
+  assign high_sum       = {1'b0, old_value[15:8]} + {1'b0, stage_energy[15:8]};
+  assign high_sum_carry = {1'b0, old_value[15:8]} + {1'b0, stage_energy[15:8]} + 9'd1;
+  assign total          = {low_sum[8] ? high_sum_carry : high_sum, low_sum[7:0]};
   assign new_value = total[16] ? 16'hFFFF : total[15:0];
   assign merged    = stage_upper ? {new_value, captured[15:0]} : {captured[31:16], new_value};
 
   assign writeback_slot  = stage_valid & ~slot_r;
-  assign writeback_valid = stage_valid & stage_decrement;
+  assign writeback_valid = stage_valid & stage_window;
   assign writeback_row   = stage_row;
   assign writeback_write = writeback_slot & stage_write & writeback_accept;
   assign writeback_error = writeback_slot & ~(stage_decrement & writeback_accept);
@@ -200,7 +238,7 @@ module tpg_rmw #(
   assign ram_wr_data = base_slot ? {4'd0, base_cell_hi, 4'd0, base_cell_lo} : merged;
 
   // Port 1: RMW read at M edges, release read in every other slot
-  assign ram_rd_en   = rmw_read | release_read;
+  assign ram_rd_en   = read_valid | release_read;
   assign ram_rd_addr = port_busy ? request_row : release_row;
 
 endmodule

@@ -14,14 +14,17 @@ module tpg_tracker (
   input  logic [3:0][3:0]     base_starts,
   input  logic                base_lost,
 
-  // RMW reads at the coming M edge, one lane per partition
-  input  logic [3:0][7:0]     read_row,
-  output logic [3:0]          read_lost,
-  output logic [3:0]          read_accept,
 
-  // Write-backs one M edge ahead, one lane per partition
-  input  logic [3:0]          writeback_next_valid,
-  input  logic [3:0][7:0]     writeback_next_row,
+  // Crossing counter, one crossing ahead of base_tag at the coming edge
+  input  logic                xing_phase,
+  input  logic [7:0]          xing_tag,
+
+  // Corrections read at the last edge, SRAM r at index r, and the answer
+  // for the capture edge, one lane per partition
+  input  logic [7:0]          writeback_next_valid,
+  input  logic [7:0][7:0]     writeback_next_row,
+  output logic [3:0]          capture_pending,
+  output logic [3:0]          capture_lost,
   output logic [3:0]          writeback_accept,
 
   // Crossings complete at the coming edge, by row
@@ -32,25 +35,33 @@ module tpg_tracker (
 );
 
   logic               even_open;
-  logic               odd_done;
   logic [7:0]         newest;
   logic [6:0]         opened;
   logic               window_full;
-  logic [5:0]         half_starts;
-  logic [5:0]         half0_starts;
   logic               none_started;
-  logic [6:0]         base_count;
   logic [7:0]         entry_high;
   logic [7:0]         entry_low;
+
+  logic               count_valid;
+  logic               count_half;
+  logic [5:0]         count_entry;
+  logic [3:0][3:0]    count_starts;
+  logic [5:0]         half_starts;
+  logic [5:0]         half0_starts;
+  logic [6:0]         base_count;
+  logic [7:0]         count_high;
+  logic [7:0]         count_low;
 
   logic [63:0]        lost;
   logic [63:0][6:0]   count;
   logic [63:0]        nonzero;
   logic [63:0]        completes;
 
-  logic [3:0]         writeback_valid;
-  logic [3:0][7:0]    writeback_row;
-  logic [3:0][63:0]   hit;
+  logic               lane_half;
+  logic [3:0]         next_accept;
+  logic [3:0][63:0]   next_hit;
+  logic [63:0][2:0]   next_decrement;
+  logic [63:0][2:0]   decrement;
   logic [63:0]        older_entry;
   logic [63:0]        completes_newer;
   logic [63:0]        completes_older;
@@ -62,7 +73,6 @@ module tpg_tracker (
   // ---------------------------------------------------------------------------
 
   assign even_open = base_valid & ~base_half;
-  assign odd_done  = base_valid & base_half;
 
   // Newest crossing opened before this edge
   always_ff @(posedge clk or negedge rst_n) begin
@@ -85,68 +95,114 @@ module tpg_tracker (
 
   assign window_full = opened[6];
 
-  // Starts of half 0, added to half 1 at the odd base write. A crossing
-  // without starts is found from the inputs, ahead of the adders.
-  assign half_starts = {2'd0, base_starts[0]} + {2'd0, base_starts[1]} + {2'd0, base_starts[2]} + {2'd0, base_starts[3]};
-
-  always_ff @(posedge clk) begin
-    if (even_open) begin
-      half0_starts <= half_starts;
-    end
-  end
-
-  assign base_count   = odd_done ? {1'b0, half0_starts} + {1'b0, half_starts} : {1'b0, half_starts};
-  assign none_started = (half0_starts == 6'd0) & ~|base_starts;
-
   // Entry of the base writes, decoded in two groups of three bits
   assign entry_high = {8{base_valid}} & (8'b1 << base_tag[5:3]);
   assign entry_low  = 8'b1 << base_tag[2:0];
 
+  // A crossing without starts is complete at its odd base write. The even
+  // half's starts are still in count_starts then.
+  assign none_started = ~|count_starts & ~|base_starts;
+
   // ---------------------------------------------------------------------------
-  // Lookups
+  // Counts of accepted starts
   // ---------------------------------------------------------------------------
 
-  // Write-backs at the coming edge
+  // The starts come from all four partitions across the die, so they are
+  // registered first and the count is written one edge after each base write.
+  // No write-back reaches a crossing that young.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      writeback_valid <= 4'd0;
+      count_valid <= 1'b0;
     end else begin
-      writeback_valid <= writeback_next_valid;
+      count_valid <= base_valid;
     end
   end
 
-  // No reset: qualified by writeback_valid.
+  // No reset: qualified by count_valid.
   always_ff @(posedge clk) begin
-    writeback_row <= writeback_next_row;
+    count_half   <= base_half;
+    count_entry  <= base_tag[5:0];
+    count_starts <= base_starts;
   end
+
+  // Starts of half 0, added to half 1 at the odd count write
+  assign half_starts = {2'd0, count_starts[0]} + {2'd0, count_starts[1]} + {2'd0, count_starts[2]} + {2'd0, count_starts[3]};
+
+  always_ff @(posedge clk) begin
+    if (count_valid && !count_half) begin
+      half0_starts <= half_starts;
+    end
+  end
+
+  assign base_count = count_half ? {1'b0, half0_starts} + {1'b0, half_starts} : {1'b0, half_starts};
+
+  // Entry of the count writes, decoded in two groups of three bits
+  assign count_high = {8{count_valid}} & (8'b1 << count_entry[5:3]);
+  assign count_low  = 8'b1 << count_entry[2:0];
+
+  // ---------------------------------------------------------------------------
+  // Entry state and write-backs
+  // ---------------------------------------------------------------------------
 
   for (genvar e = 0; e < 64; e++) begin : g_nonzero
     assign nonzero[e] = count[e] != 7'd0;
   end
 
-  // A lane is outside the window when its crossing is 64 or more older than
-  // the crossing on sum_*, which is opened at this edge or was opened at the
-  // last one. A correction to the entry that an opening reuses is therefore
-  // already outside. The difference is taken modulo 256.
-  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    logic [7:0] read_age;
-    logic [7:0] writeback_age;
+  // Lane p serves the SRAM of partition p that read a correction at the last
+  // edge. Its entry's count and lost flag go back to the RMW engine for the
+  // capture edge. The window test of the write-back and the decrement of
+  // every entry are registered at that edge too, against the tag that
+  // base_tag takes then, so the write-back edge starts from flops. The
+  // tracker keeps its own copy of the phase for the lane select.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_half <= 1'b0;
+    end else begin
+      lane_half <= xing_phase;
+    end
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_writeback
+    logic       lane_valid;
+    logic [7:0] lane_row;
+    logic [7:0] next_age;
     logic [7:0] hit_high;
     logic [7:0] hit_low;
 
-    assign read_age      = base_tag - read_row[lane];
-    assign writeback_age = base_tag - writeback_row[lane];
+    assign lane_valid = lane_half ? writeback_next_valid[2*lane+1] : writeback_next_valid[2*lane];
+    assign lane_row   = lane_half ? writeback_next_row[2*lane+1] : writeback_next_row[2*lane];
 
-    assign read_lost[lane]        = lost[read_row[lane][5:0]];
-    assign read_accept[lane]      = (read_age < 8'd64) & nonzero[read_row[lane][5:0]];
-    assign writeback_accept[lane] = writeback_age < 8'd64;
+    assign capture_pending[lane] = nonzero[lane_row[5:0]];
+    assign capture_lost[lane]    = lost[lane_row[5:0]];
+
+    // base_tag at the coming edge is xing_tag - 1, so the age takes one adder
+    assign next_age          = xing_tag + ~lane_row;
+    assign next_accept[lane] = next_age < 8'd64;
 
     // Write-back row, decoded in two groups of three bits
-    assign hit_high = {8{writeback_valid[lane] & writeback_accept[lane]}} & (8'b1 << writeback_row[lane][5:3]);
-    assign hit_low  = 8'b1 << writeback_row[lane][2:0];
+    assign hit_high = {8{lane_valid & capture_pending[lane] & next_accept[lane]}} & (8'b1 << lane_row[5:3]);
+    assign hit_low  = 8'b1 << lane_row[2:0];
 
     for (genvar e = 0; e < 64; e++) begin : g_hit
-      assign hit[lane][e] = hit_high[e/8] & hit_low[e%8];
+      assign next_hit[lane][e] = hit_high[e/8] & hit_low[e%8];
+    end
+  end
+
+  for (genvar e = 0; e < 64; e++) begin : g_next_decrement
+    assign next_decrement[e] = {2'd0, next_hit[0][e]} + {2'd0, next_hit[1][e]} + {2'd0, next_hit[2][e]} + {2'd0, next_hit[3][e]};
+  end
+
+  // No reset: writeback_accept is read only with a write-back, and a
+  // write-back follows a read that the tracker accepted after reset.
+  always_ff @(posedge clk) begin
+    writeback_accept <= next_accept;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decrement <= '0;
+    end else begin
+      decrement <= next_decrement;
     end
   end
 
@@ -157,16 +213,16 @@ module tpg_tracker (
   assign reopen_error = even_open & window_full & nonzero[base_tag[5:0]];
 
   // The odd base write always follows the even one at the next edge, and no
-  // correction can reach a crossing that young, so a count of zero after the
-  // odd base write means complete.
+  // correction can reach a crossing that young, so a crossing without starts
+  // is complete at its odd base write.
   for (genvar e = 0; e < 64; e++) begin : g_entry
     logic        base_write;
-    logic [2:0]  decrement;
+    logic        count_write;
     logic [6:0]  count_next;
 
-    assign base_write = entry_high[e/8] & entry_low[e%8];
-    assign decrement  = {2'd0, hit[0][e]} + {2'd0, hit[1][e]} + {2'd0, hit[2][e]} + {2'd0, hit[3][e]};
-    assign count_next = base_write ? base_count : count[e] - {4'd0, decrement};
+    assign base_write  = entry_high[e/8] & entry_low[e%8];
+    assign count_write = count_high[e/8] & count_low[e%8];
+    assign count_next  = count_write ? base_count : count[e] - {4'd0, decrement[e]};
 
     // No reset: an entry is read only after its crossing opened it.
     always_ff @(posedge clk) begin
@@ -179,7 +235,7 @@ module tpg_tracker (
     // Completion at this edge: the odd base write, the last write-back, or a
     // reopening that closes the old crossing as it stands
     assign completes[e] = ~lost[e] & ((base_write & base_half & none_started)
-                                      | ((decrement != 3'd0) & (count[e] == {4'd0, decrement}))
+                                      | ((decrement[e] != 3'd0) & (count[e] == {4'd0, decrement[e]}))
                                       | (base_write & ~base_half & window_full & nonzero[e]));
   end
 
