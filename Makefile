@@ -17,21 +17,24 @@ all: check
 # Fragments by area
 # -----------------------------------------------------------------------------
 
--include model/murphi/model.mk
+include model/murphi/model.mk
 include tb/bench.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-ci-test: check-lock check-function check-early-part check-early-top check-floorplan check-floorplan-bad check-flow-bad
+ci-test: check-lock check-function check-numlin1 check-early-part check-early-top check-floorplan check-floorplan-bad check-flow-bad
 
 check-lock:
 	signoff lock
 
 check-function:
 	signoff run signoff/tpg_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-top-function
+
+check-numlin1: sim-numlin1
 
 check-early-part: part-place
 	signoff run signoff/tpg_part.toml --early $(PART_PLACED_ODB) --out $(BUILD)/signoff/ci-part-early
