@@ -177,10 +177,13 @@ if {!$functional} {
 }
 
 # LOCK is asynchronous in every mode. It gates the core reset and reaches the
-# sc domain through a synchronizer. The PLL model gives it no arc, so in the
-# flow an arrival at the pin starts its paths, and its bound applies to them.
+# sc domain through a synchronizer. The PLL model gives it no arc, so its
+# paths start unclocked and only the bound applies to them. The flow's timer
+# needs a clock on them to repair them, so there LOCK arrives on clk_ref,
+# whose hold check against the core and sc flops is false, because the
+# clocks are asynchronous and every load is a synchronizer or reset flop.
 if {$mode eq "flow"} {
   set_input_delay 0.0 -clock clk_ref [get_pins u_pll/LOCK]
+  set_false_path -hold -from [get_pins u_pll/LOCK]
 }
 set_max_delay 13.333 -ignore_clock_latency -from [get_pins u_pll/LOCK]
-set_false_path -hold -from [get_pins u_pll/LOCK]
