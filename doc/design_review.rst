@@ -58,7 +58,7 @@ test or run that covers it. Bench runs are named by their ``+test`` argument.
                   added a clamped energy
  R4     high      With a full ring, the lost newest            The lost crossing is marked in its tracker   overflow
                   crossing's ToT energy was added to the       entry; its corrections decrement but never
-                  older crossing that owns the row             touch the SRAM, and it is never released
+                  older crossing that owns the row             write the SRAM, and it is never released
 =====  ========  ===========================================  ===========================================  =================================
 
 2. Not examined

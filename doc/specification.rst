@@ -440,23 +440,40 @@ in the top on ``scan_in[9:8]``.
 7.1 Outline and area
 --------------------
 
-The die is a rectangle of about 3:1 with its long side south, planned at
-3,520 x 1,175 um (4.14 mm2). The eight SRAMs and their pin-access channels set
-the height. The area budget is given in the following table.
+The die is a rectangle of about 3:1 with its long side south, 3,520 x
+1,175 um (4.14 mm2). The eight SRAMs and their pin-access channels set the
+height. The area budget is given in the following table, with the measured
+figures of the first synthesis and placement (runs ``tpg_part-synth-1`` and
+``tpg_part-place-1``).
 
 ==========================================  ============  ================================
  item                                        area (mm2)    basis
 ==========================================  ============  ================================
  8 SRAMs, 479.78 x 397.5 um                  1.53          macro size
- 4 partitions, 540 x 481 um                  1.04          140,000 um2 of cells at 54%
+ 4 partitions, 540 x 345.44 um               0.75          about 9,600 cells, 94,500 um2
+                                                           after scan replacement, at 54%
  PLL with its 20 um halo, 200 x 200 um       0.04          macro size and keep-out
- top logic, about 14,000 cells               0.13          cell area, in the north band,
-                                                           the west strip and beside SRAMs
- channels and strips                         1.40          remainder
+ top logic, about 16,900 cells               0.16          synthesized cell area, in the
+                                                           north band, the west strip and
+                                                           beside the SRAMs
+ channels and strips                         1.66          remainder
 ==========================================  ============  ================================
 
-The partition outline and the die outline are derived again at RTL freeze from
-the measured partition area.
+The first estimate was 15,000 cells per partition (140,000 um2 of cells, an
+outline of 540 x 481 um) and 14,000 cells at the top. With ``NUM_LIN`` = 2
+the partition synthesizes to 9,619 cells and 83,948 um2, and with
+``NUM_LIN`` = 1 to 8,908 cells, so ``NUM_LIN`` stays at 2. The partition
+outline at 54% utilization is 540 x 345.44 um.
+
+The die height does not follow the partitions. The west stack (two SRAMs
+on the 6.9 um grid with a 60 um channel) reaches y = 863 um, and the PLL
+with its halo takes the top 200 um of the core, so the stack and the PLL
+need about 1,070 um. The width follows the west strip, the two stacks with
+their channels and the partition row (4 x 540 um and three 20 um channels),
+which end at x = 3,460 um. The smaller partitions leave a north band of about
+330 um above the inner SRAM row, which holds the tracker, release and output
+FIFO. The outline is derived again at RTL freeze, when about 100 um of height
+can be given up.
 
 7.2 Placement
 -------------
