@@ -75,9 +75,7 @@ module tpg_rmw #(
   logic          capture_load;
 
   logic [15:0]   old_value;
-  logic [8:0]    low_sum;
-  logic [8:0]    high_sum;
-  logic [8:0]    high_sum_carry;
+  logic [4:0]    carry;
   logic [16:0]   total;
   logic [15:0]   new_value;
   logic [31:0]   merged;
@@ -212,13 +210,26 @@ module tpg_rmw #(
   // Saturating add and write-back, edge n+2
   // ---------------------------------------------------------------------------
 
-  // Carry-select add: both upper sums are formed while the lower byte's
-  // carry ripples, which keeps the forwarding path within the cycle.
-  assign old_value      = stage_upper ? captured[31:16] : captured[15:0];
-  assign low_sum        = {1'b0, old_value[7:0]} + {1'b0, stage_energy[7:0]};
-  assign high_sum       = {1'b0, old_value[15:8]} + {1'b0, stage_energy[15:8]};
-  assign high_sum_carry = {1'b0, old_value[15:8]} + {1'b0, stage_energy[15:8]} + 9'd1;
-  assign total          = {low_sum[8] ? high_sum_carry : high_sum, low_sum[7:0]};
+  assign old_value = stage_upper ? captured[31:16] : captured[15:0];
+
+  // Carry-select add in groups of four bits. Each group forms its sum for
+  // both carries in parallel, so only the group selects ripple. A plain
+  // 16-bit ripple add took 8 ns at ss, which the write-back across the SRAM
+  // to its port 0 cannot afford.
+  assign carry[0] = 1'b0;
+
+  for (genvar g = 0; g < 4; g++) begin : g_add
+    logic [4:0] sum_plain;
+    logic [4:0] sum_carry;
+
+    assign sum_plain = {1'b0, old_value[4*g +: 4]} + {1'b0, stage_energy[4*g +: 4]};
+    assign sum_carry = 5'(({1'b0, old_value[4*g +: 4], 1'b1} + {1'b0, stage_energy[4*g +: 4], 1'b1}) >> 1);
+
+    assign total[4*g +: 4] = carry[g] ? sum_carry[3:0] : sum_plain[3:0];
+    assign carry[g+1]      = carry[g] ? sum_carry[4] : sum_plain[4];
+  end
+
+  assign total[16] = carry[4];
   assign new_value = total[16] ? 16'hFFFF : total[15:0];
   assign merged    = stage_upper ? {new_value, captured[15:0]} : {captured[31:16], new_value};
 

@@ -180,7 +180,7 @@ module tpg_tracker (
     assign next_accept[lane] = next_age < 8'd64;
 
     // Write-back row, decoded in two groups of three bits
-    assign hit_high = {8{lane_valid & capture_pending[lane] & next_accept[lane]}} & (8'b1 << lane_row[5:3]);
+    assign hit_high = {8{lane_valid & next_accept[lane]}} & (8'b1 << lane_row[5:3]);
     assign hit_low  = 8'b1 << lane_row[2:0];
 
     for (genvar e = 0; e < 64; e++) begin : g_hit
@@ -222,7 +222,8 @@ module tpg_tracker (
 
     assign base_write  = entry_high[e/8] & entry_low[e%8];
     assign count_write = count_high[e/8] & count_low[e%8];
-    assign count_next  = count_write ? base_count : count[e] - {4'd0, decrement[e]};
+    // A decrement of a zero count is not applied
+    assign count_next  = count_write ? base_count : count[e] - ({4'd0, decrement[e]} & {7{nonzero[e]}});
 
     // No reset: an entry is read only after its crossing opened it.
     always_ff @(posedge clk) begin

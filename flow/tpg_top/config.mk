@@ -41,7 +41,12 @@ export SYNTH_BLACKBOXES       = tpg_part
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/tpg_top/synth_canonicalize.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 13333
 
-export ABC_AREA               = 0
+# ABC's area script maps for delay, and with no adder map ABC builds the
+# adders itself instead of ripple chains of full-adder cells. Together they
+# took the RMW engines' write-back paths from -8.3 ns to passing at placement,
+# for 40% more cells and 6% more cell area.
+export ABC_AREA               = 1
+export ADDER_MAP_FILE         =
 
 # -----------------------------------------------------------------------------
 # Timing corners

@@ -159,6 +159,19 @@ for {set gap 0} {$gap < 3} {incr gap} {
   set inner_x [expr {$inner_x + $sram_width + $channel}]
 }
 
+# The channel above the partition row and the channels between partitions
+# carry the partitions' buses. Without soft blockages the placer strings the
+# tracker along them over 2 mm, so they are left to buffers. A partial
+# blockage of 20% there left 86 cells that legalization could not place.
+create_blockage -soft -region [list $row_west [expr {$part_y + $part_height + 2}] \
+  $row_east [expr {$inner_y - 2}]]
+set gap_x [expr {$row_west + $part_width}]
+for {set gap 0} {$gap < 3} {incr gap} {
+  create_blockage -soft -region [list $gap_x $part_y [expr {$gap_x + $::env(PART_CHANNEL)}] \
+    [expr {$part_y + $part_height}]]
+  set gap_x [expr {$gap_x + $part_pitch}]
+}
+
 # -----------------------------------------------------------------------------
 # Pins
 # -----------------------------------------------------------------------------
