@@ -1,0 +1,39 @@
+..
+   ---------------------------------------------------------------------------
+   runs.rst
+   Table of implementation runs
+   ---------------------------------------------------------------------------
+
+===========
+Run table
+===========
+
+Every run that decided something is listed below, failed ones too, with a
+record of its own in this folder. Timing is at ss (1.60 V, 100 C) with 5% OCV
+and 0.4 ns of setup uncertainty for setup, and at ff for hold, against the
+13.333 ns core clock. Figures before the clock tree use ideal clocks and
+placement parasitics. Figures of the top rest on the partition abstract and
+the SRAM's typical-only Liberty, so they are estimates. Area is the flow's
+design area (cells and macros) with its utilization.
+
+The runs are listed in the following table.
+
+=====================  ========  ==========  ==========  ===========  ==========  =========  ======================
+ run                    level     stage       WNS (ns)    TNS (ns)     hold (ns)   overflow   area (um2), util
+=====================  ========  ==========  ==========  ===========  ==========  =========  ======================
+ tpg_part-synth-1       part      synthesis   n/a         n/a          n/a         n/a        83,948 (cells)
+ tpg_part-place-1       part      placement   +0.573      0.000        -0.065      n/a        100,988, 56%
+ tpg_top-place-1        top       placement   -4.391      -1580.7      -0.503      n/a        not recorded
+ tpg_top-place-2        top       placement   -5.459      -1666.9      -0.499      n/a        2,597,447, 63%
+ tpg_top-place-3        top       placement   -1.860      -242.6       -0.512      n/a        2,599,088, 63%
+ tpg_top-place-4        top       placement   -3.496      -525.5       -0.528      n/a        2,602,002, 63%
+ tpg_top-place-5        top       placement   failed (GPL-0305 in the region)                    n/a
+ tpg_top-place-6        top       placement   -3.668      -749.8       -0.497      n/a        2,606,116, 64%
+ tpg_top-place-7        top       placement   -11.799     -1142.2      -0.531      n/a        2,617,391, 64%
+ tpg_top-place-8        top       placement   failed (DPL-0036, 86 cells)                        n/a
+ tpg_top-place-9        top       placement   -8.346      -1138.7      -0.527      n/a        2,618,829, 64%
+ tpg_top-place-9 (ABC)  top       placement   -2.602      -344.0       -0.496      n/a        2,609,231, 64%
+ tpg_top-place-10       top       placement   -1.073      -47.6        -0.502      n/a        2,608,622, 64%
+=====================  ========  ==========  ==========  ===========  ==========  =========  ======================
+
+No run has reached detailed routing at the top, so no DRC count is listed.
