@@ -9,7 +9,7 @@ BUILD        := build
 THREADS      ?= 8
 export THREADS
 
-.PHONY: all check ci-test model sim sim-numlin1 signoff views clean
+.PHONY: all check ci-test model sim sim-numlin1 clean
 
 all: check
 

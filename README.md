@@ -9,30 +9,52 @@ with their crossing tag. The core runs at 75 MHz from an on-chip PLL. The top
 level `tpg_top` holds four hardened partitions `tpg_part`, eight 256 x 32
 OpenRAM SRAMs and the PLL macro.
 
-The design is not signed off. The status of every check is in
-`signoff/pending` and in the table below.
+![Placed top level: tracker green, release yellow, RMW engines cyan, core registers magenta, output FIFO red](runs/tpg_top-place-10.png)
+
+The design is not signed off. No level has been through the whole sign-off
+yet, the top has not been routed, and the RTL is not frozen. Every known miss
+stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (see `runs/runs.rst`).
+The figures come from the runs named in the last column, recorded in
+`runs/runs.rst`, at commit b4af088. Timing is at ss with 5% OCV before
+the clock tree, with ideal clocks and placement parasitics. Top figures rest
+on the partition abstract and the SRAM's typical-only Liberty, so they are
+estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 13.333 ns | not yet measured | |
+| core clock, placed partition | 13.333 ns, WNS no worse than -0.67 ns | +0.573 ns | tpg_part-place-1 |
+| core clock, placed top | 13.333 ns, WNS no worse than -0.67 ns | -1.073 ns placed (reset tree recovery), +0.084 ns after a setup repair of the placed database | tpg_top-place-10 |
+| crossings | 2 core cycles each | 2.0000 cycles | bench run workload |
+| plain latency | 12 cycles | 9 cycles | bench run latency |
+| ToT latency | 16 cycles | 13 cycles | bench run latency |
+| partition cells | about 15,000 | 9,619 (NUM_LIN 2) | tpg_part-synth-1 |
+| top cells | about 14,000 | 23,679 (ABC delay mapping), 16,873 with the adder map | tpg_top-place-10, tpg_top-place-9 |
+| partition utilization | 54% | 52% at the floorplan, 56% placed | tpg_part-place-1 |
+| channels between partitions | 20 um | 20 um | floorplan check |
+| clock insertion | 6.0 ns | not measured | |
+| digital IR drop | 2% top, 1% partition | not measured | |
+| DRC, LVS, antennas | clean | not run on the top | |
 
 ## Building
 
+The sign-off command `signoff` is a tool of the machine that this project
+needs. It is not part of the repository, and the project does not wrap or
+test it.
+
 | command | result |
 |---|---|
-| `make ci-test` | the test command: lock, function and bench, early sign-off of both levels, partition flow through global placement, floorplan check |
+| `make ci-test` | the test command: lock, design, bench and mutants on the RTL, the NUM_LIN 1 clamp runs, early sign-off of both levels, the partition flow through placement, the floorplan check and its bad cases |
 | `make sim` | every bench run on the RTL |
 | `make sim-numlin1` | the bench built with one linearizer per partition |
-| `make model` | the Murphi models of the SRAM ring (needs the Debian package rumur) |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command and the project's own checks |
-
-The sign-off command `signoff` is a tool of the machine that this project
-needs; it is not part of the repository.
+| `make model` | the Murphi models of the SRAM ring (Debian package rumur) |
+| `make part-place`, `make top-place` | each level's flow through placement |
+| `make part-views` | the routed partition, its GDS and its timing views |
+| `make check-scan-shift`, `make check-reset-x` | the project's scan shift and four-state reset simulations of the final netlists |
 
 ## Documents
 
-The specification, interface, integration notes and review are in `doc/`.
+The specification, interface, integration notes and review table are in
+`doc/`. Run records are in `runs/`.
