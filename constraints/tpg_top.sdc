@@ -84,7 +84,11 @@ set_max_transition 0.50 [current_design]
 # -----------------------------------------------------------------------------
 
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
-set_load 0.010 [get_ports *]
+
+# The supply ports are left out: after the clock tree is built, a load on
+# them crashes the timer.
+set_load 0.010 [all_inputs]
+set_load 0.010 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 

@@ -46,6 +46,27 @@ with a dozen loads each.
    ...
    u_ring/u_release/held[131]$_DFF_PN0_/RESET_B           recovery
 
+The flow's figures come from one SDC with ``test_mode`` and ``scan_en`` left
+free. The placed database was also timed in each sign-off mode, with the
+mode's case analysis, by a scratch script that reads the flow's constraints
+with ``SIGNOFF_MODE`` set. The placed partition (``tpg_part-place-1``) is
+listed with it.
+
+===========  ==========  ==================  ==================
+ level        mode        setup WNS, TNS      hold WNS, TNS
+===========  ==========  ==================  ==================
+ tpg_part     func        +0.573, 0           +0.033, 0
+ tpg_part     shift       +15.434, 0          +0.033, 0
+ tpg_part     capture     +15.434, 0          +0.033, 0
+ tpg_top      func        -0.958, -38.154     -0.736, -219.358
+ tpg_top      shift       +5.366, 0           -0.736, -215.489
+ tpg_top      capture     +5.366, 0           -0.736, -215.489
+===========  ==========  ==================  ==================
+
+In func mode the LOCK path is gone, because case analysis on ``test_mode``
+closes the reset synchronizer's bypass, and the core reset tree is the worst
+path. Hold is at ff with ideal clocks.
+
 A setup repair on the placed database (``repair_timing -setup`` with a
 0.05 ns margin, then legalization, in a scratch copy with 4 threads) removed
 three of those buffers, inserted one, resized seven cells and cloned one, and
