@@ -501,6 +501,9 @@ from the west edge.
 
 Each partition keeps its 112 front-end pins in a 180 um window at its west end
 (1.6 um pitch), so every window lies inside its own quarter of the die edge.
+The channel above the partition row and the channels between partitions hold
+buffers only, as do the channels between SRAMs, so the partitions' buses and
+the SRAMs' port-0 buses keep their tracks (run ``tpg_top-place-7``).
 
 7.3 SRAM orientation and channels
 ---------------------------------

@@ -126,6 +126,9 @@ package tpg_ref_model;
     int total_reserved;
     int max_pulse_span;
     int grants [PARTITIONS][2];
+    int channel_drops    [CHANNELS];
+    int channel_clamps   [CHANNELS];
+    int channel_protocol [CHANNELS];
     int newest_number;
     int newest_edge;
 
@@ -169,6 +172,11 @@ package tpg_ref_model;
       for (int p = 0; p < PARTITIONS; p++) begin
         grants[p][0] = 0;
         grants[p][1] = 0;
+      end
+      for (int g = 0; g < CHANNELS; g++) begin
+        channel_drops[g]    = 0;
+        channel_clamps[g]   = 0;
+        channel_protocol[g] = 0;
       end
       newest_number     = -1;
       newest_edge       = 0;
@@ -249,6 +257,15 @@ package tpg_ref_model;
 
     function int grant_count(int p, int h);
       return grants[p][h];
+    endfunction
+
+    // Events seen on one channel since the start of the run
+    function int channel_events(int g, int kind);
+      case (kind)
+        0:       return channel_drops[g];
+        1:       return channel_clamps[g];
+        default: return channel_protocol[g];
+      endcase
     endfunction
 
     // Any write clears a counter
@@ -412,6 +429,7 @@ package tpg_ref_model;
       end
       if (kind > TYPE_TOT_CODE) begin
         protocol_errors[p] = count_up(protocol_errors[p]);
+        channel_protocol[g]++;
         total_reserved++;
       end
 
@@ -421,6 +439,7 @@ package tpg_ref_model;
             start(number, p, g);
           end else if (kind == TYPE_TOT_CODE) begin
             protocol_errors[p] = count_up(protocol_errors[p]);
+            channel_protocol[g]++;
             total_orphans++;
           end
         end
@@ -431,10 +450,12 @@ package tpg_ref_model;
           end else begin
             if (kind == TYPE_TOT_START) begin
               protocol_errors[p] = count_up(protocol_errors[p]);
+              channel_protocol[g]++;
             end
             if (number - pulse_origin[g] >= CLAMP_LENGTH) begin
               hold(g, CLAMP_CODE, word_edge);
               clamp_count[p] = count_up(clamp_count[p]);
+              channel_clamps[g]++;
               total_clamps++;
               pulse_state[g] = PULSE_ABSORB;
             end
@@ -455,6 +476,7 @@ package tpg_ref_model;
         pulse_state[g] = PULSE_ABSORB;
       end else if (holder_full[g] != 0) begin
         drop_count[p] = count_up(drop_count[p]);
+        channel_drops[g]++;
         total_drops++;
         pulse_state[g] = PULSE_ABSORB;
       end else begin

@@ -23,6 +23,8 @@ module tpg_tb;
   localparam real CORE_SAMPLE_NS   = 1.0;
   localparam real RESET_NS         = 500.0;
   localparam int  ACK_LIMIT        = 40;
+  localparam real SCAN_PERIOD_NS   = 40.0;
+  localparam real SCAN_EARLY_NS    = 5.0;
 
   localparam logic [15:0] ADDR_ID             = 16'h0000;
   localparam logic [15:0] ADDR_STATUS         = 16'h0001;
@@ -105,6 +107,7 @@ module tpg_tb;
   real           core_half_ns;
   real           watchdog_ns;
   int            settled;
+  int            scan_on;
 
   // Core side, one step per ref_clk edge
   int            cycle;
@@ -135,6 +138,10 @@ module tpg_tb;
   logic         last_ready;
   logic [119:0] last_data;
   int           core_reset_seen;
+  int           core_release_cycle;
+  logic         early_valid;
+  logic [119:0] early_data;
+  int           stable_checks;
 
   // Register port
   int          agent_request;
@@ -238,6 +245,9 @@ module tpg_tb;
     int at_edge;
     at_edge     = cycle + 1;
     drive_phase = 1 - drive_phase;
+    if (cycle == core_release_cycle) begin
+      core_rst_n = 1'b1;
+    end
     if (drive_phase == 0) begin
       crossing++;
       stimulus.build_crossing(crossing);
@@ -292,16 +302,22 @@ module tpg_tb;
   // Clocks
   // ---------------------------------------------------------------------------
 
+  // In test mode ref_clk and sc_clk keep running for the PLL, and the bench
+  // follows clk_scan instead
   task automatic ref_clock();
     forever begin
       #(CORE_SAMPLE_NS);
       ref_clk = ~ref_clk;
-      cycle++;
-      #(CORE_DRIVE_NS);
-      core_drive();
-      -> core_drive_event;
-      #(core_half_ns - CORE_DRIVE_NS - CORE_SAMPLE_NS);
-      core_sample();
+      if (scan_on == 0) begin
+        cycle++;
+        #(CORE_DRIVE_NS);
+        core_drive();
+        -> core_drive_event;
+        #(core_half_ns - CORE_DRIVE_NS - CORE_SAMPLE_NS);
+        core_sample();
+      end else begin
+        #(core_half_ns - CORE_SAMPLE_NS);
+      end
     end
   endtask
 
@@ -310,13 +326,47 @@ module tpg_tb;
     forever begin
       sc_clk = 1'b1;
       #(SC_DRIVE_NS);
-      -> sc_drive_event;
+      if (scan_on == 0) begin
+        -> sc_drive_event;
+      end
       #(SC_PERIOD_NS / 2.0 - SC_DRIVE_NS);
       sc_clk = 1'b0;
       #(SC_PERIOD_NS / 2.0 - SC_SAMPLE_NS);
+      if (scan_on == 0) begin
+        sc_monitor();
+        -> sc_sample_event;
+      end
+      #(SC_SAMPLE_NS);
+    end
+  endtask
+
+  // Core and register port on clk_scan. Every output must change only at a
+  // rising edge, so trg_* are compared between 5 ns after the edge and 1 ns
+  // before the next.
+  task automatic scan_clock();
+    forever begin
+      scan_clk = 1'b1;
+      cycle++;
+      #(CORE_DRIVE_NS);
+      core_drive();
+      -> core_drive_event;
+      #(SCAN_EARLY_NS - CORE_DRIVE_NS);
+      early_valid = trg_valid;
+      early_data  = trg_data;
+      #(SC_DRIVE_NS - SCAN_EARLY_NS);
+      -> sc_drive_event;
+      #(SCAN_PERIOD_NS / 2.0 - SC_DRIVE_NS);
+      scan_clk = 1'b0;
+      #(SCAN_PERIOD_NS / 2.0 - SC_SAMPLE_NS);
       sc_monitor();
       -> sc_sample_event;
-      #(SC_SAMPLE_NS);
+      #(SC_SAMPLE_NS - CORE_SAMPLE_NS);
+      stable_checks++;
+      assert (trg_valid === early_valid && trg_data === early_data)
+        else report.fail($sformatf("test mode: trg_valid or trg_data changed between rising edges of scan_clk at edge %0d",
+                                   cycle + 1));
+      core_sample();
+      #(CORE_SAMPLE_NS);
     end
   endtask
 
@@ -651,6 +701,68 @@ module tpg_tb;
                 "CORE_STATUS");
     expect_read(ADDR_STATUS, {22'd0, 1'b0, 1'(lock_lost_expected), 5'd0, 3'b001}, 32'hFFFF_FFFF,
                 "STATUS");
+  endtask
+
+  // Register value expected at a word address of the sc, ref and core maps
+  function automatic logic [31:0] expected_register(logic [15:0] address);
+    case (address)
+      ADDR_ID:             return CHIP_ID;
+      ADDR_STATUS:         return {22'd0, 1'b0, 1'(lock_lost_expected), 5'd0, 3'b001};
+      ADDR_PLL_CTRL:       return PLL_CTRL_RESET;
+      ADDR_CORE_STATUS:    return {31'd0, 1'(running)};
+      ADDR_LOST_COUNT:     return 32'(scoreboard.lost_counted);
+      ADDR_TRACKER_ERRORS: return 32'(model.tracker_errors);
+      default:             return 32'h0;
+    endcase
+  endfunction
+
+  // Register value expected at an offset of partition p
+  function automatic logic [31:0] expected_partition(int p, int offset);
+    if (offset < 32) begin
+      if (offset % 2 == 0) begin
+        return setting_a[channel(p, offset / 2)] & 32'h83FF_03FF;
+      end
+      return setting_b[channel(p, offset / 2)] & 32'h03FF_0FFF;
+    end
+    case (offset)
+      OFFSET_DROP_COUNT:      return 32'(model.drops(p));
+      OFFSET_PROTOCOL_ERRORS: return 32'(model.protocol(p));
+      OFFSET_CLAMP_COUNT:     return 32'(model.clamps(p));
+      default:                return 32'h0;
+    endcase
+  endfunction
+
+  // Every address one bit away from a top register reads as the map says
+  task automatic top_alias_sweep();
+    logic [15:0] bases [6];
+    bases[0] = ADDR_ID;
+    bases[1] = ADDR_STATUS;
+    bases[2] = ADDR_PLL_CTRL;
+    bases[3] = ADDR_CORE_STATUS;
+    bases[4] = ADDR_LOST_COUNT;
+    bases[5] = ADDR_TRACKER_ERRORS;
+    for (int i = 0; i < 6; i++) begin
+      for (int b = 0; b < 12; b++) begin
+        logic [15:0] address;
+        address = bases[i] ^ 16'(1 << b);
+        expect_read(address, expected_register(address), 32'hFFFF_FFFF,
+                    $sformatf("address one bit from 0x%04h", bases[i]));
+      end
+    end
+  endtask
+
+  // Every offset one bit away from a partition counter reads as the map says
+  task automatic partition_alias_sweep();
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int counter = 0; counter < 3; counter++) begin
+        for (int b = 0; b < 7; b++) begin
+          int offset;
+          offset = (OFFSET_DROP_COUNT + counter) ^ (1 << b);
+          expect_read(part_address(p, offset), expected_partition(p, offset), 32'hFFFF_FFFF,
+                      $sformatf("partition %0d offset 0x%02h", p, offset));
+        end
+      end
+    end
   endtask
 
   task automatic finish_run(int fe_first_error = 0);
@@ -1154,6 +1266,10 @@ module tpg_tb;
     configure_tot(channel(0, 0));
     configure_tot(channel(0, 8));
     configure_tot(channel(2, 13));
+    for (int p = 1; p < PARTITIONS; p++) begin
+      configure_tot(channel(p, 4));
+      configure_tot(channel(p, 12));
+    end
     for (int p = 0; p < PARTITIONS; p++) begin
       configure_adc(channel(p, 2));
       configure_adc(channel(p, 10));
@@ -1162,7 +1278,10 @@ module tpg_tb;
     end
     start_counter();
 
-    // Ready low for 300 crossings: the ring fills after 256 and six more
+    // Ready low for 300 crossings: the ring fills after 256 and six more. The
+    // crossings around the first loss carry no pulse, so the crossing that
+    // reuses the row of the sixth held crossing must be kept.
+    scoreboard.exact_release = 1;
     b    = crossing + 4;
     high = b + 300;
     wait_crossing(b);
@@ -1174,6 +1293,12 @@ module tpg_tb;
       stimulus.plan_pulse(channel(0, 0), n, n + 2, $urandom_range(1023, 100));
       stimulus.plan_pulse(channel(0, 8), n + 1, n + 4, $urandom_range(1023, 100));
       stimulus.plan_pulse(channel(2, 13), n + 2, n + 3, $urandom_range(1023, 100));
+
+      // A lost crossing's correction must not reach the row's owner on any SRAM
+      for (int p = 1; p < PARTITIONS; p++) begin
+        stimulus.plan_pulse(channel(p, 4), n + 1, n + 3, $urandom_range(1023, 100));
+        stimulus.plan_pulse(channel(p, 12), n + 3, n + 4, $urandom_range(1023, 100));
+      end
     end
     wait_crossing(high + 320);
     ready_mode = READY_HIGH;
@@ -1196,10 +1321,245 @@ module tpg_tb;
     report.check(scoreboard.lost_total > 0 && lost_pulses > 0,
                  "no crossing with ToT starts was lost with trg_ready held low");
 
+    top_alias_sweep();
+
     // LOST_COUNT clears on any write
     reg_write_word(ADDR_LOST_COUNT, 32'h0000_1234);
     scoreboard.lost_counted = 0;
     expect_read(ADDR_LOST_COUNT, 0, 32'hFFFF_FFFF, "LOST_COUNT after a write");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Events on every channel
+  // ---------------------------------------------------------------------------
+
+  // The chosen channels start a pulse at n and send their codes at n+1, then
+  // start again at n+2. All but the channel granted first are still held and
+  // drop the new start.
+  task automatic crowded_restart(int n, bit subset);
+    for (int g = 0; g < CHANNELS; g++) begin
+      if (!subset || $urandom_range(1)) begin
+        stimulus.plan_pulse(g, n, n + 1, $urandom_range(1023));
+        stimulus.plan_pulse(g, n + 2, n + 4, $urandom_range(1023));
+      end
+    end
+  endtask
+
+  // Reserved words, orphan codes, starts while live, dropped starts and clamps
+  // on every channel of every partition, read back from the counters
+  task automatic every_channel_events();
+    int b;
+    int missing;
+
+    for (int g = 0; g < CHANNELS; g++) begin
+      configure_tot(g);
+    end
+    b = crossing + 4;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int c = 0; c < 16; c++) begin
+        int g;
+        g = channel(p, c);
+
+        // Each channel alone, then all of them in one crossing
+        stimulus.plan(b + c, g, 5 + (c + 3 * p) % 11, $urandom_range(1023));
+        stimulus.plan(b + 17, g, 15 - (c % 11), $urandom_range(1023));
+
+        // Orphan codes, then a start while live
+        stimulus.plan(b + 18, g, TYPE_TOT_CODE, $urandom_range(1023));
+        stimulus.plan_pulse(g, b + 20, b + 23, $urandom_range(1023));
+        stimulus.plan(b + 21, g, TYPE_TOT_START, 0);
+
+        // Random subsets, so each adder of the counters sees every count
+        for (int n = b + 24; n < b + 48; n++) begin
+          if ($urandom_range(1)) begin
+            stimulus.plan(n, g, $urandom_range(15, 5), $urandom_range(1023));
+          end
+        end
+
+        // A code in the last crossing before the clamp ends the pulse, so a
+        // second code is an orphan
+        stimulus.plan_pulse(g, b + 50, b + 66, $urandom_range(1023));
+        stimulus.plan(b + 68, g, TYPE_TOT_CODE, $urandom_range(1023));
+      end
+    end
+    wait_crossing(b + 70);
+    drain(4);
+    check_counters(0);
+
+    // Restarts until every channel has dropped one, at most four rounds, then
+    // two rounds on random subsets
+    for (int round = 0; round < 4; round++) begin
+      missing = 0;
+      for (int g = 0; g < CHANNELS; g++) begin
+        missing += (model.channel_events(g, 0) == 0);
+      end
+      if (missing > 0) begin
+        b = crossing + 4;
+        crowded_restart(b, 1'b0);
+        wait_crossing(b + 5);
+        drain(4);
+      end
+    end
+    for (int round = 0; round < 2; round++) begin
+      b = crossing + 4;
+      crowded_restart(b, 1'b1);
+      wait_crossing(b + 5);
+      drain(4);
+    end
+    check_counters(0);
+
+    // Every channel clamps in the same crossing, then a random subset
+    b = crossing + 4;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      sixteen_clamps(p, b);
+    end
+    for (int g = 0; g < CHANNELS; g++) begin
+      if ($urandom_range(1)) begin
+        stimulus.plan_pulse(g, b + 40, b + 56, -1);
+        stimulus.plan(b + 58, g, TYPE_TOT_CODE, $urandom_range(1023));
+      end
+    end
+    wait_crossing(b + 60);
+    drain(4);
+    check_counters(0);
+    partition_alias_sweep();
+
+    // Dense random pulses on every channel, so the drops depend on the order
+    // of every grant
+    for (int g = 0; g < CHANNELS; g++) begin
+      traffic_channel[g] = 1;
+      next_free[g]       = crossing + 4;
+    end
+    traffic_max_length = 3;
+    traffic_gap        = 0;
+    start_traffic();
+    wait_crossing(crossing + 120);
+    traffic_on = 0;
+    for (int g = 0; g < CHANNELS; g++) begin
+      traffic_channel[g] = 0;
+    end
+    drain(4);
+    check_counters(0);
+
+    for (int g = 0; g < CHANNELS; g++) begin
+      report.check(model.channel_events(g, 0) > 0 && model.channel_events(g, 1) > 0
+                   && model.channel_events(g, 2) > 0,
+                   $sformatf("channel %0d saw %0d drops, %0d clamps and %0d protocol errors, one of each planned",
+                             g, model.channel_events(g, 0), model.channel_events(g, 1), model.channel_events(g, 2)));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Settings over their whole ranges
+  // ---------------------------------------------------------------------------
+
+  // A value of 1 to bits bits, each width equally likely
+  function automatic int wide_value(int bits);
+    int width;
+    width = $urandom_range(bits, 1);
+    return $urandom_range((1 << width) - 1, 1 << (width - 1));
+  endfunction
+
+  // Every channel gets a full-range gain, offset, pedestal and threshold, then
+  // their complements, with ToT codes and ADC samples around them. Each
+  // channel is then disabled for one more round.
+  task automatic wide_settings();
+    int gain   [CHANNELS];
+    int offset [CHANNELS];
+    int b;
+
+    for (int round = 0; round < 4; round++) begin
+      stimulus.set_adc_rate(0, CHANNELS - 1, 0);
+      drain(2);
+      for (int g = 0; g < CHANNELS; g++) begin
+        int pedestal;
+        int threshold;
+        int enable;
+        pedestal  = setting_a[g][9:0] ^ 10'h3FF;
+        threshold = setting_a[g][25:16] ^ 10'h3FF;
+        enable    = 1;
+        case (round)
+          0: begin
+            gain[g]   = (g % 16 == 5) ? 4095 : (g % 16 == 6) ? 0 : wide_value(12);
+            offset[g] = (g % 16 == 5) ? 0 : $urandom_range(1023);
+            pedestal  = $urandom_range(1023);
+            threshold = wide_value(10);
+          end
+          1: begin
+            gain[g]   = gain[g] ^ 12'hFFF;
+            offset[g] = offset[g] ^ 10'h3FF;
+          end
+          default: begin
+            // Rounds 2 and 3 disable complementary halves of the channels. A
+            // low pedestal and threshold let most samples through, so only
+            // the enable stops them.
+            pedestal  = $urandom_range(400);
+            threshold = $urandom_range(200);
+            enable    = (round == 2) ? $urandom_range(1) : !setting_a[g][31];
+          end
+        endcase
+        setting_a[g]    = chan_a_value(enable, threshold, pedestal);
+        setting_b[g]    = chan_b_value(offset[g], gain[g]);
+        setting_kind[g] = 2;
+        set_chan_a(g, setting_a[g]);
+        if (round < 2) begin
+          set_chan_b(g, setting_b[g]);
+        end
+      end
+      wait_crossing(crossing + 2);
+      stimulus.set_adc_rate(0, CHANNELS - 1, 40);
+
+      // Each linearizer takes one channel per crossing in turn. The codes are
+      // just above the offset (energy below saturation), the largest code, at
+      // or below the offset, and anywhere.
+      b = crossing + 4;
+      for (int g = 0; g < CHANNELS; g++) begin
+        for (int k = 0; k < 4; k++) begin
+          int n;
+          int code;
+          int reach;
+          n     = b + (g % 8) + 8 * k;
+          reach = 65535 / ((gain[g] > 0) ? gain[g] : 1);
+          if (reach > 1023 - offset[g]) begin
+            reach = 1023 - offset[g];
+          end
+          case (k)
+            0:       code = offset[g] + $urandom_range(reach);
+            1:       code = 1023;
+            2:       code = $urandom_range(offset[g]);
+            default: code = $urandom_range(1023);
+          endcase
+          stimulus.plan_pulse(g, n, n + $urandom_range(4, 1), code);
+        end
+      end
+      wait_crossing(b + 40);
+    end
+    stimulus.set_adc_rate(0, CHANNELS - 1, 0);
+    drain(4);
+  endtask
+
+  // Every word of every channel is reserved for 4,100 crossings, 16 events per
+  // crossing in each partition, so PROTOCOL_ERRORS saturates at 0xFFFF
+  task automatic saturate_counters();
+    stimulus.set_adc_rate(0, CHANNELS - 1, 1);
+    stimulus.reserved_rate = 1000;
+    wait_crossing(crossing + 4100);
+    stimulus.reserved_rate = 0;
+    stimulus.set_adc_rate(0, CHANNELS - 1, 0);
+    wait_crossing(crossing + 4);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      report.check(model.protocol(p) == 16'hFFFF, $sformatf("partition %0d: the model counted %0d protocol errors",
+                                                           p, model.protocol(p)));
+      expect_read(part_address(p, OFFSET_PROTOCOL_ERRORS), 32'h0000_FFFF, 32'hFFFF_FFFF,
+                  $sformatf("PROTOCOL_ERRORS of partition %0d saturated", p));
+    end
+    for (int p = 0; p < PARTITIONS; p++) begin
+      reg_write_word(part_address(p, OFFSET_DROP_COUNT), 32'h0);
+      reg_write_word(part_address(p, OFFSET_PROTOCOL_ERRORS), 32'h0);
+      reg_write_word(part_address(p, OFFSET_CLAMP_COUNT), 32'h0);
+      model.clear_partition_counters(p);
+    end
+    check_counters(0);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1425,6 +1785,18 @@ module tpg_tb;
     expect_read(ADDR_STATUS, 32'h0000_0101, 32'hFFFF_FFFF, "STATUS after the ref reset");
     reg_write_word(ADDR_STATUS, 32'h0000_0100);
 
+    // Every TRIM bit both ways, then the reset value and a relock
+    reg_write_word(ADDR_PLL_CTRL, 32'h0000_5A01);
+    expect_read(ADDR_PLL_CTRL, 32'h0000_5A01, 32'hFFFF_FFFF, "PLL_CTRL with TRIM 0x5A");
+    reg_write_word(ADDR_PLL_CTRL, 32'h0000_A501);
+    expect_read(ADDR_PLL_CTRL, 32'h0000_A501, 32'hFFFF_FFFF, "PLL_CTRL with TRIM 0xA5");
+    reg_write_word(ADDR_PLL_CTRL, PLL_CTRL_RESET);
+    wait_domains("relock after the TRIM patterns");
+    core_reset_event();
+    core_window = 0;
+    expect_read(ADDR_STATUS, 32'h0000_0101, 32'hFFFF_FFFF, "STATUS after the TRIM patterns");
+    reg_write_word(ADDR_STATUS, 32'h0000_0100);
+
     // Traffic after relock
     reconfigure();
     start_counter();
@@ -1434,7 +1806,168 @@ module tpg_tb;
       stimulus.plan(b + 1, channel(p, 1), TYPE_ADC, 900);
     end
     wait_crossing(b + 20);
+
+    every_channel_events();
+    wide_settings();
+    saturate_counters();
     finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets against a register access
+  // ---------------------------------------------------------------------------
+
+  localparam int HIT_TARGET   = 0;
+  localparam int HIT_SC       = 1;
+  localparam int HIT_BOTH     = 2;
+  localparam int HIT_SC_FIRST = 3;
+
+  function automatic string domain_text(int target);
+    if (target == 0) begin
+      return "core";
+    end
+    return "ref";
+  endfunction
+
+  function automatic string hit_text(int combo);
+    case (combo)
+      HIT_TARGET: return "target";
+      HIT_SC:     return "sc";
+      HIT_BOTH:   return "target and sc";
+      default:    return "target and sc, sc released first,";
+    endcase
+  endfunction
+
+  // Length of a read of the core (target 0) or ref domain (target 1), in core cycles
+  task automatic access_span(input int target, input int spare, output int span);
+    logic [31:0] value;
+    int          ok;
+    real         begin_ns;
+    @(sc_drive_event);
+    begin_ns = $realtime;
+    reg_access(1'b0, (target == 0) ? chan_a_address(spare) : ADDR_PLL_CTRL, 32'h0, value, ok, 1'b1);
+    span = int'(($realtime - begin_ns) / core_half_ns) + 2;
+    report.note($sformatf("%s read takes %0d core cycles", domain_text(target), span));
+  endtask
+
+  // One reset combination at one core cycle of an access to the core or ref
+  // domain. The access in flight reads the target register, or writes it when
+  // the sc reset alone meets it. A second access follows in the first sc
+  // cycle after the sc reset, or after the target reset when it is alone.
+  task automatic transfer_reset(int target, int combo, int point, int spare);
+    logic [15:0] address;
+    logic [31:0] held;
+    logic [31:0] written;
+    logic [31:0] first_value;
+    logic [31:0] second_value;
+    logic [31:0] value;
+    logic [31:0] status;
+    int          first_ok;
+    int          second_ok;
+    int          first_refused;
+    int          second_refused;
+    bit          target_reset;
+    real         asserted_ns;
+    string       what;
+
+    address      = (target == 0) ? chan_a_address(spare) : ADDR_PLL_CTRL;
+    held         = (target == 0) ? (32'h8000_0100 | 32'(point)) : PLL_CTRL_RESET;
+    written      = (target == 0) ? (32'h8000_0200 | 32'(point)) : PLL_CTRL_RESET;
+    target_reset = (combo != HIT_SC);
+    what         = $sformatf("%s reset %0d core cycles into a %s access", hit_text(combo), point,
+                             domain_text(target));
+    if (target == 0 && (combo == HIT_TARGET || combo == HIT_SC)) begin
+      reg_write_word(address, held);
+    end
+
+    // Access in flight
+    first_ok    = 0;
+    first_value = '0;
+    @(sc_drive_event);
+    fork
+      begin
+        logic [31:0] data;
+        int          done;
+        reg_access(combo == HIT_SC, address, written, data, done, 1'b1);
+        first_value = data;
+        first_ok    = done;
+      end
+    join_none
+    #(0.5);
+    wait_cycles(point);
+    asserted_ns = $realtime;
+    assert_resets(target == 0 && target_reset, target == 1 && target_reset, combo != HIT_TARGET);
+    #(RESET_NS);
+
+    // Second access
+    if (combo == HIT_SC_FIRST) begin
+      sc_rst_n = 1'b1;
+      abandon  = 0;
+    end else begin
+      release_resets();
+    end
+    second_ok    = 0;
+    second_value = '0;
+    if (combo == HIT_SC) begin
+      @(sc_drive_event);
+      reg_access(1'b0, ADDR_ID, 32'h0, second_value, second_ok, 1'b1);
+      report.check(second_ok && second_value == CHIP_ID,
+                   $sformatf("%s: first ID read 0x%08h", what, second_value));
+    end else begin
+      if (combo != HIT_TARGET) begin
+        @(sc_drive_event);
+      end
+      reg_access(target == 0, address, (target == 0) ? (32'h8000_0300 | 32'(point)) : 32'h0,
+                 second_value, second_ok, combo != HIT_TARGET);
+      report.check(second_ok, $sformatf("%s: no reg_ack for the first access after the reset", what));
+    end
+    if (combo == HIT_SC_FIRST) begin
+      if (asserted_ns + 2.0 * RESET_NS > $realtime) begin
+        #(asserted_ns + 2.0 * RESET_NS - $realtime);
+      end
+      release_resets();
+    end
+    wait_domains(what);
+
+    // Outcome of each access
+    reg_read_word(ADDR_STATUS, status);
+    if (combo == HIT_SC) begin
+      report.check(status == 32'h0000_0001, $sformatf("%s: STATUS 0x%08h", what, status));
+      if (target == 0) begin
+        reg_read_word(address, value);
+        report.check(value == held || value == written,
+                     $sformatf("%s: CHAN_A 0x%08h after an abandoned write", what, value));
+        wait_sc(4);
+        expect_read(address, value, 32'hFFFF_FFFF, {what, ": CHAN_A some time after"});
+      end else begin
+        expect_read(address, PLL_CTRL_RESET, 32'hFFFF_FFFF, {what, ": PLL_CTRL"});
+      end
+    end else begin
+      first_refused = 0;
+      if (combo == HIT_TARGET) begin
+        report.check(first_ok && (first_value == held || first_value == 0),
+                     $sformatf("%s: the access in flight returned 0x%08h", what, first_value));
+        first_refused = (first_value == 0);
+      end
+      if (target == 0) begin
+        reg_read_word(address, value);
+        report.check(value == (32'h8000_0300 | 32'(point)) || value == 0,
+                     $sformatf("%s: CHAN_A 0x%08h after the reset", what, value));
+        second_refused = (value == 0);
+      end else begin
+        report.check(second_value == PLL_CTRL_RESET || second_value == 0,
+                     $sformatf("%s: PLL_CTRL read 0x%08h", what, second_value));
+        second_refused = (second_value == 0);
+      end
+      if (combo == HIT_SC_FIRST) begin
+        report.check(second_refused, $sformatf("%s: an access while the target was in reset was served", what));
+      end
+      report.check(status[9] == (first_refused | second_refused),
+                   $sformatf("%s: REFUSED is %0d, the accesses say %0d", what, status[9], first_refused | second_refused));
+      if (status[9]) begin
+        reg_write_word(ADDR_STATUS, 32'h0000_0200);
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1528,6 +2061,108 @@ module tpg_tb;
     start_counter();
     wait_crossing(crossing + 120);
     finish_run();
+
+    // Each reset alone at every cycle of a core and a ref access
+    spare = channel(1, 15);
+    for (int target = 0; target < 2; target++) begin
+      int span;
+      access_span(target, spare, span);
+      for (int point = 0; point < span; point += target + 1) begin
+        transfer_reset(target, HIT_TARGET, point, spare);
+        transfer_reset(target, HIT_SC, point, spare);
+      end
+    end
+
+    test_mode_section();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test mode
+  // ---------------------------------------------------------------------------
+
+  // In capture mode (test_mode 1, scan_en 0) clk_scan replaces every clock and
+  // each reset pin acts without its synchronizer. The clock gates are open in
+  // this mode, so the setting flops reload from the register bus every cycle.
+  // reg_wdata is held at 0, which keeps every channel disabled and every sum 0.
+  task automatic test_mode_section();
+    logic [31:0] value;
+    int          ok;
+    int          plain_cycles;
+    int          transfers_before;
+
+    // Every reset asserted while the clocks change over
+    @(sc_drive_event);
+    assert_resets(1'b1, 1'b1, 1'b1);
+    #(RESET_NS / 2.0);
+    test_mode = 1'b1;
+    scan_on   = 1;
+    fork
+      scan_clock();
+    join_none
+    #(RESET_NS);
+
+    // sc and ref released together, PLL_CTRL read in the first cycle
+    @(sc_drive_event);
+    sc_rst_n  = 1'b1;
+    ref_rst_n = 1'b1;
+    abandon   = 0;
+    reg_access(1'b0, ADDR_PLL_CTRL, 32'h0, value, ok, 1'b1);
+    report.check(ok && value == PLL_CTRL_RESET,
+                 $sformatf("test mode: PLL_CTRL read in the first cycle after the sc and ref resets: 0x%08h", value));
+    expect_read(ADDR_STATUS, 32'h0000_0002, 32'h0000_0306, "test mode: STATUS with the core in reset");
+
+    // An ID read raised with the release of an sc reset is as fast as any other
+    reg_access(1'b0, ADDR_ID, 32'h0, value, ok);
+    plain_cycles = access_cycles;
+    @(sc_drive_event);
+    abandon  = 1;
+    sc_rst_n = 1'b0;
+    #(RESET_NS);
+    @(sc_drive_event);
+    sc_rst_n = 1'b1;
+    abandon  = 0;
+    reg_access(1'b0, ADDR_ID, 32'h0, value, ok, 1'b1);
+    report.check(ok && value == CHIP_ID && access_cycles == plain_cycles,
+                 $sformatf("test mode: ID read with the sc reset release took %0d cycles, %0d otherwise (0x%08h)",
+                           access_cycles, plain_cycles, value));
+
+    // PLL_CTRL read three cycles after a ref reset alone
+    @(sc_drive_event);
+    ref_rst_n = 1'b0;
+    #(RESET_NS);
+    @(sc_drive_event);
+    ref_rst_n = 1'b1;
+    wait_sc(3);
+    reg_access(1'b0, ADDR_PLL_CTRL, 32'h0, value, ok, 1'b1);
+    report.check(ok && value == PLL_CTRL_RESET,
+                 $sformatf("test mode: PLL_CTRL read three cycles after the ref reset: 0x%08h", value));
+
+    // core reset released with the fe_first mark in the first word, then a
+    // core read once the sc domain has seen the release
+    do begin
+      @(core_drive_event);
+    end while (drive_phase != 1);
+    mark_align         = crossing + 1;
+    marks_on           = 1;
+    start_pending      = 1;
+    core_release_cycle = cycle + 1;
+    @(sc_drive_event);
+    wait_sc(3);
+    reg_access(1'b0, ADDR_CORE_STATUS, 32'h0, value, ok, 1'b1);
+    report.check(ok && value == 32'h0000_0001,
+                 $sformatf("test mode: CORE_STATUS three cycles after the core reset: 0x%08h", value));
+    report.check(running != 0, "test mode: the mark in the first word after the core reset did not start the counter");
+    expect_read(ADDR_STATUS, 32'h0000_0000, 32'h0000_0306, "test mode: STATUS with every domain running");
+
+    // Crossings on clk_scan
+    transfers_before = scoreboard.transfers;
+    wait_crossing(crossing + 40);
+    drain(8);
+    check_counters(0);
+    report.check(scoreboard.transfers - transfers_before >= 30,
+                 $sformatf("test mode: %0d crossings left", scoreboard.transfers - transfers_before));
+    $display("SUMMARY test mode: %0d crossings released, trg_* compared between edges %0d times",
+             scoreboard.transfers - transfers_before, stable_checks);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1630,6 +2265,16 @@ module tpg_tb;
         all_reset_checks($sformatf("all resets %0d cycles into a %s write", point, domain), spare);
         wait_sc(4);
         expect_read(chan_a_address(spare), 0, 32'hFFFF_FFFF, "CHAN_A some time after the resets");
+      end
+    end
+
+    // The target and sc resets together, released together or sc first, at
+    // every cycle of a core and a ref access
+    for (int target = 0; target < 2; target++) begin
+      access_span(target, spare, span);
+      for (int point = 0; point < span; point += target + 1) begin
+        transfer_reset(target, HIT_BOTH, point, spare);
+        transfer_reset(target, HIT_SC_FIRST, point, spare);
       end
     end
 
@@ -1788,10 +2433,15 @@ module tpg_tb;
       period_ns = 26.667;
     end
     core_half_ns = period_ns / 2.0;
-    watchdog_ns  = 2.0e6;
+    watchdog_ns  = 5.0e6;
 
     // Bench variables start defined, whatever the simulator fills in
     settled             = 0;
+    scan_on             = 0;
+    core_release_cycle  = -1;
+    early_valid         = 1'b0;
+    early_data          = '0;
+    stable_checks       = 0;
     cycle               = 0;
     drive_phase         = 1;
     crossing            = 0;

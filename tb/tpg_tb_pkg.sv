@@ -15,6 +15,9 @@ package tpg_tb_pkg;
   // Cycles after its ready edge by which a crossing must have left
   localparam int LEAVE_LIMIT = 40;
 
+  // Cycles after which the release of a plain crossing is certain
+  localparam int SETTLE_CYCLES = 32;
+
   // ---------------------------------------------------------------------------
   // Reporting
   // ---------------------------------------------------------------------------
@@ -178,6 +181,7 @@ package tpg_tb_pkg;
     int lost_undecided;
     int order_checks;
     int mismatches;
+    int exact_release;
 
     function new(tpg_model reference_model, tpg_report log);
       model               = reference_model;
@@ -196,6 +200,7 @@ package tpg_tb_pkg;
       lost_undecided      = 0;
       order_checks        = 0;
       mismatches          = 0;
+      exact_release       = 0;
     endfunction
 
     function string word_text(logic [119:0] word);
@@ -311,6 +316,23 @@ package tpg_tb_pkg;
       advance_oldest();
     endfunction
 
+    // Nothing has left for a while, and the occupant and every open crossing
+    // before it carry no pulse and completed long ago. The FIFO and the
+    // staging buffers then hold the oldest crossings in order, and every one
+    // of them has had all eight release reads.
+    function int release_settled(int occupant, int at_edge);
+      if (last_transfer_edge + SETTLE_CYCLES > at_edge) begin
+        return 0;
+      end
+      for (int k = oldest_open; k <= occupant; k++) begin
+        if (model.state(k) == XING_STORED
+            && (model.starts_at(model.slot(k)) != 0 || model.ready_edge(k) + SETTLE_CYCLES > at_edge)) begin
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
     // Ring-full decision at the even-SRAM base write of each crossing
     function void base_write(int at_edge);
       int number;
@@ -350,7 +372,7 @@ package tpg_tb_pkg;
         model.set_state(number, XING_LOST);
         lost_total++;
         lost_counted++;
-      end else begin
+      end else if (exact_release == 0 || !release_settled(occupant, at_edge)) begin
         model.set_state(number, XING_UNDECIDED);
       end
     endfunction
