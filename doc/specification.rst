@@ -597,3 +597,43 @@ are unreachable there), and the partition's state machines, which are reduced
 to accepted starts and their corrections. The message model has one partition,
 because two partitions passed 43.6 million states in 10 minutes without
 finishing.
+
+9.2 Testbench
+-------------
+
+The top-level testbench drives the ports only and checks ``trg_*``, the
+register port and the counters against a reference model written from this
+specification. Each run is selected by ``+test`` and ends with a watchdog.
+The runs are listed in the following table.
+
+=============  ===========================================================================
+ run            content
+=============  ===========================================================================
+ workload       sustained load with ToT pulses spread over both halves of every partition;
+                prints ``cycles_per_crossing`` and the window that gives the power activity
+ latency        isolated crossings and pulses; prints the plain and ToT latency
+ max_tot        the sustained maximum ToT rate with ``trg_ready`` low in bursts of the
+                serializer's longest ready-low time
+ restart        channels that start again while their pulse is held; drop counters
+ clamp          clamps with late codes, and orphan codes after a core reset
+ one_half       a ToT load confined to one half of a partition
+ overflow       ``trg_ready`` held low until the ring is full, with starts in the lost
+                crossings and their corrections on all eight SRAMs
+ registers      the register map, colliding accesses, full-range channel settings,
+                events on every channel with the counters read back, and accesses
+                during loss of lock
+ reset_each     each reset alone in mid-traffic at the minimum length, at every cycle of
+                a transfer between clocks, with an access in the first cycle after it
+                ends, and a test-mode segment on ``scan_clk``
+ reset_all      all resets together from a random state, and the sc and target resets
+                together at every cycle of a transfer
+ enable         channels disabled and enabled again during live pulses
+ fe_first       crossing marks before, at and away from tag 0 of each turn
+=============  ===========================================================================
+
+A build with ``NUM_LIN`` = 1 runs 16 simultaneous clamps (``clamp16``) and the
+clamp run as the make target ``sim-numlin1``. The sign-off run of the
+testbench at commit 75c1f33 gave 2.0 cycles per crossing, a plain latency of
+9 cycles and a ToT latency of 13 cycles. Its mutant check caught 29 of 30
+mutants and 19 of 20 in control logic, and the runs cover 100% of the RTL's
+lines and 99.5% of its branches.
