@@ -51,8 +51,17 @@ set_timing_derate -late  1.05 -net_delay
 # Port environment
 # -----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
-set_load 0.010 [get_ports *]
+# A timing view leaves the clock port without a driving cell, because
+# write_timing_model would add that cell's delay to every arc of the model.
+if {[info exists ::timing_view] && $::timing_view} {
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+}
+# The supply ports are left out: after the clock tree is built, a load on
+# them crashes the timer.
+set_load 0.010 [all_inputs]
+set_load 0.010 [all_outputs]
 
 # -----------------------------------------------------------------------------
 # Port budgets

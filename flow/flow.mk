@@ -3,20 +3,25 @@
 # Implementation flow targets for both levels
 # -----------------------------------------------------------------------------
 
-# Each stage writes its database under build/flow/LEVEL, so make restarts the
-# flow from the first stage whose script, input or settings changed.
-# Synthesis is ORFS's own. The later stages are the team's Tcl scripts, run
-# through ORFS's run target so that they see the platform and level settings.
+# Each stage writes its database under build/flow/LEVEL. Synthesis is ORFS's
+# own. The later stages are the team's Tcl scripts, run through ORFS's run
+# target so that they see the platform and level settings.
 
 FLOW_VIEWS = build/flow/views
 SRAM_LEF   = $(FLOW_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
 
 PART_SYNTH_NETLIST = build/flow/tpg_part/1_2_yosys.v
 PART_PLACED_ODB    = build/flow/tpg_part/3_place.odb
+PART_FINAL_ODB     = build/flow/tpg_part/6_final.odb
+PART_FINAL_GDS     = build/flow/tpg_part/6_final.gds
 PART_ABSTRACT      = build/flow/tpg_part/tpg_part.lef
 TOP_SYNTH_NETLIST  = build/flow/tpg_top/1_2_yosys.v
 TOP_PLACED_ODB     = build/flow/tpg_top/3_place.odb
 TOP_EARLY_INPUT    = $(TOP_SYNTH_NETLIST)
+
+# The partition is synthesized from the files of its sign-off design list
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+PART_RTL     = $(call design_files,designs/tpg_part.json)
 
 flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/$(1)/config.mk \
@@ -34,24 +39,49 @@ check_floorplan = CHECK_LEVEL=$(1) CHECK_ODB=$(2) CHECK_SETTINGS="$(3)" \
 	openroad -no_init -exit -threads 2 scripts/check_floorplan.tcl
 
 # -----------------------------------------------------------------------------
+# Stage stamps
+# -----------------------------------------------------------------------------
+
+# A fresh checkout gives every source a new date, while build/ survives. Each
+# stage therefore depends on a stamp of its own inputs, which is rewritten only
+# when their names or contents change. The stamp rules always run, and make
+# then compares the stamp's date with the stage's database.
+input_hash = scripts/input_hash.sh $@
+
+.PHONY: FORCE
+FORCE:
+
+STAGES = floorplan place cts grt route fill final
+.NOTINTERMEDIATE: $(foreach stage,$(STAGES),build/flow/%/$(stage).stamp)
+
+# -----------------------------------------------------------------------------
 # Run-time SRAM views
 # -----------------------------------------------------------------------------
 
-$(SRAM_LEF): flow/common/sram_views.tcl
+$(FLOW_VIEWS)/sram_views.stamp: FORCE
+	$(input_hash) flow/common/sram_views.tcl
+
+$(SRAM_LEF): $(FLOW_VIEWS)/sram_views.stamp
 	tclsh flow/common/sram_views.tcl $(FLOW_VIEWS)
 
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
 
+build/flow/tpg_part/synth.stamp: FORCE
+	$(input_hash) $(PART_RTL) designs/tpg_part.json constraints/tpg_part.sdc flow/tpg_part/config.mk
+
+build/flow/tpg_top/synth.stamp: FORCE
+	$(input_hash) $(sort $(wildcard rtl/*.sv)) constraints/tpg_top.sdc flow/tpg_top/config.mk \
+	  flow/tpg_top/synth_canonicalize.tcl views/tpg_pll.lef $(sort $(wildcard views/tpg_pll_*.lib))
+
 # ORFS tracks the sources but not the settings, so its results are removed
 # first and every change here synthesizes afresh.
-$(PART_SYNTH_NETLIST): $(wildcard rtl/*.sv) constraints/tpg_part.sdc flow/tpg_part/config.mk
+$(PART_SYNTH_NETLIST): build/flow/tpg_part/synth.stamp
 	rm -f build/flow/tpg_part/1_1_yosys_canonicalize.rtlil $@
 	$(call flow_orfs,tpg_part) $@
 
-$(TOP_SYNTH_NETLIST): $(wildcard rtl/*.sv) constraints/tpg_top.sdc flow/tpg_top/config.mk \
-		flow/tpg_top/synth_canonicalize.tcl $(SRAM_LEF) views/tpg_pll.lef $(wildcard views/tpg_pll_*.lib)
+$(TOP_SYNTH_NETLIST): build/flow/tpg_top/synth.stamp $(SRAM_LEF)
 	rm -f build/flow/tpg_top/1_1_yosys_canonicalize.rtlil $@
 	$(call flow_orfs,tpg_top) $@
 
@@ -62,45 +92,126 @@ $(TOP_SYNTH_NETLIST): $(wildcard rtl/*.sv) constraints/tpg_top.sdc flow/tpg_top/
 # The top places the partitions from their abstract
 build/flow/tpg_top/2_floorplan.odb: $(PART_ABSTRACT)
 
-build/flow/%/2_floorplan.odb: build/flow/%/1_2_yosys.v flow/common/floorplan.tcl flow/common/scan_replace.tcl \
-		flow/%/floorplan.tcl flow/%/pdn.tcl $(FLOW_COMMON) flow/%/config.mk
+build/flow/%/floorplan.stamp: FORCE
+	$(input_hash) flow/common/floorplan.tcl flow/common/scan_replace.tcl \
+	  flow/$*/floorplan.tcl flow/$*/pdn.tcl $(FLOW_COMMON) flow/$*/config.mk
+
+build/flow/%/2_floorplan.odb: build/flow/%/1_2_yosys.v build/flow/%/floorplan.stamp
 	$(call flow_stage,$*,floorplan,2_floorplan)
 
 # -----------------------------------------------------------------------------
 # Placement and scan stitching
 # -----------------------------------------------------------------------------
 
-build/flow/%/3_place.odb: build/flow/%/2_floorplan.odb flow/common/place.tcl flow/common/scan_stitch.tcl \
-		$(FLOW_COMMON) flow/%/config.mk constraints/%_scan.sdc
+build/flow/%/place.stamp: FORCE
+	$(input_hash) flow/common/place.tcl flow/common/scan_stitch.tcl \
+	  $(FLOW_COMMON) flow/$*/config.mk constraints/$*_scan.sdc
+
+build/flow/%/3_place.odb: build/flow/%/2_floorplan.odb build/flow/%/place.stamp
 	$(call flow_stage,$*,place,3_place)
 
 # -----------------------------------------------------------------------------
-# Partition abstract for the top
+# Clock tree and timing repair
 # -----------------------------------------------------------------------------
 
-# Written from the placed partition, so the top can start before the partition
-# is routed. Each corner is written in a session of its own.
-PART_ABSTRACT_STAGE = 3_place
+build/flow/%/cts.stamp: FORCE
+	$(input_hash) flow/common/cts.tcl flow/common/report.tcl $(FLOW_COMMON) flow/$*/config.mk
 
-$(PART_ABSTRACT): build/flow/tpg_part/$(PART_ABSTRACT_STAGE).odb flow/common/abstract.tcl
-	$(call flow_stage,tpg_part,abstract,abstract_slow) ABSTRACT_STAGE=$(PART_ABSTRACT_STAGE) ABSTRACT_CORNER=slow
+build/flow/%/4_cts.odb: build/flow/%/3_place.odb build/flow/%/cts.stamp
+	$(call flow_stage,$*,cts,4_cts)
+
+# -----------------------------------------------------------------------------
+# Global route, repair and antennas
+# -----------------------------------------------------------------------------
+
+build/flow/%/grt.stamp: FORCE
+	$(input_hash) flow/common/grt.tcl flow/common/report.tcl $(FLOW_COMMON) flow/$*/config.mk \
+	  $(wildcard flow/$*/pre_grt.tcl)
+
+build/flow/%/5_1_grt.odb: build/flow/%/4_cts.odb build/flow/%/grt.stamp
+	$(call flow_stage,$*,grt,5_1_grt)
+
+# -----------------------------------------------------------------------------
+# Detailed route
+# -----------------------------------------------------------------------------
+
+build/flow/%/route.stamp: FORCE
+	$(input_hash) flow/common/route.tcl $(FLOW_COMMON) flow/$*/config.mk $(wildcard flow/$*/pre_grt.tcl)
+
+build/flow/%/5_2_route.odb: build/flow/%/5_1_grt.odb build/flow/%/route.stamp
+	$(call flow_stage,$*,route,5_2_route)
+
+# -----------------------------------------------------------------------------
+# Fill, final database and GDS
+# -----------------------------------------------------------------------------
+
+# The fill stage also repairs slew and capacitance on the extracted wires and
+# routes the repaired nets again, so it reads the routing hook too. Its
+# database has no target of its own, and make would delete it as an
+# intermediate file.
+.NOTINTERMEDIATE: build/flow/%/5_3_fill.odb
+
+build/flow/%/fill.stamp: FORCE
+	$(input_hash) flow/common/fill.tcl $(FLOW_COMMON) flow/$*/config.mk $(wildcard flow/$*/pre_grt.tcl)
+
+build/flow/%/5_3_fill.odb: build/flow/%/5_2_route.odb build/flow/%/fill.stamp
+	$(call flow_stage,$*,fill,5_3_fill)
+
+build/flow/%/final.stamp: FORCE
+	$(input_hash) flow/common/final.tcl flow/common/report.tcl $(FLOW_COMMON) flow/$*/config.mk
+
+build/flow/%/6_final.odb: build/flow/%/5_3_fill.odb build/flow/%/final.stamp
+	$(call flow_stage,$*,final,6_final)
+
+# The platform's KLayout setup finds the LEFs relative to the DEF, so the GDS
+# is streamed from the DEF in the results folder, where its vias resolve.
+build/flow/%/6_final.gds: build/flow/%/6_final.odb
+	rm -f build/flow/$*/6_1_merged.gds $@
+	$(call flow_orfs,$*) do-gds
+
+# -----------------------------------------------------------------------------
+# Partition abstract and timing views
+# -----------------------------------------------------------------------------
+
+# Written from the routed partition once it exists, else from the placed one,
+# so the top can start before the partition is routed. The stage's database
+# is hashed with the scripts, so a change of stage writes the views again.
+# Each corner is written in a session of its own.
+PART_ABSTRACT_STAGE ?= $(if $(wildcard $(PART_FINAL_ODB)),6_final,3_place)
+
+build/flow/tpg_part/abstract.stamp: FORCE
+	$(input_hash) flow/common/abstract.tcl flow/tpg_part/config.mk \
+	  constraints/tpg_part.sdc constraints/tpg_part_scan.sdc build/flow/tpg_part/$(PART_ABSTRACT_STAGE).odb
+
+$(PART_ABSTRACT): build/flow/tpg_part/$(PART_ABSTRACT_STAGE).odb build/flow/tpg_part/abstract.stamp
 	$(call flow_stage,tpg_part,abstract,abstract_fast) ABSTRACT_STAGE=$(PART_ABSTRACT_STAGE) ABSTRACT_CORNER=fast
 	$(call flow_stage,tpg_part,abstract,abstract_typical) ABSTRACT_STAGE=$(PART_ABSTRACT_STAGE) ABSTRACT_CORNER=typical
+	$(call flow_stage,tpg_part,abstract,abstract_slow) ABSTRACT_STAGE=$(PART_ABSTRACT_STAGE) ABSTRACT_CORNER=slow
 
 # -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: part-synth part-floorplan part-place part-abstract top-synth top-floorplan top-place
+.PHONY: part-synth part-floorplan part-place part-cts part-grt part-route part-final part-gds
+.PHONY: part-abstract part-views top-synth top-floorplan top-place
 .PHONY: check-floorplan check-floorplan-bad check-flow-bad
 
 part-synth:     $(PART_SYNTH_NETLIST)
 part-floorplan: build/flow/tpg_part/2_floorplan.odb
 part-place:     $(PART_PLACED_ODB)
+part-cts:       build/flow/tpg_part/4_cts.odb
+part-grt:       build/flow/tpg_part/5_1_grt.odb
+part-route:     build/flow/tpg_part/5_2_route.odb
+part-final:     $(PART_FINAL_ODB)
+part-gds:       $(PART_FINAL_GDS)
 part-abstract:  $(PART_ABSTRACT)
 top-synth:      $(TOP_SYNTH_NETLIST)
 top-floorplan:  build/flow/tpg_top/2_floorplan.odb
 top-place:      $(TOP_PLACED_ODB)
+
+# Routed partition with its hand-off views
+part-views: $(PART_FINAL_GDS)
+	$(MAKE) --no-print-directory part-abstract PART_ABSTRACT_STAGE=6_final
 
 check-floorplan: $(PART_PLACED_ODB) $(TOP_PLACED_ODB)
 	$(call check_floorplan,tpg_part,$(PART_PLACED_ODB),flow/tpg_part/config.mk)

@@ -4,9 +4,9 @@
    Partition clock tree, first run
    ---------------------------------------------------------------------------
 
-==========================
-tpg_part clock tree, run 1
-==========================
+=====================================
+tpg_part-cts-1: clock tree and repair
+=====================================
 
 The clock tree was built on the placed partition (3_place.odb, WNS +0.57 ns
 at ss with ideal clocks) with ``make part-cts NUM_CORES=8``. The SDC was read

@@ -4,9 +4,9 @@
    Partition global route, first run
    ---------------------------------------------------------------------------
 
-============================
-tpg_part global route, run 1
-============================
+=========================================
+tpg_part-grt-1: global route, slew misses
+=========================================
 
 Global route ran on 4_cts.odb with the first layer adjustments (0.30, 0.25,
 0.20 and 0.15 on met1 to met4), then electrical repair, timing repair and

@@ -4,9 +4,9 @@
    Partition global route, second run, stopped by GRT-0183
    ---------------------------------------------------------------------------
 
-============================
-tpg_part global route, run 2
-============================
+======================================
+tpg_part-grt-2: global route, GRT-0183
+======================================
 
 This run had the new layer adjustments (0.45, 0.30, 0.10 and 0.10) and the
 second electrical repair. The first global route finished without overflow,

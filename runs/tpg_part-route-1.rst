@@ -4,9 +4,9 @@
    Partition detailed route, first run, stopped
    ---------------------------------------------------------------------------
 
-==============================
-tpg_part detailed route, run 1
-==============================
+=========================================
+tpg_part-route-1: detailed route, stopped
+=========================================
 
 Detailed route started from the database of global route run 1, with 8
 threads and seed 42. It was stopped by hand after three iterations and 22
@@ -34,14 +34,18 @@ met1 to met3.
 The figures of the global route for each set are listed in the following
 table.
 
-===========================  ===================  ===================  ===================
- figure                       0.30/0.25/0.20/0.15  0.60/0.45/0.20/0.15  0.45/0.30/0.10/0.10
-===========================  ===================  ===================  ===================
- met1 demand (capacity)       19,433 (29,075)      --                   15,758 (22,248)
- met3 demand (capacity)       15,984 (28,558)      --                   19,682 (32,408)
- overflow                     0                    not finished         0
- detailed-route violations    7,153 after 3 iter.  --                   4,015 after 3 iter.
-===========================  ===================  ===================  ===================
+===========================  =====================  =====================  =====================
+ figure                       0.30/0.25/0.20/0.15    0.60/0.45/0.20/0.15    0.45/0.30/0.10/0.10
+===========================  =====================  =====================  =====================
+ met1 demand (capacity)       19,433 (29,075)        --                     15,758 (22,248)
+ met3 demand (capacity)       15,984 (28,558)        --                     19,682 (32,408)
+ overflow                     0                      not finished           0
+ detailed-route violations    7,153 after 3 iter.    --                     4,015 after 3 iter.
+ global route run time        12 s                   over 30 min            27 s
+===========================  =====================  =====================  =====================
+
+The detailed-route figure of the third set is from run route-2, on the
+database of global route run 3.
 
 The third set went into the partition's global-route hook. Its detailed
 route is run route-2.

@@ -78,3 +78,14 @@ reason = "with two linearizers, linearizer h serves cells 2h and 2h+1, so the hi
 what   = "unread_input"
 names  = ["cfg_wdata[30]", "cfg_wdata[29]", "cfg_wdata[28]", "cfg_wdata[27]", "cfg_wdata[26]", "cfg_wdata[15]", "cfg_wdata[14]", "cfg_wdata[13]", "cfg_wdata[12]"]
 reason = "no register of the map stores these bits"
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+
+# The top's bench takes period_ns as the ref_clk period and runs the core
+# clock at half of it. Every run of the partition's bench list therefore gets
+# the reference period that puts clk at 13.333 ns, ahead of the period that
+# the command appends.
+[power]
+workload = "+period_ns=26.667 +test=workload"

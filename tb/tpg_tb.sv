@@ -285,7 +285,9 @@ module tpg_tb;
         else report.fail($sformatf("trg_valid or trg_data changed at edge %0d before the transfer", at_edge));
     end
 
-    if (trg_valid === 1'b1 && trg_ready === 1'b1 && core_reset_seen == 0) begin
+    // Outputs before the first reset has acted come from the random start
+    // state and are not judged
+    if (settled != 0 && trg_valid === 1'b1 && trg_ready === 1'b1 && core_reset_seen == 0) begin
       scoreboard.transfer(at_edge, trg_data);
     end else if (trg_valid !== 1'b0 && trg_valid !== 1'b1 && running != 0) begin
       report.fail($sformatf("trg_valid unknown at edge %0d", at_edge));

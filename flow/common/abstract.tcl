@@ -22,14 +22,26 @@ foreach lib $libs {
 }
 regexp {__([A-Za-z0-9_]+)\.lib$} [lindex $libs 0] -> corner_name
 
-# Clock only. The top brings its own port environment, and a driving cell
-# here would be counted into every arc of the model.
-create_clock -name clk_core -period 13.333 [get_ports clk]
-if {[llength [get_cells -quiet -hierarchical -filter "ref_name =~ *clkbuf*"]] > 0} {
-  set_propagated_clock [all_clocks]
-}
+# Parasitics
+# The routed partition has its extracted parasitics, an earlier stage only
+# the placement estimate.
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set routed [expr {$stage eq "6_final"}]
+if {$routed} {
+  read_spef $results/6_final_$corner.spef
+} else {
+  estimate_parasitics -placement
+}
+
+# Constraints
+# The partition's own SDC, read with timing_view set so that the clock port has
+# no driving cell: write_timing_model would count its delay into every arc.
+# Port delays and derates are set aside by the command itself.
+set ::clock_tree_built [expr {[regexp {^[0-3]_} $stage] ? 0 : 1}]
+set ::timing_view 1
+read_sdc $::env(SDC_FILE)
+read_sdc $::env(SCAN_SDC_FILE)
+set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name ${level}_$corner_name $results/${level}_$corner_name.lib
 if {$corner eq "slow"} {

@@ -33,6 +33,15 @@ repair_design
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
+
+# Setup repair on the legal placement, where a level asks for it. At the top
+# the electrical repair strings the core reset into a chain of buffers that
+# misses recovery by about 1 ns; this repair breaks up its worst part.
+if {$::env(PLACE_REPAIR_SETUP)} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+  detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 

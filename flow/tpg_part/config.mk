@@ -13,13 +13,16 @@ KIT_LIB_DIR  = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 export DESIGN_NAME     = tpg_part
 export DESIGN_NICKNAME = tpg_part
 export PLATFORM        = sky130hd
-export NUM_CORES       = 6
+export NUM_CORES       = 8
 
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
 
-export VERILOG_FILES         ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+# The files of the partition's sign-off design list, and no others
+PART_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/designs/tpg_part.json)
+
+export VERILOG_FILES         ?= $(addprefix $(PROJECT_DIR)/,$(PART_FILES))
 export SDC_FILE               = $(PROJECT_DIR)/constraints/tpg_part.sdc
 export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_HIERARCHICAL     = 1
@@ -66,7 +69,31 @@ export SCAN_GROUPS     = clk
 # Placement
 # -----------------------------------------------------------------------------
 
+export PLACE_REPAIR_SETUP                 = 0
 export PLACE_DENSITY                      = 0.62
 export GPL_TIMING_DRIVEN                  = 1
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+
+# -----------------------------------------------------------------------------
+# Clock tree and timing repair
+# -----------------------------------------------------------------------------
+
+export CTS_NO_INSERTION_DELAY = 0
+export SETUP_SLACK_MARGIN     = 0.05
+export HOLD_SLACK_MARGIN      = 0.05
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+export MIN_CLK_ROUTING_LAYER = met3
+export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/tpg_part/pre_grt.tcl
+export DIODE_CELL            = sky130_fd_sc_hd__diode_2
+export ANTENNA_ITERATIONS    = 5
+export ANTENNA_RATIO_MARGIN  = 30
+
+# The detailed router's result depends on its thread count and seed, so both
+# are fixed for a repeatable layout.
+export ROUTE_THREADS         = 8
+export ROUTE_SEED            = 42
