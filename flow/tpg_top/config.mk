@@ -17,7 +17,7 @@ SRAM         = sky130_sram_1kbyte_1rw1r_32x256_8
 export DESIGN_NAME     = tpg_top
 export DESIGN_NICKNAME = tpg_top
 export PLATFORM        = sky130hd
-export NUM_CORES       = 6
+export NUM_CORES       = 8
 
 # -----------------------------------------------------------------------------
 # Macro views
@@ -99,7 +99,31 @@ export SCAN_GROUPS     = u_core_clock_mux u_ref_clock_mux+u_sc_clock_mux
 # Timing-driven placement stops here in the resizer's rebuffering of the core
 # reset net (RSZ-2008, wire step options empty), so the top is placed for
 # wire length and repaired afterwards.
+export PLACE_REPAIR_SETUP                 = 1
 export PLACE_DENSITY                      = 0.55
 export GPL_TIMING_DRIVEN                  = 0
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+
+# -----------------------------------------------------------------------------
+# Clock tree and timing repair
+# -----------------------------------------------------------------------------
+
+export CTS_NO_INSERTION_DELAY = 1
+export SETUP_SLACK_MARGIN     = 0.05
+export HOLD_SLACK_MARGIN      = 0.05
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+export MIN_CLK_ROUTING_LAYER = met3
+export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/tpg_top/pre_grt.tcl
+export DIODE_CELL            = sky130_fd_sc_hd__diode_2
+export ANTENNA_ITERATIONS    = 5
+export ANTENNA_RATIO_MARGIN  = 30
+
+# The detailed router's result depends on its thread count and seed, so both
+# are fixed for a repeatable layout.
+export ROUTE_THREADS         = 8
+export ROUTE_SEED            = 42
