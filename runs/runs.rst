@@ -23,6 +23,14 @@ The runs are listed in the following table.
 =====================  ========  ==========  ==========  ===========  ==========  =========  ======================
  tpg_part-synth-1       part      synthesis   n/a         n/a          n/a         n/a        83,948 (cells)
  tpg_part-place-1       part      placement   +0.573      0.000        -0.065      n/a        100,988, 56%
+ tpg_part-cts-1         part      clock tree  +0.499      0.000        +0.065      n/a        109,406, 60%
+ tpg_part-grt-1         part      global rt.  +0.146      0.000        +0.077      0          110,388, 61%
+ tpg_part-route-1       part      det. route  stopped at 7,153 router violations after 3 iterations  110,388, 61%
+ tpg_part-grt-2         part      global rt.  failed (GRT-0183 on a clock net's rule)               n/a
+ tpg_part-grt-3         part      global rt.  +0.121      0.000        +0.076      0          111,185, 61%
+ tpg_part-route-2       part      det. route  +0.258      0.000        +0.063      0          111,323, 61%
+ tpg_part-fill-1        part      fill        failed (DRT-1010 after extraction in one session)  n/a
+ tpg_part-fill-2        part      GDS         +0.257      0.000        +0.063      0          111,358, 61%
  tpg_top-place-1        top       placement   -4.391      -1580.7      -0.503      n/a        not recorded
  tpg_top-place-2        top       placement   -5.459      -1666.9      -0.499      n/a        2,597,447, 63%
  tpg_top-place-3        top       placement   -1.860      -242.6       -0.512      n/a        2,599,088, 63%
@@ -34,6 +42,10 @@ The runs are listed in the following table.
  tpg_top-place-9        top       placement   -8.346      -1138.7      -0.527      n/a        2,618,829, 64%
  tpg_top-place-9 (ABC)  top       placement   -2.602      -344.0       -0.496      n/a        2,609,231, 64%
  tpg_top-place-10       top       placement   -1.073      -47.6        -0.502      n/a        2,608,622, 64%
+ tpg_top-cts-1          top       clock tree  +0.110      0.000        -0.011      n/a        2,626,623, 64%
+ tpg_top-grt-1          top       global rt.  failed with congestion                 9,748      n/a
 =====================  ========  ==========  ==========  ===========  ==========  =========  ======================
 
-No run has reached detailed routing at the top, so no DRC count is listed.
+The partition's detailed routes end with 0 router violations, and its
+sign-off DRC found 0 markers (``tpg_part-signoff-2``). No run has reached
+detailed routing at the top.
