@@ -11,9 +11,10 @@ OpenRAM SRAMs and the PLL macro.
 
 ![Placed top level: tracker green, release yellow, RMW engines cyan, core registers magenta, output FIFO red](runs/tpg_top-place-10.png)
 
-The design is not signed off. No level has been through the whole sign-off
-yet, the top has not been routed, and the RTL is not frozen. Every known miss
-stands in `signoff/pending` with its figure.
+The design is not signed off. The routed partition passes every layout,
+deck and timing check of the sign-off, the top has been placed but not
+routed, and the RTL is not frozen. Every known miss stands in
+`signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -26,17 +27,18 @@ estimates.
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, placed partition | 13.333 ns, WNS no worse than -0.67 ns | +0.573 ns | tpg_part-place-1 |
+| core clock, routed partition (sign-off, ss) | 13.333 ns | setup +0.257 ns, hold +0.053 ns at ff | tpg_part-signoff-2 |
 | core clock, placed top | 13.333 ns, WNS no worse than -0.67 ns | -1.073 ns placed (reset tree recovery), +0.084 ns after a setup repair of the placed database | tpg_top-place-10 |
 | crossings | 2 core cycles each | 2.0000 cycles | bench run workload |
 | plain latency | 12 cycles | 9 cycles | bench run latency |
 | ToT latency | 16 cycles | 13 cycles | bench run latency |
 | partition cells | about 15,000 | 9,619 (NUM_LIN 2) | tpg_part-synth-1 |
 | top cells | about 14,000 | 23,679 (ABC delay mapping), 16,873 with the adder map | tpg_top-place-10, tpg_top-place-9 |
-| partition utilization | 54% | 52% at the floorplan, 56% placed | tpg_part-place-1 |
+| partition utilization | 54% | 52% at the floorplan, 61.3% routed with clock tree, hold buffers and diodes | tpg_part-place-1, tpg_part-signoff-2 |
 | channels between partitions | 20 um | 20 um | floorplan check |
 | clock insertion | 6.0 ns | not measured | |
-| digital IR drop | 2% top, 1% partition | not measured | |
-| DRC, LVS, antennas | clean | not run on the top | |
+| digital IR drop | 2% top, 1% partition | partition 0.008%, top not measured | tpg_part-signoff-2 |
+| DRC, LVS, antennas | clean | partition clean, top not routed | tpg_part-signoff-2 |
 
 ## Building
 
