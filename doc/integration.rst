@@ -12,7 +12,10 @@ Malindi-TPG integration notes
 =================
 
 Each level is delivered as GDS, LEF, Liberty (slow, typical and fast),
-gate-level netlist, SPEF and SDC, built by ``make views``. The PLL is delivered
+gate-level netlist, SPEF and SDC. ``make part-views`` builds the partition's
+views from its routed database under ``build/flow/tpg_part``, each Liberty in a
+session with its corner alone. The top's views are not built yet, because the
+top has not been routed. The PLL is delivered
 as an abstract (LEF), Liberty for the three corners and a behavioral model.
 The PLL views are written from the analog team's figures and are estimates
 until the analog team delivers its own. The behavioral model locks 256
