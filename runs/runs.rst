@@ -31,6 +31,7 @@ The runs are listed in the following table.
  tpg_part-route-2       part      det. route  +0.258      0.000        +0.063      0          111,323, 61%
  tpg_part-fill-1        part      fill        failed (DRT-1010 after extraction in one session)  n/a
  tpg_part-fill-2        part      GDS         +0.257      0.000        +0.063      0          111,358, 61%
+ tpg_part-signoff-3     part      sign-off    +0.257      0.000        +0.053      0          108,339 (cells)
  tpg_top-place-1        top       placement   -4.391      -1580.7      -0.503      n/a        not recorded
  tpg_top-place-2        top       placement   -5.459      -1666.9      -0.499      n/a        2,597,447, 63%
  tpg_top-place-3        top       placement   -1.860      -242.6       -0.512      n/a        2,599,088, 63%
@@ -44,8 +45,11 @@ The runs are listed in the following table.
  tpg_top-place-10       top       placement   -1.073      -47.6        -0.502      n/a        2,608,622, 64%
  tpg_top-cts-1          top       clock tree  +0.110      0.000        -0.011      n/a        2,626,623, 64%
  tpg_top-grt-1          top       global rt.  failed with congestion                 9,748      n/a
+ tpg_top-place-11       top       placement   +0.116      0.000        -0.739      n/a        2,609,416, 64%
 =====================  ========  ==========  ==========  ===========  ==========  =========  ======================
 
 The partition's detailed routes end with 0 router violations, and its
-sign-off DRC found 0 markers (``tpg_part-signoff-2``). No run has reached
-detailed routing at the top.
+sign-off DRC found 0 markers (``tpg_part-signoff-3``). No run has reached
+detailed routing at the top. ``signoff.csv`` is written by the sign-off
+command's ``--record`` option and holds the figures that later runs are
+compared with.

@@ -9,17 +9,18 @@ with their crossing tag. The core runs at 75 MHz from an on-chip PLL. The top
 level `tpg_top` holds four hardened partitions `tpg_part`, eight 256 x 32
 OpenRAM SRAMs and the PLL macro.
 
-![Placed top level: tracker green, release yellow, RMW engines cyan, core registers magenta, output FIFO red](runs/tpg_top-place-10.png)
+![Placed top level: tracker green, release yellow, RMW engines cyan, core registers magenta, output FIFO red](runs/tpg_top-place-11.png)
 
-The design is not signed off. The routed partition passes every layout,
-deck and timing check of the sign-off, the top has been placed but not
-routed, and the RTL is not frozen. Every known miss stands in
-`signoff/pending` with its figure.
+The design is not signed off. The partition `tpg_part` gives SIGNOFF PASS
+(run `tpg_part-signoff-3`), but it misses the 54% utilization target, which
+the sign-off does not judge. The top has been placed but not routed, and the
+RTL is not frozen. Every known miss stands in `signoff/pending` with its
+figure.
 
 ## Targets and results
 
 The figures come from the runs named in the last column, recorded in
-`runs/runs.rst`, at commit b4af088. Timing is at ss with 5% OCV before
+`runs/runs.rst`; the top placement and the partition sign-off figures come from the build of commit eb79520. Timing is at ss with 5% OCV before
 the clock tree, with ideal clocks and placement parasitics. Top figures rest
 on the partition abstract and the SRAM's typical-only Liberty, so they are
 estimates.
@@ -27,18 +28,18 @@ estimates.
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, placed partition | 13.333 ns, WNS no worse than -0.67 ns | +0.573 ns | tpg_part-place-1 |
-| core clock, routed partition (sign-off, ss) | 13.333 ns | setup +0.257 ns, hold +0.053 ns at ff | tpg_part-signoff-2 |
-| core clock, placed top | 13.333 ns, WNS no worse than -0.67 ns | -1.073 ns placed (reset tree recovery), +0.084 ns after a setup repair of the placed database | tpg_top-place-10 |
+| core clock, routed partition (sign-off, ss) | 13.333 ns | setup +0.257 ns, hold +0.053 ns at ff | tpg_part-signoff-3 |
+| core clock, placed top | 13.333 ns, WNS no worse than -0.67 ns | +0.116 ns (func +0.120, shift and capture +6.555) | tpg_top-place-11 |
 | crossings | 2 core cycles each | 2.0000 cycles | bench run workload |
 | plain latency | 12 cycles | 9 cycles | bench run latency |
 | ToT latency | 16 cycles | 13 cycles | bench run latency |
 | partition cells | about 15,000 | 9,619 (NUM_LIN 2) | tpg_part-synth-1 |
 | top cells | about 14,000 | 23,679 (ABC delay mapping), 16,873 with the adder map | tpg_top-place-10, tpg_top-place-9 |
-| partition utilization | 54% | 52% at the floorplan, 61.3% routed with clock tree, hold buffers and diodes | tpg_part-place-1, tpg_part-signoff-2 |
+| partition utilization | 54% | 52% at the floorplan, 61.3% routed with clock tree, hold buffers and diodes | tpg_part-place-1, tpg_part-signoff-3 |
 | channels between partitions | 20 um | 20 um | floorplan check |
 | clock insertion | 6.0 ns | not measured | |
 | digital IR drop | 2% top, 1% partition | partition 0.008%, top not measured | tpg_part-signoff-2 |
-| DRC, LVS, antennas | clean | partition clean, top not routed | tpg_part-signoff-2 |
+| DRC, LVS, antennas | clean | partition clean, top not routed | tpg_part-signoff-3 |
 
 ## Building
 
