@@ -9,7 +9,7 @@ BUILD        := build
 THREADS      ?= 8
 export THREADS
 
-.PHONY: all check ci-test model sim sim-numlin1 clean
+.PHONY: all check ci-test model sim sim-numlin1 signoff clean
 
 all: check
 
@@ -43,6 +43,18 @@ check-early-top: top-synth
 	signoff run signoff/tpg_top.toml --early $(TOP_EARLY_INPUT) --out $(BUILD)/signoff/ci-top-early
 
 check: ci-test
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+# Every level from its sources to GDS, the sign-off command on each, then the
+# project's own checks of the final netlists. A stage that cannot be built
+# stops it.
+signoff: part-views top-gds
+	signoff run signoff/tpg_part.toml --out $(BUILD)/signoff/tpg_part
+	signoff run signoff/tpg_top.toml --out $(BUILD)/signoff/tpg_top
+	$(MAKE) check-scan-shift check-scan-shift-bad check-reset-x check-reset-x-bad
 
 clean:
 	rm -rf $(BUILD)/*

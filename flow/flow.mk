@@ -194,6 +194,7 @@ $(PART_ABSTRACT): build/flow/tpg_part/$(PART_ABSTRACT_STAGE).odb build/flow/tpg_
 
 .PHONY: part-synth part-floorplan part-place part-cts part-grt part-route part-final part-gds
 .PHONY: part-abstract part-views top-synth top-floorplan top-place
+.PHONY: top-cts top-grt top-route top-final top-gds
 .PHONY: check-floorplan check-floorplan-bad check-flow-bad
 
 part-synth:     $(PART_SYNTH_NETLIST)
@@ -208,6 +209,11 @@ part-abstract:  $(PART_ABSTRACT)
 top-synth:      $(TOP_SYNTH_NETLIST)
 top-floorplan:  build/flow/tpg_top/2_floorplan.odb
 top-place:      $(TOP_PLACED_ODB)
+top-cts:        build/flow/tpg_top/4_cts.odb
+top-grt:        build/flow/tpg_top/5_1_grt.odb
+top-route:      build/flow/tpg_top/5_2_route.odb
+top-final:      build/flow/tpg_top/6_final.odb
+top-gds:        build/flow/tpg_top/6_final.gds
 
 # Routed partition with its hand-off views
 part-views: $(PART_FINAL_GDS)

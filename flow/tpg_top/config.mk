@@ -28,6 +28,11 @@ export NUM_CORES       = 8
 export ADDITIONAL_LEFS = $(RUN_VIEWS)/$(SRAM).lef $(VIEWS)/tpg_pll.lef $(PARTITION)/tpg_part.lef
 export ADDITIONAL_LIBS = $(RUN_VIEWS)/$(SRAM)_TT_1p8V_25C.lib $(VIEWS)/tpg_pll_tt_025C_1v80.lib
 
+# The GDS merges the kit's SRAM and the routed partition. The PLL stays a
+# black box, which the analog team fills.
+export ADDITIONAL_GDS  = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds $(PARTITION)/6_final.gds
+export GDS_ALLOW_EMPTY = tpg_pll
+
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
