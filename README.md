@@ -20,9 +20,10 @@ figure.
 ## Targets and results
 
 The figures come from the runs named in the last column, recorded in
-`runs/runs.rst`; the top placement and the partition sign-off figures come from the build of commit eb79520. Timing is at ss with 5% OCV before
-the clock tree, with ideal clocks and placement parasitics. Top figures rest
-on the partition abstract and the SRAM's typical-only Liberty, so they are
+`runs/runs.rst`; the top placement and the partition sign-off figures come from the build of commit eb79520. Timing is at ss with 5% OCV; placement
+figures use ideal clocks and placement parasitics, the partition's sign-off
+figures its clock tree and extracted parasitics. Top figures rest on the
+partition abstract and the SRAM's typical-only Liberty, so they are
 estimates.
 
 | target | limit | measured | run |
@@ -55,6 +56,8 @@ test it.
 | `make model` | the Murphi models of the SRAM ring (Debian package rumur) |
 | `make part-place`, `make top-place` | each level's flow through placement |
 | `make part-views` | the routed partition, its GDS and its timing views |
+| `make top-cts` .. `make top-gds` | the top's later stages; its global route fails with congestion for now |
+| `make signoff` | both levels to GDS, the sign-off command on each and the project's own checks; it stops at the top's global route for now |
 | `make check-scan-shift`, `make check-reset-x` | the project's scan shift and four-state reset simulations of the final netlists |
 
 ## Documents
