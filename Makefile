@@ -39,7 +39,7 @@ check-numlin1: sim-numlin1
 check-early-part: part-place
 	signoff run signoff/tpg_part.toml --early $(PART_PLACED_ODB) --out $(BUILD)/signoff/ci-part-early
 
-check-early-top: top-synth
+check-early-top: top-place
 	signoff run signoff/tpg_top.toml --early $(TOP_EARLY_INPUT) --out $(BUILD)/signoff/ci-top-early
 
 check: ci-test

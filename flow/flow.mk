@@ -17,7 +17,7 @@ PART_FINAL_GDS     = build/flow/tpg_part/6_final.gds
 PART_ABSTRACT      = build/flow/tpg_part/tpg_part.lef
 TOP_SYNTH_NETLIST  = build/flow/tpg_top/1_2_yosys.v
 TOP_PLACED_ODB     = build/flow/tpg_top/3_place.odb
-TOP_EARLY_INPUT    = $(TOP_SYNTH_NETLIST)
+TOP_EARLY_INPUT    = $(TOP_PLACED_ODB)
 
 # The partition is synthesized from the files of its sign-off design list
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
