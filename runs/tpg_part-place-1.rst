@@ -37,7 +37,10 @@ figures are listed in the following table.
                             8 s, placement 53 s
 =========================  ===========================
 
-The hold figure uses ideal clocks and is repaired after the clock tree. The
+The placed layout is in ``tpg_part-placed.png`` (linearizers green, ToT state
+machines yellow, lanes cyan, configuration registers magenta, cell sums red,
+input register dark green beside the front-end pins at the south-west). The
+hold figure uses ideal clocks and is repaired after the clock tree. The
 worst setup path runs through the linearizer's partial products (E3 to E4).
 The placed database feeds the partition abstract of the top and the early
 sign-off in CI.
