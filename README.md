@@ -20,10 +20,11 @@ figure.
 ## Targets and results
 
 The figures come from the runs named in the last column, recorded in
-`runs/runs.rst`; the top placement and the partition sign-off figures come from the build of commit eb79520. Timing is at ss with 5% OCV; placement
-figures use ideal clocks and placement parasitics, the partition's sign-off
-figures its clock tree and extracted parasitics. Top figures rest on the
-partition abstract and the SRAM's typical-only Liberty, so they are
+`runs/runs.rst`. The top placement and the partition sign-off figures come
+from the build of commit eb79520. Timing is at ss with 5% OCV. Placement
+figures use ideal clocks and placement parasitics, and the partition's
+sign-off figures its clock tree and extracted parasitics. Top figures rest on
+the partition abstract and the SRAM's typical-only Liberty, so they are
 estimates.
 
 | target | limit | measured | run |
@@ -39,7 +40,7 @@ estimates.
 | partition utilization | 54% | 52% at the floorplan, 61.3% routed with clock tree, hold buffers and diodes | tpg_part-place-1, tpg_part-signoff-3 |
 | channels between partitions | 20 um | 20 um | floorplan check |
 | clock insertion | 6.0 ns | not measured | |
-| digital IR drop | 2% top, 1% partition | partition 0.008%, top not measured | tpg_part-signoff-2 |
+| digital IR drop | 2% top, 1% partition | partition 0.008%, top not measured | tpg_part-signoff-2, tpg_part-signoff-3 |
 | DRC, LVS, antennas | clean | partition clean, top not routed | tpg_part-signoff-3 |
 
 ## Building
