@@ -45,6 +45,7 @@ The runs are listed in the following table.
  tpg_top-place-10       top       placement   -1.073      -47.6        -0.502      n/a        2,608,622, 64%
  tpg_top-cts-1          top       clock tree  +0.110      0.000        -0.011      n/a        2,626,623, 64%
  tpg_top-grt-1          top       global rt.  failed with congestion                 9,748      n/a
+ tpg_top-grt-2          top       global rt.  failed with congestion                 47,612     n/a
  tpg_top-place-11       top       placement   +0.116      0.000        -0.739      n/a        2,609,416, 64%
 =====================  ========  ==========  ==========  ===========  ==========  =========  ======================
 

@@ -1,15 +1,11 @@
 # -----------------------------------------------------------------------------
 # pre_grt.tcl
-# Top routing layers and capacity
+# Top routing layers
 # -----------------------------------------------------------------------------
 
-# met1 and met2 keep tracks for pin access around the SRAMs' and partitions'
-# pins, as in the partition. met5 carries the supply straps and long signals.
-set_global_routing_layer_adjustment met1 0.30
-set_global_routing_layer_adjustment met2 0.25
-set_global_routing_layer_adjustment met3 0.20
-set_global_routing_layer_adjustment met4 0.15
-set_global_routing_layer_adjustment met5 0.15
-
+# The top routes on met1 to met5 with the layers' full capacity. Reserving
+# 15 to 30% of it, as the partition does, raised the global route's overflow
+# from 9,748 to 47,612 edges, so no adjustment is set until the congestion
+# around the south-west partition is resolved in the floorplan.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
