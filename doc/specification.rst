@@ -637,3 +637,10 @@ testbench at commit 75c1f33 gave 2.0 cycles per crossing, a plain latency of
 9 cycles and a ToT latency of 13 cycles. Its mutant check caught 29 of 30
 mutants and 19 of 20 in control logic, and the runs cover 100% of the RTL's
 lines and 99.5% of its branches.
+
+Draws of other mutant seeds (2 to 5) leave survivors that no test of the
+specified behaviour reaches, such as tracker-error paths that never occur in
+operation and counter bits above 16,384 events. One survivor of seed 4 is a
+real weakness of the testbench: a mutant of the release logic that frees a
+row one edge before its last release read is not caught, because the
+scoreboard has no cycle-exact model of the release queue.
