@@ -54,7 +54,7 @@ check: ci-test
 signoff: part-views top-gds
 	signoff run signoff/tpg_part.toml --out $(BUILD)/signoff/tpg_part
 	signoff run signoff/tpg_top.toml --out $(BUILD)/signoff/tpg_top
-	$(MAKE) check-scan-shift check-scan-shift-bad check-reset-x check-reset-x-bad
+	$(MAKE) check-floorplan-final check-scan-shift check-scan-shift-bad check-reset-x check-reset-x-bad
 
 clean:
 	rm -rf $(BUILD)/*

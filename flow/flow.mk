@@ -195,7 +195,7 @@ $(PART_ABSTRACT): build/flow/tpg_part/$(PART_ABSTRACT_STAGE).odb build/flow/tpg_
 .PHONY: part-synth part-floorplan part-place part-cts part-grt part-route part-final part-gds
 .PHONY: part-abstract part-views top-synth top-floorplan top-place
 .PHONY: top-cts top-grt top-route top-final top-gds
-.PHONY: check-floorplan check-floorplan-bad check-flow-bad
+.PHONY: check-floorplan check-floorplan-final check-floorplan-bad check-flow-bad
 
 part-synth:     $(PART_SYNTH_NETLIST)
 part-floorplan: build/flow/tpg_part/2_floorplan.odb
@@ -222,6 +222,11 @@ part-views: $(PART_FINAL_GDS)
 check-floorplan: $(PART_PLACED_ODB) $(TOP_PLACED_ODB)
 	$(call check_floorplan,tpg_part,$(PART_PLACED_ODB),flow/tpg_part/config.mk)
 	$(call check_floorplan,tpg_top,$(TOP_PLACED_ODB),flow/tpg_top/config.mk)
+
+# The same rules on the final layouts, for make signoff
+check-floorplan-final: $(PART_FINAL_ODB) build/flow/tpg_top/6_final.odb
+	$(call check_floorplan,tpg_part,$(PART_FINAL_ODB),flow/tpg_part/config.mk)
+	$(call check_floorplan,tpg_top,build/flow/tpg_top/6_final.odb,flow/tpg_top/config.mk)
 
 # Each bad case passes only when its check reports the fault.
 check-floorplan-bad: $(PART_PLACED_ODB)
