@@ -37,7 +37,7 @@ estimates.
 | ToT latency | 16 cycles | 13 cycles | bench run latency |
 | partition cells | about 15,000 | 9,619 (NUM_LIN 2) | tpg_part-synth-1 |
 | top cells | about 14,000 | 23,679 (ABC delay mapping), 16,873 with the adder map | tpg_top-place-10, tpg_top-place-9 |
-| partition utilization | 54% | 52% at the floorplan, 61.3% routed with clock tree, hold buffers and diodes | tpg_part-place-1, tpg_part-signoff-3 |
+| partition utilization | 54% | 52% at the floorplan, 61.3% routed with clock tree, hold buffers and diodes (check-floorplan-final fails) | tpg_part-place-1, tpg_part-signoff-3 |
 | channels between partitions | 20 um | 20 um | floorplan check |
 | clock insertion | 6.0 ns | not measured | |
 | digital IR drop | 2% top, 1% partition | partition 0.008%, top not measured | tpg_part-signoff-2, tpg_part-signoff-3 |
