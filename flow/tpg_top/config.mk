@@ -112,17 +112,20 @@ export SCAN_GROUPS     = u_core_clock_mux u_ref_clock_mux+u_sc_clock_mux
 # Timing-driven placement stops here in the resizer's rebuffering of the core
 # reset net (RSZ-2008, wire step options empty), so the top is placed for
 # wire length and repaired afterwards.
+# The repair steps add about 60% to the synthesized cell area, mostly
+# buffers on long nets in the north band, where a target density of 0.55
+# left 50 um tiles at up to 79% after placement and 87% after global route.
+# A lower target and one site of padding on each side leave room for them.
 export PLACE_REPAIR_SETUP                 = 1
-export PLACE_DENSITY                      = 0.55
+export PLACE_DENSITY                      = 0.45
 export GPL_TIMING_DRIVEN                  = 0
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
-export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
 # -----------------------------------------------------------------------------
 # Clock tree and timing repair
 # -----------------------------------------------------------------------------
 
-export CTS_NO_INSERTION_DELAY = 1
 export SETUP_SLACK_MARGIN     = 0.05
 export HOLD_SLACK_MARGIN      = 0.05
 

@@ -3,9 +3,12 @@
 # Top routing layers
 # -----------------------------------------------------------------------------
 
-# The top routes on met1 to met5 with the layers' full capacity. Reserving
-# 15 to 30% of it, as the partition does, raised the global route's overflow
-# from 9,748 to 47,612 edges, so no adjustment is set until the congestion
-# around the south-west partition is resolved in the floorplan.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Part of met1 is kept for pin access. With its full capacity counted, 44%
+# of the wire went on met1 and the detailed route stopped at 88,133
+# violations, two thirds of them met1 shorts in the densest logic. A quarter
+# of met1 and a tenth of met2 left 326 overflowing edges at the mouths of the
+# stack channels, so met2 keeps its full capacity.
+set_global_routing_layer_adjustment met1 0.20
