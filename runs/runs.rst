@@ -61,12 +61,22 @@ The runs are listed in the following table.
  tpg_top-route-1        top       global rt.  -1.442      -27.848      +0.043      0          2,663,808, 65%
  tpg_top-route-1        top       det. route  stopped at 88,133 router violations after 2 iterations  2,663,808, 65%
  tpg_top-signoff-1      top       sign-off    no final database; gatesim registers run failed    n/a
+ tpg_top-place-17       top       placement   +0.035      0.000        -0.714      n/a        2,631,444, 64%
+ tpg_top-grt-6          top       global rt.  failed with congestion                 326        n/a
+ tpg_top-route-2        top       clock tree  -0.264      -0.525       +0.046      n/a        2,654,279, 65%
+ tpg_top-route-2        top       global rt.  -0.469      -4.189       -0.173      0          2,683,062, 65%
+ tpg_top-route-2        top       det. route  stopped at 1,315 router violations, 12 iterations       2,683,062, 65%
+ tpg_top-place-18       top       global rt.  -0.510      -5.605       -0.050      0          2,683,552, 60%
+ tpg_top-place-18       top       det. route  stopped at 6,821 router violations, 4 iterations        2,683,552, 60%
 =====================  ========  ==========  ==========  ===========  ==========  =========  ======================
 
 The partition's detailed routes end with 0 router violations, and its
 sign-off DRC found 0 markers (``tpg_part-signoff-3``). The overflow of
 ``tpg_top-place-12`` to ``-15`` is that of a short global route of five
 iterations (``tpg_top-grt-3``, ``tpg_top-place-16``), and their hold figures
-use ideal clocks. ``signoff.csv`` is written by the sign-off
+use ideal clocks. ``tpg_top-grt-6`` is the first global route of
+placement 17, with a quarter of met1 and a tenth of met2 kept, and is
+recorded in ``tpg_top-route-2``. ``tpg_top-place-18`` is a scratch run on a
+taller outline. ``signoff.csv`` is written by the sign-off
 command's ``--record`` option and holds the figures that later runs are
 compared with.
