@@ -74,8 +74,12 @@ export SCAN_SDC_FILE  = $(PROJECT_DIR)/constraints/tpg_top_scan.sdc
 # Floorplan
 # -----------------------------------------------------------------------------
 
+# The outline of the first floorplan was 3,520 x 1,175 um. Its detailed route
+# kept most violations in the north band, where the global route used 88% of
+# the horizontal tracks; 100 um more height adds tracks there only, since the
+# stacks, partitions and inner SRAM row keep their places.
 export DIE_WIDTH      = 3520
-export DIE_HEIGHT     = 1175
+export DIE_HEIGHT     = 1275
 export CORE_MARGIN_X  = 2.76
 export CORE_MARGIN_Y  = 2.72
 export INPUT_STRIP    = 25
@@ -115,9 +119,10 @@ export SCAN_GROUPS     = u_core_clock_mux u_ref_clock_mux+u_sc_clock_mux
 # The repair steps add about 60% to the synthesized cell area, mostly
 # buffers on long nets in the north band, where a target density of 0.55
 # left 50 um tiles at up to 79% after placement and 87% after global route.
-# A lower target and one site of padding on each side leave room for them.
+# A lower target and one site of padding on each side leave room for them,
+# and the target of 0.40 spreads the logic over the taller north band.
 export PLACE_REPAIR_SETUP                 = 1
-export PLACE_DENSITY                      = 0.45
+export PLACE_DENSITY                      = 0.40
 export GPL_TIMING_DRIVEN                  = 0
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
@@ -140,6 +145,7 @@ export ANTENNA_ITERATIONS    = 5
 export ANTENNA_RATIO_MARGIN  = 30
 
 # The detailed router's result depends on its thread count and seed, so both
-# are fixed for a repeatable layout.
-export ROUTE_THREADS         = 8
+# are fixed for a repeatable layout. The top's route is the longest stage and
+# runs alone, so it takes twelve of the machine's fifteen cores.
+export ROUTE_THREADS         = 12
 export ROUTE_SEED            = 42
