@@ -160,11 +160,16 @@ build/flow/%/5_2_route.odb: build/flow/%/5_1_grt.odb build/flow/%/route.stamp
 # intermediate file.
 .NOTINTERMEDIATE: build/flow/%/5_3_fill.odb
 
+# A level may bring its own fill stage, as the top does for its timing repair
+# on the routed wires.
+fill_script = $(firstword $(wildcard flow/$(1)/fill.tcl) flow/common/fill.tcl)
+
 build/flow/%/fill.stamp: FORCE
-	$(input_hash) flow/common/fill.tcl $(FLOW_COMMON) flow/$*/config.mk $(wildcard flow/$*/pre_grt.tcl)
+	$(input_hash) flow/common/fill.tcl flow/common/routed_repair.tcl $(wildcard flow/$*/fill.tcl) \
+	  $(FLOW_COMMON) flow/$*/config.mk $(wildcard flow/$*/pre_grt.tcl)
 
 build/flow/%/5_3_fill.odb: build/flow/%/5_2_route.odb build/flow/%/fill.stamp
-	$(call flow_stage,$*,fill,5_3_fill)
+	$(call flow_orfs,$*) run RUN_SCRIPT=$(call fill_script,$*) RUN_LOG_NAME_STEM=5_3_fill
 
 build/flow/%/final.stamp: FORCE
 	$(input_hash) flow/common/final.tcl flow/common/report.tcl $(FLOW_COMMON) flow/$*/config.mk

@@ -1,0 +1,102 @@
+# -----------------------------------------------------------------------------
+# routed_repair.tcl
+# Parasitics, change tracking and incremental route for repairs on routed wires
+# -----------------------------------------------------------------------------
+
+# The fill stage and the top's timing repair after it source this file. Both
+# read extracted parasitics, let the resizer change cells, and route again
+# only the nets of the cells that changed.
+
+# Extraction drops the router's patches from the database that it runs on,
+# and detailed route then stops on the damaged wires (DRT-1010), so it runs
+# in a session of its own on the routed database. The SPEF of each corner is
+# written as STEM_slow.spef and STEM_fast.spef in the results folder and read
+# back here.
+proc read_routed_parasitics {odb stem} {
+  global results level
+  set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+  set extraction "read_db $odb\n"
+  foreach {corner rules} {slow max fast min} {
+    append extraction "extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre\n"
+    append extraction "write_spef $results/${stem}_$corner.spef\n"
+  }
+  exec openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) << $extraction >@ stdout 2>@ stderr
+  file delete -force $level.totCap
+  foreach corner {slow fast} {
+    read_spef -corner $corner $results/${stem}_$corner.spef
+  }
+}
+
+# Master of every instance, to find afterwards the cells that a repair
+# resized or added
+proc cell_masters {} {
+  global block
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+proc changed_cells {masters} {
+  global block
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+# Only the changed cells may move, and only their nets are routed again. The
+# nets routed again can break the antenna ratio afresh, so the antenna rounds
+# of the route stage follow. STEM names the reports and the router's log.
+proc reroute_changed {changed stem} {
+  global block reports results
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+
+  global_route -start_incremental
+  detailed_placement
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/${stem}_congestion.rpt
+
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  set_thread_count $::env(ROUTE_THREADS)
+  set route_args [list \
+    -output_drc  $reports/${stem}_drc.rpt \
+    -output_maze $results/maze_$stem.log \
+    -or_seed     $::env(ROUTE_SEED) \
+    -droute_end_iter 64 \
+    -verbose 1]
+  detailed_route {*}$route_args
+
+  set round 0
+  while {[check_antennas] && $round < 3} {
+    incr round
+    puts "$stem: antenna round $round"
+    repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+    detailed_route {*}$route_args
+  }
+  check_antennas -report_file $reports/${stem}_antennas.rpt
+  if {![design_is_routed]} {
+    error "$stem: some nets are not routed after the repair"
+  }
+}
