@@ -32,22 +32,10 @@ read_routed_parasitics $stage_input 5_3_routed
 # repair_design works on the parasitics read above (EST-0027 says so). Only
 # the cells that it resizes or adds may move, and only their nets are routed
 # again.
-set masters [cell_masters]
-repair_design -slew_margin 10 -cap_margin 10 -verbose
-set changed [changed_cells $masters]
-puts "fill: [llength $changed] cells resized or added on routed wires"
-if {[llength $changed] > 0} {
-  reroute_changed $changed 5_3_fill
-}
+repair_routed 5_3_fill {repair_design -slew_margin 10 -cap_margin 10 -verbose}
 
 # -----------------------------------------------------------------------------
 # Filler cells
 # -----------------------------------------------------------------------------
 
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
-report_design_area
-
-source flow/common/checks.tcl
-write_db $results/5_3_fill.odb
+fill_and_write

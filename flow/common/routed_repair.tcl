@@ -4,8 +4,8 @@
 # -----------------------------------------------------------------------------
 
 # The fill stage and the top's timing repair after it source this file. Both
-# read extracted parasitics, let the resizer change cells, and route again
-# only the nets of the cells that changed.
+# read extracted parasitics, let the resizer change cells, route again only
+# the nets of the cells that changed, and end with filler cells.
 
 # Extraction drops the router's patches from the database that it runs on,
 # and detailed route then stops on the damaged wires (DRT-1010), so it runs
@@ -99,4 +99,27 @@ proc reroute_changed {changed stem} {
   if {![design_is_routed]} {
     error "$stem: some nets are not routed after the repair"
   }
+}
+
+# Runs SCRIPT, a repair, at the global level and routes again the nets of the
+# cells that it resized or added
+proc repair_routed {stem script} {
+  set masters [cell_masters]
+  uplevel #0 $script
+  set changed [changed_cells $masters]
+  puts "$stem: [llength $changed] cells resized or added on routed wires"
+  if {[llength $changed] > 0} {
+    reroute_changed $changed $stem
+  }
+}
+
+# Filler cells, the flow's checks and the fill stage's database
+proc fill_and_write {} {
+  global results
+  filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
+  global_connect
+  report_design_area
+  uplevel #0 source flow/common/checks.tcl
+  write_db $results/5_3_fill.odb
 }

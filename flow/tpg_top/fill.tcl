@@ -17,19 +17,8 @@ source flow/common/fill.tcl
 remove_fillers
 read_routed_parasitics $results/5_3_fill.odb 5_3_eco
 
-set masters [cell_masters]
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
-repair_timing -hold  -hold_margin  $::env(HOLD_SLACK_MARGIN) -verbose
-set changed [changed_cells $masters]
-puts "eco: [llength $changed] cells resized or added on routed wires"
-if {[llength $changed] > 0} {
-  reroute_changed $changed 5_3_eco
+repair_routed 5_3_eco {
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+  repair_timing -hold  -hold_margin  $::env(HOLD_SLACK_MARGIN) -verbose
 }
-
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
-report_design_area
-
-source flow/common/checks.tcl
-write_db $results/5_3_fill.odb
+fill_and_write
