@@ -145,7 +145,8 @@ build/flow/%/5_1_grt.odb: build/flow/%/4_cts.odb build/flow/%/grt.stamp
 # -----------------------------------------------------------------------------
 
 build/flow/%/route.stamp: FORCE
-	$(input_hash) flow/common/route.tcl $(FLOW_COMMON) flow/$*/config.mk $(wildcard flow/$*/pre_grt.tcl)
+	$(input_hash) flow/common/route.tcl flow/common/routed_repair.tcl $(FLOW_COMMON) flow/$*/config.mk \
+	  $(wildcard flow/$*/pre_grt.tcl)
 
 build/flow/%/5_2_route.odb: build/flow/%/5_1_grt.odb build/flow/%/route.stamp
 	$(call flow_stage,$*,route,5_2_route)

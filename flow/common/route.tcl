@@ -19,36 +19,12 @@ if {![grt::have_routes]} {
 }
 
 # -----------------------------------------------------------------------------
-# Detailed route
+# Detailed route and antennas
 # -----------------------------------------------------------------------------
 
-set route_args [list \
-  -output_drc  $reports/5_2_route_drc.rpt \
-  -output_maze $results/maze.log \
-  -or_seed     $::env(ROUTE_SEED) \
-  -droute_end_iter 64 \
-  -verbose 1]
-detailed_route {*}$route_args
-
-# -----------------------------------------------------------------------------
-# Antennas left on the final wires
-# -----------------------------------------------------------------------------
-
-# Each round adds diodes where the routed wires still break the ratio, and
-# routes again around them.
-set round 0
-while {[check_antennas] && $round < 3} {
-  incr round
-  puts "route: antenna round $round"
-  repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $reports/5_2_route_antennas.rpt
+source flow/common/routed_repair.tcl
+route_detailed 5_2_route
 global_connect
-
-if {![design_is_routed]} {
-  error "route: some nets are not routed"
-}
 
 # -----------------------------------------------------------------------------
 # Database

@@ -1,11 +1,13 @@
 # -----------------------------------------------------------------------------
 # routed_repair.tcl
-# Parasitics, change tracking and incremental route for repairs on routed wires
+# Detailed route, and the parasitics, change tracking and incremental route
+# of repairs on routed wires
 # -----------------------------------------------------------------------------
 
-# The fill stage and the top's timing repair after it source this file. Both
-# read extracted parasitics, let the resizer change cells, route again only
-# the nets of the cells that changed, and end with filler cells.
+# The route stage sources this file for its detailed route. The fill stage
+# and the top's timing repair after it read extracted parasitics, let the
+# resizer change cells, route again only the nets of the cells that changed,
+# and end with filler cells.
 
 # Extraction drops the router's patches from the database that it runs on,
 # and detailed route then stops on the damaged wires (DRT-1010), so it runs
@@ -52,7 +54,7 @@ proc changed_cells {masters} {
 
 # Only the changed cells may move, and only their nets are routed again. The
 # nets routed again can break the antenna ratio afresh, so the antenna rounds
-# of the route stage follow. STEM names the reports and the router's log.
+# of the route stage follow.
 proc reroute_changed {changed stem} {
   global block reports results
   set locked {}
@@ -79,6 +81,19 @@ proc reroute_changed {changed stem} {
     $inst setPlacementStatus PLACED
   }
 
+  route_detailed $stem
+}
+
+# Detailed route of every net that lacks its wires, then up to three antenna
+# rounds, each of which adds diodes where the routed wires break the ratio
+# and routes again around them. Before routing, the global route's antenna
+# repair keeps a margin of ANTENNA_RATIO_MARGIN percent, because the router's
+# wires run longer and lower than its estimate. On routed wires the margin is
+# ROUTE_ANTENNA_RATIO_MARGIN where a level sets it: each diode added there
+# moves cells and breaks wires that the next route has to mend. STEM names the
+# reports and the router's log.
+proc route_detailed {stem} {
+  global reports results
   set_thread_count $::env(ROUTE_THREADS)
   set route_args [list \
     -output_drc  $reports/${stem}_drc.rpt \
@@ -88,16 +103,20 @@ proc reroute_changed {changed stem} {
     -verbose 1]
   detailed_route {*}$route_args
 
+  set margin $::env(ANTENNA_RATIO_MARGIN)
+  if {[info exists ::env(ROUTE_ANTENNA_RATIO_MARGIN)]} {
+    set margin $::env(ROUTE_ANTENNA_RATIO_MARGIN)
+  }
   set round 0
   while {[check_antennas] && $round < 3} {
     incr round
     puts "$stem: antenna round $round"
-    repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+    repair_antennas $::env(DIODE_CELL) -ratio_margin $margin
     detailed_route {*}$route_args
   }
   check_antennas -report_file $reports/${stem}_antennas.rpt
   if {![design_is_routed]} {
-    error "$stem: some nets are not routed after the repair"
+    error "$stem: some nets are not routed"
   }
 }
 

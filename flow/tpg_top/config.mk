@@ -94,6 +94,12 @@ export STACK_CHANNEL  = 100
 export STACK_RAISE    = 25
 export PART_CHANNEL   = 20
 export PLL_HALO       = 20
+
+# Cells stay 2 um clear of the PLL's keep-out, as of every other macro. The
+# route of tpg_top-route-3 ended with its last ten violations between the
+# keep-out's met1 obstruction and the clock trunk's first buffers, placed
+# against it.
+export PLL_CLEARANCE  = 2
 export WEST_STRIP     = 100
 
 export MIN_ROUTING_LAYER = met1
@@ -140,9 +146,16 @@ export HOLD_SLACK_MARGIN      = 0.05
 
 export MIN_CLK_ROUTING_LAYER = met3
 export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/tpg_top/pre_grt.tcl
-export DIODE_CELL            = sky130_fd_sc_hd__diode_2
-export ANTENNA_ITERATIONS    = 5
-export ANTENNA_RATIO_MARGIN  = 30
+# The global route of tpg_top-route-3 left 6 nets over the antenna ratio with
+# a margin of 30%, and the router's wires 235. Each diode added on routed
+# wires moves cells: the 738 diodes of its first antenna round, placed with
+# the same margin, left 20,929 violations for the router to mend. The global
+# route therefore keeps a wider margin, and on routed wires only the nets
+# over the ratio get diodes.
+export DIODE_CELL                 = sky130_fd_sc_hd__diode_2
+export ANTENNA_ITERATIONS         = 5
+export ANTENNA_RATIO_MARGIN       = 50
+export ROUTE_ANTENNA_RATIO_MARGIN = 0
 
 # The detailed router's result depends on its thread count and seed, so both
 # are fixed for a repeatable layout. The top's route is the longest stage and

@@ -76,7 +76,8 @@ puts "clk_core loads: [llength $branches] branches, [llength $register_pins] reg
 # -----------------------------------------------------------------------------
 
 # The trunk runs midway between the inner SRAM row and the core's north edge,
-# from the east side of the PLL halo to the easternmost sink.
+# from the first rows east of the PLL halo and its clearance to the
+# easternmost sink.
 set inner_top 0
 foreach inst $srams {
   set box [$inst getBBox]
@@ -88,7 +89,7 @@ set core    [$block getCoreArea]
 set trunk_y [expr {($inner_top + [microns [$core yMax]]) / 2.0}]
 
 set pll_box   [[sta::sta_to_db_inst [get_cells u_pll]] getBBox]
-set trunk_x   [expr {[microns [$pll_box xMax]] + $::env(PLL_HALO)}]
+set trunk_x   [expr {[microns [$pll_box xMax]] + $::env(PLL_HALO) + $::env(PLL_CLEARANCE)}]
 set trunk_end $trunk_x
 foreach entry [concat $branches $register_pins] {
   set trunk_end [expr {max($trunk_end, [lindex $entry 1])}]

@@ -105,24 +105,28 @@ put u_pll $pll_x $pll_y R0
 # Keep-outs
 # -----------------------------------------------------------------------------
 
-# PLL and halo: no cells, and no met1 to met4 routing
+# PLL and halo: no cells, and no met1 to met4 routing. Against the large
+# routing obstruction a wire needs the wide-metal spacing, which the met1 pins
+# of a cell beside it break, so cells also keep a clearance from it.
 set keep_x0 [expr {$pll_x - $halo}]
 set keep_y0 [expr {$pll_y - $halo}]
 set keep_x1 [expr {$pll_x + $pll_width + $halo}]
 set keep_y1 [expr {$pll_y + $pll_height + $halo}]
-create_blockage -region [list $keep_x0 $keep_y0 $keep_x1 $keep_y1]
+set clear   $::env(PLL_CLEARANCE)
+create_blockage -region [list [expr {$keep_x0 - $clear}] [expr {$keep_y0 - $clear}] \
+  [expr {$keep_x1 + $clear}] [expr {$keep_y1 + $clear}]]
 foreach layer {met1 met2 met3 met4} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
     [expr {round($keep_x0 * $dbu)}] [expr {round($keep_y0 * $dbu)}] \
     [expr {round($keep_x1 * $dbu)}] [expr {round($keep_y1 * $dbu)}]
 }
 
-# Rows through the PLL and its halo are cut back to the halo's east side, so
-# no well tap lands in the keep-out either.
-set keep_x1_dbu [expr {round($keep_x1 * $dbu)}]
+# Rows through the PLL, its halo and the clearance are cut back to the
+# clearance's east side, so no well tap lands there either.
+set keep_x1_dbu [expr {round(($keep_x1 + $clear) * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= round($keep_y0 * $dbu) || [$box yMin] >= round($keep_y1 * $dbu)} continue
+  if {[$box yMax] <= round(($keep_y0 - $clear) * $dbu) || [$box yMin] >= round(($keep_y1 + $clear) * $dbu)} continue
   set site       [$row getSite]
   set site_width [$site getWidth]
   set name       [$row getName]
