@@ -448,8 +448,8 @@ acted.
 --------------------
 
 The die is a rectangle of about 3:1 with its long side south, 3,520 x
-1,175 um (4.14 mm2). The eight SRAMs and their pin-access channels set the
-height. The area budget is given in the following table, with the measured
+1,275 um (4.49 mm2). The eight SRAMs, their pin-access channels and the
+horizontal routing tracks of the north band set the height. The area budget is given in the following table, with the measured
 figures of the first synthesis and placement (runs ``tpg_part-synth-1`` and
 ``tpg_part-place-1``).
 
@@ -463,7 +463,7 @@ figures of the first synthesis and placement (runs ``tpg_part-synth-1`` and
  top logic, about 16,900 cells               0.16          synthesized cell area, in the
                                                            north band, the west strip and
                                                            beside the SRAMs
- channels and strips                         1.66          remainder
+ channels and strips                         2.01          remainder
 ==========================================  ============  ================================
 
 The first estimate was 15,000 cells per partition (140,000 um2 of cells, an
@@ -475,13 +475,20 @@ outline at 54% utilization is 540 x 345.44 um.
 The die height does not follow the partitions. The west stack (two SRAMs
 on the 6.9 um grid with a 100 um channel, raised 25 um off the south edge of
 the core) reaches y = 932 um, and the PLL with its halo takes the top 200 um
-of the core, so the stack and the PLL need about 1,135 um and leave 37 um
-between the stack and the halo. The width follows
+of the core, so the stack and the PLL need about 1,135 um. The width follows
 the west strip, the two stacks with their channels and the partition row
 (4 x 540 um and three 20 um channels), which end at x = 3,460 um. The
-partition row, the 120 um channel above it and the inner SRAM row leave a
-north band of about 275 um, which holds the tracker, release and output FIFO
-(runs ``tpg_top-grt-3`` and ``tpg_top-place-16``).
+partition row, the 120 um channel above it and the inner SRAM row reach
+y = 898 um.
+
+The first outline, 1,175 um high, left a north band of about 275 um for the
+tracker, release and output FIFO (runs ``tpg_top-grt-3`` and
+``tpg_top-place-16``). Its global route used 88% of the horizontal tracks in
+the 50 um above the inner SRAM row against about 40% of the vertical ones,
+and the detailed route kept 1,315 violations there after twelve iterations
+(run ``tpg_top-route-2``). The outline is therefore 100 um taller: the north
+band is about 375 um high and the stack leaves 138 um below the PLL halo
+(run ``tpg_top-route-3``).
 
 7.2 Placement
 -------------

@@ -68,6 +68,10 @@ The runs are listed in the following table.
  tpg_top-route-2        top       det. route  stopped at 1,315 router violations, 12 iterations       2,683,062, 65%
  tpg_top-place-18       top       global rt.  -0.510      -5.605       -0.050      0          2,683,552, 60%
  tpg_top-place-18       top       det. route  stopped at 6,821 router violations, 4 iterations        2,683,552, 60%
+ tpg_top-route-3        top       placement   +0.051      0.000        -0.712      n/a        2,637,073, 59%
+ tpg_top-route-3        top       clock tree  -0.214      -0.459       +0.044      n/a        2,658,971, 60%
+ tpg_top-route-3        top       global rt.  -0.510      -5.605       -0.050      0          2,683,552, 60%
+ tpg_top-route-3        top       det. route  10 router violations after 64 iterations; stopped in antenna round 1  2,683,552, 60%
 =====================  ========  ==========  ==========  ===========  ==========  =========  ======================
 
 The partition's detailed routes end with 0 router violations, and its
@@ -77,6 +81,6 @@ iterations (``tpg_top-grt-3``, ``tpg_top-place-16``), and their hold figures
 use ideal clocks. ``tpg_top-grt-6`` is the first global route of
 placement 17, with a quarter of met1 and a tenth of met2 kept, and is
 recorded in ``tpg_top-route-2``. ``tpg_top-place-18`` is a scratch run on a
-taller outline. ``signoff.csv`` is written by the sign-off
+taller outline, and ``tpg_top-route-3`` the same settings in the flow. ``signoff.csv`` is written by the sign-off
 command's ``--record`` option and holds the figures that later runs are
 compared with.

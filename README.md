@@ -13,10 +13,12 @@ OpenRAM SRAMs and the PLL macro.
 
 The design is not signed off. The partition `tpg_part` gives SIGNOFF PASS
 (run `tpg_part-signoff-5`), but it misses the 54% utilization target, which
-the sign-off does not judge. The top has been placed, its clock tree built
-and globally routed without overflow, but its detailed route does not
-converge (runs `tpg_top-route-1`, `tpg_top-route-2`), so it has no GDS and no
-sign-off yet. The picture shows placement 16. The RTL is frozen (section
+the sign-off does not judge. The top has been placed on a 3,520 x 1,275 um
+outline, its clock tree built and globally routed without overflow. Its
+detailed route ended with 10 violations against the PLL keep-out, and the
+antenna repair after it had to route again from 20,929 violations, so the
+run was stopped (run `tpg_top-route-3`); the top has no GDS and no sign-off
+yet. The picture shows placement 16. The RTL is frozen (section
 "RTL freeze"). Every known miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
@@ -30,8 +32,8 @@ the SRAM's typical-only Liberty, so they are estimates.
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, routed partition (sign-off, ss) | 13.333 ns | setup +0.159 ns, hold +0.057 ns at ff | tpg_part-signoff-5 |
-| core clock, placed top | 13.333 ns, WNS no worse than -0.67 ns | +0.035 ns | tpg_top-place-17 |
-| core clock, top after global route | 13.333 ns | -0.469 ns, TNS -4.19 ns, hold -0.173 ns at ff | tpg_top-route-2 |
+| core clock, placed top | 13.333 ns, WNS no worse than -0.67 ns | +0.051 ns | tpg_top-route-3 |
+| core clock, top after global route | 13.333 ns | -0.510 ns, TNS -5.61 ns, hold -0.050 ns at ff | tpg_top-route-3 |
 | crossings | 2 core cycles each | 2.0000 cycles | bench run workload |
 | plain latency | 12 cycles | 9 cycles | bench run latency |
 | ToT latency | 16 cycles | 13 cycles | bench run latency |
@@ -39,10 +41,10 @@ the SRAM's typical-only Liberty, so they are estimates.
 | top cells | about 14,000 | 23,840 with ABC's delay mapping | tpg_top-place-16 |
 | partition utilization | 54% | 52% at the floorplan, 61.1% routed with clock tree, hold buffers and diodes (check-floorplan-final fails) | tpg_part-signoff-5 |
 | channels between partitions | 20 um | 20 um | floorplan check |
-| clock insertion | 6.0 ns | 5.70 ns mean per branch after the clock tree, final layout not measured | tpg_top-route-2 |
+| clock insertion | 6.0 ns | 5.57 ns mean per branch after the clock tree, final layout not measured | tpg_top-route-3 |
 | digital IR drop | 2% top, 1% partition | partition 0.008%, top not measured | tpg_part-signoff-5 |
 | PLL supply drop | 2% at 3 mA | 0.027% VDDA, 0.053% VSSA on the placed top | check-pll-supply, development run |
-| DRC, LVS, antennas | clean | partition clean, top detailed route stopped at 1,315 router violations | tpg_part-signoff-5, tpg_top-route-2 |
+| DRC, LVS, antennas | clean | partition clean; top route 10 router violations after 64 iterations and 235 nets over the antenna ratio, then stopped | tpg_part-signoff-5, tpg_top-route-3 |
 
 ## RTL freeze
 
@@ -72,7 +74,7 @@ test it.
 | `make model` | the Murphi models of the SRAM ring (Debian package rumur) |
 | `make part-place`, `make top-place` | each level's flow through placement |
 | `make part-views` | the routed partition with its hand-off views: GDS, LEF, Liberty (three corners), netlist and SPEF |
-| `make top-cts` .. `make top-views` | the top's later stages and its hand-off views (LEF, slow and fast Liberty); its detailed route does not converge yet |
+| `make top-cts` .. `make top-views` | the top's later stages and its hand-off views (LEF, slow and fast Liberty); its detailed route has not yet finished |
 | `make signoff` | both levels to their views, the sign-off command on each and the project's own checks; it stops at the top's detailed route for now |
 | `make check-scan-shift`, `make check-reset-x` | the project's scan shift and four-state reset simulations of the final netlists |
 | `make check-flat-timing` | flat timing of both levels' final netlists and SPEF in every mode at ss and ff, clock insertion and boundary skew |
