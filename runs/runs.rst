@@ -72,6 +72,10 @@ The runs are listed in the following table.
  tpg_top-route-3        top       clock tree  -0.214      -0.459       +0.044      n/a        2,658,971, 60%
  tpg_top-route-3        top       global rt.  -0.510      -5.605       -0.050      0          2,683,552, 60%
  tpg_top-route-3        top       det. route  10 router violations after 64 iterations; stopped in antenna round 1  2,683,552, 60%
+ tpg_top-route-4        top       placement   +0.079      0.000        -0.715      n/a        2,637,227, 59%
+ tpg_top-route-4        top       clock tree  +0.042      0.000        +0.032      n/a        2,659,255, 60%
+ tpg_top-route-4        top       global rt.  -1.245      -8.980       +0.026      0          2,689,190, 60%
+ tpg_top-route-4        top       det. route  stopped at 301 router violations, 13 iterations       2,689,190, 60%
 =====================  ========  ==========  ==========  ===========  ==========  =========  ======================
 
 The partition's detailed routes end with 0 router violations, and its
@@ -81,6 +85,7 @@ iterations (``tpg_top-grt-3``, ``tpg_top-place-16``), and their hold figures
 use ideal clocks. ``tpg_top-grt-6`` is the first global route of
 placement 17, with a quarter of met1 and a tenth of met2 kept, and is
 recorded in ``tpg_top-route-2``. ``tpg_top-place-18`` is a scratch run on a
-taller outline, and ``tpg_top-route-3`` the same settings in the flow. ``signoff.csv`` is written by the sign-off
+taller outline, ``tpg_top-route-3`` the same settings in the flow, and
+``tpg_top-route-4`` adds the PLL clearance and the antenna margins. ``signoff.csv`` is written by the sign-off
 command's ``--record`` option and holds the figures that later runs are
 compared with.

@@ -17,8 +17,10 @@ the sign-off does not judge. The top has been placed on a 3,520 x 1,275 um
 outline, its clock tree built and globally routed without overflow. Its
 detailed route ended with 10 violations against the PLL keep-out, and the
 antenna repair after it had to route again from 20,929 violations, so the
-run was stopped (run `tpg_top-route-3`); the top has no GDS and no sign-off
-yet. The picture shows placement 16. The RTL is frozen (section
+run was stopped (run `tpg_top-route-3`). The flow now keeps cells clear of
+the keep-out and widens the antenna margin before routing; that route was
+stopped at 301 violations after 13 iterations (run `tpg_top-route-4`). The
+top has no GDS and no sign-off yet. The picture shows placement 16. The RTL is frozen (section
 "RTL freeze"). Every known miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
@@ -32,8 +34,8 @@ the SRAM's typical-only Liberty, so they are estimates.
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, routed partition (sign-off, ss) | 13.333 ns | setup +0.159 ns, hold +0.057 ns at ff | tpg_part-signoff-5 |
-| core clock, placed top | 13.333 ns, WNS no worse than -0.67 ns | +0.051 ns | tpg_top-route-3 |
-| core clock, top after global route | 13.333 ns | -0.510 ns, TNS -5.61 ns, hold -0.050 ns at ff | tpg_top-route-3 |
+| core clock, placed top | 13.333 ns, WNS no worse than -0.67 ns | +0.079 ns | tpg_top-route-4 |
+| core clock, top after global route | 13.333 ns | -1.245 ns, TNS -8.98 ns, hold +0.026 ns at ff | tpg_top-route-4 |
 | crossings | 2 core cycles each | 2.0000 cycles | bench run workload |
 | plain latency | 12 cycles | 9 cycles | bench run latency |
 | ToT latency | 16 cycles | 13 cycles | bench run latency |
@@ -41,10 +43,10 @@ the SRAM's typical-only Liberty, so they are estimates.
 | top cells | about 14,000 | 23,840 with ABC's delay mapping | tpg_top-place-16 |
 | partition utilization | 54% | 52% at the floorplan, 61.1% routed with clock tree, hold buffers and diodes (check-floorplan-final fails) | tpg_part-signoff-5 |
 | channels between partitions | 20 um | 20 um | floorplan check |
-| clock insertion | 6.0 ns | 5.57 ns mean per branch after the clock tree, final layout not measured | tpg_top-route-3 |
+| clock insertion | 6.0 ns | 5.58 ns mean per branch after the clock tree, final layout not measured | tpg_top-route-4 |
 | digital IR drop | 2% top, 1% partition | partition 0.008%, top not measured | tpg_part-signoff-5 |
 | PLL supply drop | 2% at 3 mA | 0.027% VDDA, 0.053% VSSA on the placed top | check-pll-supply, development run |
-| DRC, LVS, antennas | clean | partition clean; top route 10 router violations after 64 iterations and 235 nets over the antenna ratio, then stopped | tpg_part-signoff-5, tpg_top-route-3 |
+| DRC, LVS, antennas | clean | partition clean; top route 10 router violations after 64 iterations and 235 nets over the antenna ratio, then stopped; with the fixes, stopped at 301 after 13 iterations | tpg_part-signoff-5, tpg_top-route-3, tpg_top-route-4 |
 
 ## RTL freeze
 
