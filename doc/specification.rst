@@ -670,7 +670,13 @@ clamp run as the make target ``sim-numlin1``. The sign-off run of the
 testbench at commit 75c1f33 gave 2.0 cycles per crossing, a plain latency of
 9 cycles and a ToT latency of 13 cycles. Its mutant check caught 29 of 30
 mutants and 19 of 20 in control logic, and the runs cover 100% of the RTL's
-lines and 99.5% of its branches.
+lines and 99.5% of its branches. The two mutants that survive that draw
+(CI run of commit 229942d) are the reset of the register port's lock
+synchronizer output removed (``rtl/tpg_sync.sv`` line 17,
+``u_reg_port.u_lock_sync.q``) and a partition's ``sum_valid`` stuck at 1 in
+the RMW engine's base-slot term (``rtl/tpg_ring.sv`` line 154). No bench
+test kills them, and none has been added for them yet, so both stand as
+weaknesses of the testbench.
 
 Draws of other mutant seeds (2 to 5) leave survivors that no test of the
 specified behaviour reaches, such as tracker-error paths that never occur in
