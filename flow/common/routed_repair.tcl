@@ -84,9 +84,12 @@ proc reroute_changed {changed stem} {
   route_detailed $stem
 }
 
-# Detailed route of every net that lacks its wires, then up to three antenna
-# rounds, each of which adds diodes where the routed wires break the ratio
-# and routes again around them. Before routing, the global route's antenna
+# Detailed route of every net that lacks its wires, then antenna rounds
+# (ROUTE_ANTENNA_ROUNDS, three where a level does not set it), each of which
+# adds diodes where the routed wires break the ratio and routes again around
+# them. Each call of the router ends after ROUTE_END_ITERATION iterations (64
+# where a level does not set it) and keeps the violations that are left,
+# which its DRC report lists. Before routing, the global route's antenna
 # repair keeps a margin of ANTENNA_RATIO_MARGIN percent, because the router's
 # wires run longer and lower than its estimate. On routed wires the margin is
 # ROUTE_ANTENNA_RATIO_MARGIN where a level sets it: each diode added there
@@ -95,11 +98,19 @@ proc reroute_changed {changed stem} {
 proc route_detailed {stem} {
   global reports results
   set_thread_count $::env(ROUTE_THREADS)
+  set end_iteration 64
+  if {[info exists ::env(ROUTE_END_ITERATION)]} {
+    set end_iteration $::env(ROUTE_END_ITERATION)
+  }
+  set rounds 3
+  if {[info exists ::env(ROUTE_ANTENNA_ROUNDS)]} {
+    set rounds $::env(ROUTE_ANTENNA_ROUNDS)
+  }
   set route_args [list \
     -output_drc  $reports/${stem}_drc.rpt \
     -output_maze $results/maze_$stem.log \
     -or_seed     $::env(ROUTE_SEED) \
-    -droute_end_iter 64 \
+    -droute_end_iter $end_iteration \
     -verbose 1]
   detailed_route {*}$route_args
 
@@ -108,7 +119,7 @@ proc route_detailed {stem} {
     set margin $::env(ROUTE_ANTENNA_RATIO_MARGIN)
   }
   set round 0
-  while {[check_antennas] && $round < 3} {
+  while {[check_antennas] && $round < $rounds} {
     incr round
     puts "$stem: antenna round $round"
     repair_antennas $::env(DIODE_CELL) -ratio_margin $margin
