@@ -18,65 +18,64 @@ design area (cells and macros) with its utilization.
 
 The runs are listed in the following table.
 
-=====================  ========  ==========  ==========  ===========  ==========  =========  ======================
- run                    level     stage       WNS (ns)    TNS (ns)     hold (ns)   overflow   area (um2), util
-=====================  ========  ==========  ==========  ===========  ==========  =========  ======================
- tpg_part-synth-1       part      synthesis   n/a         n/a          n/a         n/a        83,948 (cells)
- tpg_part-place-1       part      placement   +0.573      0.000        -0.065      n/a        100,988, 56%
- tpg_part-cts-1         part      clock tree  +0.499      0.000        +0.065      n/a        109,406, 60%
- tpg_part-grt-1         part      global rt.  +0.146      0.000        +0.077      0          110,388, 61%
- tpg_part-route-1       part      det. route  stopped at 7,153 router violations after 3 iterations  110,388, 61%
- tpg_part-grt-2         part      global rt.  failed (GRT-0183 on a clock net's rule)               n/a
- tpg_part-grt-3         part      global rt.  +0.121      0.000        +0.076      0          111,185, 61%
- tpg_part-route-2       part      det. route  +0.258      0.000        +0.063      0          111,323, 61%
- tpg_part-fill-1        part      fill        failed (DRT-1010 after extraction in one session)  n/a
- tpg_part-fill-2        part      GDS         +0.257      0.000        +0.063      0          111,358, 61%
- tpg_part-signoff-3     part      sign-off    +0.257      0.000        +0.053      0          108,339 (cells)
- tpg_part-signoff-4     part      sign-off    +0.068      0.000        +0.041      0          108,405 (cells)
- tpg_part-signoff-5     part      sign-off    +0.159      0.000        +0.057      0          107,920 (cells)
- tpg_top-place-1        top       placement   -4.391      -1580.7      -0.503      n/a        not recorded
- tpg_top-place-2        top       placement   -5.459      -1666.9      -0.499      n/a        2,597,447, 63%
- tpg_top-place-3        top       placement   -1.860      -242.6       -0.512      n/a        2,599,088, 63%
- tpg_top-place-4        top       placement   -3.496      -525.5       -0.528      n/a        2,602,002, 63%
- tpg_top-place-5        top       placement   failed (GPL-0305 in the region)                    n/a
- tpg_top-place-6        top       placement   -3.668      -749.8       -0.497      n/a        2,606,116, 64%
- tpg_top-place-7        top       placement   -11.799     -1142.2      -0.531      n/a        2,617,391, 64%
- tpg_top-place-8        top       placement   failed (DPL-0036, 86 cells)                        n/a
- tpg_top-place-9        top       placement   -8.346      -1138.7      -0.527      n/a        2,618,829, 64%
- tpg_top-place-9 (ABC)  top       placement   -2.602      -344.0       -0.496      n/a        2,609,231, 64%
- tpg_top-place-10       top       placement   -1.073      -47.6        -0.502      n/a        2,608,622, 64%
- tpg_top-cts-1          top       clock tree  +0.110      0.000        -0.011      n/a        2,626,623, 64%
- tpg_top-grt-1          top       global rt.  failed with congestion                 9,748      n/a
- tpg_top-grt-2          top       global rt.  failed with congestion                 47,612     n/a
- tpg_top-place-11       top       placement   +0.116      0.000        -0.739      n/a        2,609,416, 64%
- tpg_top-grt-3          top       global rt.  short routes of place-11, -12, -13     9,306      n/a
- tpg_top-place-12       top       placement   -0.149      -0.287       -0.737      1,424      2,613,075, 64%
- tpg_top-place-13       top       placement   +0.109      0.000        -0.749      363        2,612,392, 64%
- tpg_top-grt-4          top       global rt.  failed with congestion                 91         2,632,687, 64%
- tpg_top-place-14       top       placement   +0.036      0.000        -0.748      1,788      not recorded
- tpg_top-grt-5          top       global rt.  failed with congestion                 164        not recorded
- tpg_top-place-15       top       placement   +0.081      0.000        -0.734      74         not recorded
- tpg_top-place-16       top       placement   +0.022      0.000        -0.734      n/a        2,615,734, 64%
- tpg_top-route-1        top       clock tree  -0.041      -0.050       +0.045      n/a        2,637,579, 64%
- tpg_top-route-1        top       global rt.  -1.442      -27.848      +0.043      0          2,663,808, 65%
- tpg_top-route-1        top       det. route  stopped at 88,133 router violations after 2 iterations  2,663,808, 65%
- tpg_top-signoff-1      top       sign-off    no final database; gatesim registers run failed    n/a
- tpg_top-place-17       top       placement   +0.035      0.000        -0.714      n/a        2,631,444, 64%
- tpg_top-grt-6          top       global rt.  failed with congestion                 326        n/a
- tpg_top-route-2        top       clock tree  -0.264      -0.525       +0.046      n/a        2,654,279, 65%
- tpg_top-route-2        top       global rt.  -0.469      -4.189       -0.173      0          2,683,062, 65%
- tpg_top-route-2        top       det. route  stopped at 1,315 router violations, 12 iterations       2,683,062, 65%
- tpg_top-place-18       top       global rt.  -0.510      -5.605       -0.050      0          2,683,552, 60%
- tpg_top-place-18       top       det. route  stopped at 6,821 router violations, 4 iterations        2,683,552, 60%
- tpg_top-route-3        top       placement   +0.051      0.000        -0.712      n/a        2,637,073, 59%
- tpg_top-route-3        top       clock tree  -0.214      -0.459       +0.044      n/a        2,658,971, 60%
- tpg_top-route-3        top       global rt.  -0.510      -5.605       -0.050      0          2,683,552, 60%
- tpg_top-route-3        top       det. route  10 router violations after 64 iterations; stopped in antenna round 1  2,683,552, 60%
- tpg_top-route-4        top       placement   +0.079      0.000        -0.715      n/a        2,637,227, 59%
- tpg_top-route-4        top       clock tree  +0.042      0.000        +0.032      n/a        2,659,255, 60%
- tpg_top-route-4        top       global rt.  -1.245      -8.980       +0.026      0          2,689,190, 60%
- tpg_top-route-4        top       det. route  stopped at 301 router violations, 13 iterations       2,689,190, 60%
-=====================  ========  ==========  ==========  ===========  ==========  =========  ======================
+.. csv-table::
+   :header: run, level, stage, WNS (ns), TNS (ns), hold (ns), overflow, "area (um2), util", result
+
+   tpg_part-synth-1, part, synthesis, n/a, n/a, n/a, n/a, "83,948 (cells)",
+   tpg_part-place-1, part, placement, +0.573, 0.000, -0.065, n/a, "100,988, 56%",
+   tpg_part-cts-1, part, clock tree, +0.499, 0.000, +0.065, n/a, "109,406, 60%",
+   tpg_part-grt-1, part, global rt., +0.146, 0.000, +0.077, 0, "110,388, 61%",
+   tpg_part-route-1, part, det. route, , , , , "110,388, 61%", "stopped at 7,153 router violations after 3 iterations"
+   tpg_part-grt-2, part, global rt., , , , , n/a, failed (GRT-0183 on a clock net's rule)
+   tpg_part-grt-3, part, global rt., +0.121, 0.000, +0.076, 0, "111,185, 61%",
+   tpg_part-route-2, part, det. route, +0.258, 0.000, +0.063, 0, "111,323, 61%",
+   tpg_part-fill-1, part, fill, , , , , n/a, failed (DRT-1010 after extraction in one session)
+   tpg_part-fill-2, part, GDS, +0.257, 0.000, +0.063, 0, "111,358, 61%",
+   tpg_part-signoff-3, part, sign-off, +0.257, 0.000, +0.053, 0, "108,339 (cells)",
+   tpg_part-signoff-4, part, sign-off, +0.068, 0.000, +0.041, 0, "108,405 (cells)",
+   tpg_part-signoff-5, part, sign-off, +0.159, 0.000, +0.057, 0, "107,920 (cells)",
+   tpg_top-place-1, top, placement, -4.391, -1580.7, -0.503, n/a, not recorded,
+   tpg_top-place-2, top, placement, -5.459, -1666.9, -0.499, n/a, "2,597,447, 63%",
+   tpg_top-place-3, top, placement, -1.860, -242.6, -0.512, n/a, "2,599,088, 63%",
+   tpg_top-place-4, top, placement, -3.496, -525.5, -0.528, n/a, "2,602,002, 63%",
+   tpg_top-place-5, top, placement, , , , , n/a, failed (GPL-0305 in the region)
+   tpg_top-place-6, top, placement, -3.668, -749.8, -0.497, n/a, "2,606,116, 64%",
+   tpg_top-place-7, top, placement, -11.799, -1142.2, -0.531, n/a, "2,617,391, 64%",
+   tpg_top-place-8, top, placement, , , , , n/a, "failed (DPL-0036, 86 cells)"
+   tpg_top-place-9, top, placement, -8.346, -1138.7, -0.527, n/a, "2,618,829, 64%",
+   tpg_top-place-9 (ABC), top, placement, -2.602, -344.0, -0.496, n/a, "2,609,231, 64%",
+   tpg_top-place-10, top, placement, -1.073, -47.6, -0.502, n/a, "2,608,622, 64%",
+   tpg_top-cts-1, top, clock tree, +0.110, 0.000, -0.011, n/a, "2,626,623, 64%",
+   tpg_top-grt-1, top, global rt., , , , "9,748", n/a, failed with congestion
+   tpg_top-grt-2, top, global rt., , , , "47,612", n/a, failed with congestion
+   tpg_top-place-11, top, placement, +0.116, 0.000, -0.739, n/a, "2,609,416, 64%",
+   tpg_top-grt-3, top, global rt., , , , "9,306", n/a, "short routes of place-11, -12, -13"
+   tpg_top-place-12, top, placement, -0.149, -0.287, -0.737, "1,424", "2,613,075, 64%",
+   tpg_top-place-13, top, placement, +0.109, 0.000, -0.749, 363, "2,612,392, 64%",
+   tpg_top-grt-4, top, global rt., , , , 91, "2,632,687, 64%", failed with congestion
+   tpg_top-place-14, top, placement, +0.036, 0.000, -0.748, "1,788", not recorded,
+   tpg_top-grt-5, top, global rt., , , , 164, not recorded, failed with congestion
+   tpg_top-place-15, top, placement, +0.081, 0.000, -0.734, 74, not recorded,
+   tpg_top-place-16, top, placement, +0.022, 0.000, -0.734, n/a, "2,615,734, 64%",
+   tpg_top-route-1, top, clock tree, -0.041, -0.050, +0.045, n/a, "2,637,579, 64%",
+   tpg_top-route-1, top, global rt., -1.442, -27.848, +0.043, 0, "2,663,808, 65%",
+   tpg_top-route-1, top, det. route, , , , , "2,663,808, 65%", "stopped at 88,133 router violations after 2 iterations"
+   tpg_top-signoff-1, top, sign-off, , , , , n/a, no final database; gatesim registers run failed
+   tpg_top-place-17, top, placement, +0.035, 0.000, -0.714, n/a, "2,631,444, 64%",
+   tpg_top-grt-6, top, global rt., , , , 326, n/a, failed with congestion
+   tpg_top-route-2, top, clock tree, -0.264, -0.525, +0.046, n/a, "2,654,279, 65%",
+   tpg_top-route-2, top, global rt., -0.469, -4.189, -0.173, 0, "2,683,062, 65%",
+   tpg_top-route-2, top, det. route, , , , , "2,683,062, 65%", "stopped at 1,315 router violations, 12 iterations"
+   tpg_top-place-18, top, global rt., -0.510, -5.605, -0.050, 0, "2,683,552, 60%",
+   tpg_top-place-18, top, det. route, , , , , "2,683,552, 60%", "stopped at 6,821 router violations, 4 iterations"
+   tpg_top-route-3, top, placement, +0.051, 0.000, -0.712, n/a, "2,637,073, 59%",
+   tpg_top-route-3, top, clock tree, -0.214, -0.459, +0.044, n/a, "2,658,971, 60%",
+   tpg_top-route-3, top, global rt., -0.510, -5.605, -0.050, 0, "2,683,552, 60%",
+   tpg_top-route-3, top, det. route, , , , , "2,683,552, 60%", 10 router violations after 64 iterations; stopped in antenna round 1
+   tpg_top-route-4, top, placement, +0.079, 0.000, -0.715, n/a, "2,637,227, 59%",
+   tpg_top-route-4, top, clock tree, +0.042, 0.000, +0.032, n/a, "2,659,255, 60%",
+   tpg_top-route-4, top, global rt., -1.245, -8.980, +0.026, 0, "2,689,190, 60%",
+   tpg_top-route-4, top, det. route, , , , , "2,689,190, 60%", "stopped at 301 router violations, 13 iterations"
 
 The partition's detailed routes end with 0 router violations, and its
 sign-off DRC found 0 markers (``tpg_part-signoff-3``). The overflow of
