@@ -671,12 +671,28 @@ testbench at commit 75c1f33 gave 2.0 cycles per crossing, a plain latency of
 9 cycles and a ToT latency of 13 cycles. Its mutant check caught 29 of 30
 mutants and 19 of 20 in control logic, and the runs cover 100% of the RTL's
 lines and 99.5% of its branches. The two mutants that survive that draw
-(CI run of commit 229942d) are the reset of the register port's lock
-synchronizer output removed (``rtl/tpg_sync.sv`` line 17,
-``u_reg_port.u_lock_sync.q``) and a partition's ``sum_valid`` stuck at 1 in
-the RMW engine's base-slot term (``rtl/tpg_ring.sv`` line 154). No bench
-test kills them, and none has been added for them yet, so both stand as
-weaknesses of the testbench.
+(CI run of commit 229942d) change no port under the inputs that this
+specification allows, so no bench test can kill them. Both stay listed as
+survivors.
+
+The first removes the reset of the register port's lock synchronizer output
+(``rtl/tpg_sync.sv`` line 17, ``u_reg_port.u_lock_sync.q``). A high LOCK then
+stays in that flop from the assertion of the sc reset until the next
+``clk_sc`` edge, which loads the first stage's reset value. ``reg_ack`` and
+``reg_rdata`` are held at 0 over that time. In the func mode the reset
+synchronizer releases only two ``clk_sc`` edges after the pin, and in test
+mode section 6.3 requires 500 ns with the clocks running, so the flop is
+back at 0 before any access. Only a test-mode pulse on ``sc_rst_n`` that sees
+no ``clk_scan`` edge shows the mutant. The first STATUS read then returns
+LOCK = 1, and LOCK_LOST is set at the second edge although the PLL stayed
+locked. Section 6.3 excludes such a pulse.
+
+The second holds partition 1's ``sum_valid`` at 1 in the base-slot term of
+``u_ram3``'s RMW engine (``rtl/tpg_ring.sv`` line 154). The only cycle with
+``sum_half`` high and ``sum_valid`` low is phase 1 of the unprocessed
+crossing 0 after a counter start, so ``u_ram3`` takes one extra base write
+into row 0 per start. No release or RMW read reaches row 0 before the base
+write of crossing 0 in the second turn replaces it.
 
 Draws of other mutant seeds (2 to 5) leave survivors that no test of the
 specified behaviour reaches, such as tracker-error paths that never occur in
