@@ -146,8 +146,9 @@ build/flow/%/5_1_grt.odb: build/flow/%/4_cts.odb build/flow/%/grt.stamp
 
 # A level may bound the router's iterations and antenna rounds in its own
 # route.mk (ROUTE_LIMITS_level, passed to the route and fill stages), which
-# only those stages' stamps list.
-include $(wildcard flow/*/route.mk)
+# only those stages' stamps list, and the fill stage's in fill.mk
+# (FILL_ROUTE_LIMITS_level), which only the fill stamp lists.
+include $(wildcard flow/*/route.mk flow/*/fill.mk)
 
 build/flow/%/route.stamp: FORCE
 	$(input_hash) flow/common/route.tcl flow/common/routed_repair.tcl $(FLOW_COMMON) flow/$*/config.mk \
@@ -172,10 +173,11 @@ fill_script = $(firstword $(wildcard flow/$(1)/fill.tcl) flow/common/fill.tcl)
 
 build/flow/%/fill.stamp: FORCE
 	$(input_hash) flow/common/fill.tcl flow/common/routed_repair.tcl $(wildcard flow/$*/fill.tcl) \
-	  $(FLOW_COMMON) flow/$*/config.mk $(wildcard flow/$*/pre_grt.tcl) $(wildcard flow/$*/route.mk)
+	  $(FLOW_COMMON) flow/$*/config.mk $(wildcard flow/$*/pre_grt.tcl) $(wildcard flow/$*/route.mk flow/$*/fill.mk)
 
 build/flow/%/5_3_fill.odb: build/flow/%/5_2_route.odb build/flow/%/fill.stamp
-	$(call flow_orfs,$*) run RUN_SCRIPT=$(call fill_script,$*) RUN_LOG_NAME_STEM=5_3_fill $(ROUTE_LIMITS_$*)
+	$(call flow_orfs,$*) run RUN_SCRIPT=$(call fill_script,$*) RUN_LOG_NAME_STEM=5_3_fill \
+	  $(or $(FILL_ROUTE_LIMITS_$*),$(ROUTE_LIMITS_$*))
 
 build/flow/%/final.stamp: FORCE
 	$(input_hash) flow/common/final.tcl flow/common/report.tcl $(FLOW_COMMON) flow/$*/config.mk
