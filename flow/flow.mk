@@ -264,10 +264,13 @@ check-floorplan: $(PART_PLACED_ODB) $(TOP_PLACED_ODB)
 	$(call check_floorplan,tpg_part,$(PART_PLACED_ODB),flow/tpg_part/config.mk)
 	$(call check_floorplan,tpg_top,$(TOP_PLACED_ODB),flow/tpg_top/config.mk)
 
-# The same rules on the final layouts, for make signoff
+# The same rules on the final layouts, for make signoff. Both levels are
+# checked before the target fails, so that one level's miss hides no other.
 check-floorplan-final: $(PART_FINAL_ODB) build/flow/tpg_top/6_final.odb
-	$(call check_floorplan,tpg_part,$(PART_FINAL_ODB),flow/tpg_part/config.mk)
-	$(call check_floorplan,tpg_top,build/flow/tpg_top/6_final.odb,flow/tpg_top/config.mk)
+	failed=0; \
+	$(call check_floorplan,tpg_part,$(PART_FINAL_ODB),flow/tpg_part/config.mk) || failed=1; \
+	$(call check_floorplan,tpg_top,build/flow/tpg_top/6_final.odb,flow/tpg_top/config.mk) || failed=1; \
+	exit $$failed
 
 # Each bad case passes only when its check reports the fault.
 check-floorplan-bad: $(PART_PLACED_ODB)
