@@ -94,6 +94,65 @@ names  = ["scan_lockup_9_1"]
 reason = "lockup latch where scan chain 9 passes from the clk_ref tree to the clk_sc tree, open while clk_ref is low"
 
 # -----------------------------------------------------------------------------
+# Clock-domain crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+modes  = ["capture"]
+from   = ["core_rst_n", "ref_rst_n", "sc_rst_n"]
+reason = "in test mode the reset synchronizers pass the pins straight to their domains' flops, so each pin acts as a plain asynchronous reset applied by the tester"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["sc_rst_n"]
+to     = ["u_sc_reset_sync.stage1", "u_sc_reset_sync.stage2"]
+reason = "reset pin, asynchronous assertion and release synchronized to clk_sc"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["ref_rst_n"]
+to     = ["u_ref_reset_sync.stage1", "u_ref_reset_sync.stage2"]
+reason = "reset pin, asynchronous assertion and release synchronized to clk_ref"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n", "u_pll.LOCK"]
+to     = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+reason = "reset pin, and the PLL lock that holds the core in reset, asynchronous assertion and release synchronized to clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_regs.u_rx.acknowledge", "u_pll_ctrl.u_rx.acknowledge", "u_reg_port.u_core_tx.request", "u_reg_port.u_ref_tx.request", "u_pll.LOCK", "u_core_reset_sync.stage2", "u_ref_reset_sync.stage2"]
+reason = "4-phase register request and acknowledge between clk_sc and clk_core or clk_ref, and the PLL lock and the core and ref reset states into clk_sc, each through a two-flop tpg_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core_regs.read_data", "u_pll_ctrl.read_value"]
+to     = ["u_reg_port.reg_rdata"]
+reason = "read data held in its domain while the acknowledge is up, loaded into clk_sc only after the acknowledge synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.request_write", "u_reg_port.request_wdata", "u_reg_port.request_addr"]
+reason = "write flag, address and data held in clk_sc while the request is up, taken in clk_core or clk_ref only after the request synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_part*.cfg_rdata"]
+to     = ["u_core_regs.read_data"]
+reason = "the partitions' configuration read data is a combinational read of their clk_core registers, selected by the core registers' address; the partition's timing view times the path, whose macro output the crossing search reads as unclocked"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_pll_ctrl.pll_en", "u_pll_ctrl.pll_trim"]
+to     = ["u_pll.EN", "u_pll.TRIM"]
+reason = "PLL settings, changed only by a register write; the PLL takes them without a clock, and the core stays in reset while it locks again"
+
+# -----------------------------------------------------------------------------
 # Power activity
 # -----------------------------------------------------------------------------
 
