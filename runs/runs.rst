@@ -76,6 +76,9 @@ The runs are listed in the following table.
    tpg_top-route-4, top, clock tree, +0.042, 0.000, +0.032, n/a, "2,659,255, 60%",
    tpg_top-route-4, top, global rt., -1.245, -8.980, +0.026, 0, "2,689,190, 60%",
    tpg_top-route-4, top, det. route, , , , , "2,689,190, 60%", "stopped at 301 router violations, 13 iterations"
+   tpg_top-route-5, top, det. route, , , , , "2,689,853, 60%", "551 router violations after 14 iterations and one antenna round, 19 antenna nets"
+   tpg_top-route-5, top, final, -1.880, -47.430, -0.105, , "2,689,853, 60%", fill without the repairs on routed wires
+   tpg_top-signoff-2, top, sign-off, -1.884, -47.73, -0.105, , "356,806 (cells), 60%", "SIGNOFF FAIL: routing, drc, lvs, antenna, slack, electrical, clocks open"
 
 The partition's detailed routes end with 0 router violations, and its
 sign-off DRC found 0 markers (``tpg_part-signoff-3``). The overflow of
@@ -85,6 +88,8 @@ use ideal clocks. ``tpg_top-grt-6`` is the first global route of
 placement 17, with a quarter of met1 and a tenth of met2 kept, and is
 recorded in ``tpg_top-route-2``. ``tpg_top-place-18`` is a scratch run on a
 taller outline, ``tpg_top-route-3`` the same settings in the flow, and
-``tpg_top-route-4`` adds the PLL clearance and the antenna margins. ``signoff.csv`` is written by the sign-off
+``tpg_top-route-4`` adds the PLL clearance and the antenna margins, and
+``tpg_top-route-5`` bounds the router's calls and reaches the first routed
+top, whose sign-off is ``tpg_top-signoff-2``. ``signoff.csv`` is written by the sign-off
 command's ``--record`` option and holds the figures that later runs are
 compared with.

@@ -9,19 +9,20 @@ with their crossing tag. The core runs at 75 MHz from an on-chip PLL. The top
 level `tpg_top` holds four hardened partitions `tpg_part`, eight 256 x 32
 OpenRAM SRAMs and the PLL macro.
 
-![Placed top level: tracker green, release yellow, RMW engines cyan, core registers magenta, output FIFO red](runs/tpg_top-place-16.png)
+![Routed top level, met1 to met5, run tpg_top-route-5](runs/tpg_top-routed.png)
 
 The design is not signed off. The partition `tpg_part` gives SIGNOFF PASS
 (run `tpg_part-signoff-5`), but it misses the 54% utilization target, which
-the sign-off does not judge. The top has been placed on a 3,520 x 1,275 um
-outline, its clock tree built and globally routed without overflow. Its
-detailed route ended with 10 violations against the PLL keep-out, and the
-antenna repair after it had to route again from 20,929 violations, so the
-run was stopped (run `tpg_top-route-3`). The flow now keeps cells clear of
-the keep-out and widens the antenna margin before routing; that route was
-stopped at 301 violations after 13 iterations (run `tpg_top-route-4`). The
-top has no GDS and no sign-off yet. The picture shows placement 16. The RTL is frozen (section
-"RTL freeze"). Every known miss stands in `signoff/pending` with its figure.
+the sign-off does not judge. The top has been routed on a 3,520 x 1,275 um
+outline and taken to GDS and a whole sign-off run, which fails (runs
+`tpg_top-route-5`, `tpg_top-signoff-2`). Its detailed route is bounded to 14
+router iterations and one antenna round and leaves 551 router violations,
+nearly all in one junction between `u_ram0` and `u_part0`, with 43 DRC
+violations, 11 LVS shorts and 19 antenna nets in the layout. The repairs on routed
+wires are left out, so the top misses setup by 1.884 ns and hold by up to
+2.690 ns, and 542 pins break the slew limit at ss. The picture shows
+the routed top. The RTL is frozen (section "RTL freeze"). Every known miss
+stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -36,17 +37,19 @@ the SRAM's typical-only Liberty, so they are estimates.
 | core clock, routed partition (sign-off, ss) | 13.333 ns | setup +0.159 ns, hold +0.057 ns at ff | tpg_part-signoff-5 |
 | core clock, placed top | 13.333 ns, WNS no worse than -0.67 ns | +0.079 ns | tpg_top-route-4 |
 | core clock, top after global route | 13.333 ns | -1.245 ns, TNS -8.98 ns, hold +0.026 ns at ff | tpg_top-route-4 |
+| core clock, routed top (sign-off, ss) | 13.333 ns | setup -1.884 ns (130 endpoints), hold -0.438 ns at ss, -0.105 ns at ff, -2.690 ns in the test modes | tpg_top-signoff-2 |
 | crossings | 2 core cycles each | 2.0000 cycles | bench run workload |
 | plain latency | 12 cycles | 9 cycles | bench run latency |
 | ToT latency | 16 cycles | 13 cycles | bench run latency |
 | partition cells | about 15,000 | 9,625 (NUM_LIN 2) | tpg_part-signoff-5 |
-| top cells | about 14,000 | 23,840 with ABC's delay mapping | tpg_top-place-16 |
+| top cells | about 14,000 | 23,712 synthesized, with ABC's delay mapping | tpg_top-signoff-2 |
 | partition utilization | 54% | 52% at the floorplan, 61.1% routed with clock tree, hold buffers and diodes (check-floorplan-final fails) | tpg_part-signoff-5 |
-| channels between partitions | 20 um | 20 um | floorplan check |
-| clock insertion | 6.0 ns | 5.58 ns mean per branch after the clock tree, final layout not measured | tpg_top-route-4 |
-| digital IR drop | 2% top, 1% partition | partition 0.008%, top not measured | tpg_part-signoff-5 |
-| PLL supply drop | 2% at 3 mA | 0.027% VDDA, 0.053% VSSA on the placed top | check-pll-supply, development run |
-| DRC, LVS, antennas | clean | partition clean; top route 10 router violations after 64 iterations and 235 nets over the antenna ratio, then stopped; with the fixes, stopped at 301 after 13 iterations | tpg_part-signoff-5, tpg_top-route-3, tpg_top-route-4 |
+| channels between partitions | 20 um | 20 um on the final layout | tpg_top-route-5, check-floorplan-final |
+| clock insertion | 6.0 ns | up to 7.557 ns at ss, mean 5.831 ns (check-flat-timing fails) | tpg_top-signoff-2 |
+| boundary skew | 0.25 ns | up to 1.648 ns at u_part1 (check-flat-timing fails) | tpg_top-signoff-2 |
+| digital IR drop | 2% top, 1% partition | top 0.078%, partition 0.008% | tpg_top-signoff-2, tpg_part-signoff-5 |
+| PLL supply drop | 2% at 3 mA | 0.027% VDDA, 0.053% VSSA, no wire in the keep-out | check-pll-supply on the final top |
+| DRC, LVS, antennas | clean | partition clean; top 43 DRC violations, 11 LVS shorts, 19 antenna nets, 551 router violations | tpg_part-signoff-5, tpg_top-signoff-2 |
 
 ## RTL freeze
 
@@ -76,8 +79,8 @@ test it.
 | `make model` | the Murphi models of the SRAM ring (Debian package rumur) |
 | `make part-place`, `make top-place` | each level's flow through placement |
 | `make part-views` | the routed partition with its hand-off views: GDS, LEF, Liberty (three corners), netlist and SPEF |
-| `make top-cts` .. `make top-views` | the top's later stages and its hand-off views (LEF, slow and fast Liberty); its detailed route has not yet finished |
-| `make signoff` | both levels to their views, the sign-off command on each and the project's own checks; it stops at the top's detailed route for now |
+| `make top-cts` .. `make top-views` | the top's later stages, GDS and hand-off views (LEF, slow and fast Liberty); its detailed route ends with violations |
+| `make signoff` | both levels to their views, the sign-off command on each and the project's own checks |
 | `make check-scan-shift`, `make check-reset-x` | the project's scan shift and four-state reset simulations of the final netlists |
 | `make check-flat-timing` | flat timing of both levels' final netlists and SPEF in every mode at ss and ff, clock insertion and boundary skew |
 | `make check-pll-supply`, `make check-floorplan-final` | the PLL supply, drop and keep-out, and the floorplan rules on the final layouts |
