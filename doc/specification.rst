@@ -700,3 +700,10 @@ operation and counter bits above 16,384 events. One survivor of seed 4 is a
 real weakness of the testbench: a mutant of the release logic that frees a
 row one edge before its last release read is not caught, because the
 scoreboard has no cycle-exact model of the release queue.
+
+The partition's own sign-off draw (run ``tpg_part-signoff-6``) leaves two
+survivors that no partition bench test kills: the test enable of one
+channel clock gate stuck at 0 (``rtl/tpg_clock_gate.sv`` line 13, the gate
+of channel 7 in ``u_regs``) and the register access flag without its reset
+(``rtl/tpg_part_regs.sv`` line 56, ``u_regs.access_valid``). They have not
+been analysed, and both stand as weaknesses of the testbench.

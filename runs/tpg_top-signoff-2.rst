@@ -94,6 +94,11 @@ following table.
  record         no row until a whole run passes
 =============  ===============================================================
 
+The partition's own run of its rebuilt GDS (``tpg_part-signoff-6``) passes,
+and ``signoff run --only levels,lvs`` on the top afterwards
+(``build/signoff/tpg_top-levels-1``) passes levels and leaves only the 11
+shorts in LVS.
+
 The crossings were then listed in ``signoff/tpg_top.toml`` (commit
 c196b95). ``signoff run --only crossings`` passes on the same netlist
 except for the stale pending row (``build/signoff/tpg_top-crossings-2``):

@@ -12,7 +12,7 @@ OpenRAM SRAMs and the PLL macro.
 ![Routed top level, met1 to met5, run tpg_top-route-5](runs/tpg_top-routed.png)
 
 The design is not signed off. The partition `tpg_part` gives SIGNOFF PASS
-(run `tpg_part-signoff-5`), but it misses the 54% utilization target, which
+(runs `tpg_part-signoff-5`, and `tpg_part-signoff-6` on its rebuilt GDS), but it misses the 54% utilization target, which
 the sign-off does not judge. The top has been routed on a 3,520 x 1,275 um
 outline and taken to GDS and a whole sign-off run, which fails (runs
 `tpg_top-route-5`, `tpg_top-signoff-2`). Its detailed route is bounded to 14
