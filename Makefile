@@ -52,11 +52,11 @@ check: ci-test
 
 # Every level from its sources to GDS, the sign-off command on each, then the
 # project's own checks of the final netlists. A stage that cannot be built
-# stops it.
+# stops it. Every own check runs (-k) before a failing one fails the target.
 signoff: part-views top-views
 	signoff run signoff/tpg_part.toml --out $(BUILD)/signoff/tpg_part
 	signoff run signoff/tpg_top.toml --out $(BUILD)/signoff/tpg_top
-	$(MAKE) check-floorplan-final check-scan-shift check-scan-shift-bad check-reset-x check-reset-x-bad \
+	$(MAKE) -k check-floorplan-final check-scan-shift check-scan-shift-bad check-reset-x check-reset-x-bad \
 	  check-pll-supply check-pll-supply-bad check-flat-timing check-flat-timing-bad
 
 clean:
