@@ -27,3 +27,13 @@ name = "clk_scan"
 modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.4]
+
+# Outline
+
+# The outline at the 54% partition utilization: about 111,000 um2 of cells
+# and taps on the final layout of the frozen RTL, with its core margins. The
+# band is about two points of utilization either side.
+[[goal]]
+figure = "die_area_um2"
+min = 202000
+max = 220000

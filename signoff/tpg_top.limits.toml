@@ -82,3 +82,18 @@ max = 12
 [[goal]]
 figure = "bench_tot_latency_cycles"
 max = 16
+
+# Outline
+
+# Four partitions at 54% utilization in one row, with the SRAM stacks at its
+# ends and the inner SRAM row above it
+[[goal]]
+figure = "die_area_um2"
+max = 5000000
+
+# A rectangle of about 3:1, long side south
+[[goal]]
+figure = "aspect_ratio"
+value = "width_um / height_um"
+min = 2.7
+max = 3.3
