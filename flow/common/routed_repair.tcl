@@ -87,9 +87,10 @@ proc reroute_changed {changed stem} {
 # Detailed route of every net that lacks its wires, then antenna rounds
 # (ROUTE_ANTENNA_ROUNDS, three where a level does not set it), each of which
 # adds diodes where the routed wires break the ratio and routes again around
-# them. Each call of the router ends after ROUTE_END_ITERATION iterations (64
-# where a level does not set it) and keeps the violations that are left,
-# which its DRC report lists. Before routing, the global route's antenna
+# them. The router must converge to no violations. ROUTE_END_ITERATION (64
+# where a level does not set it) only bounds its time: a call that ends with
+# violations left fails the stage, after the database is written as
+# STEM_unconverged.odb for diagnosis. Before routing, the global route's antenna
 # repair keeps a margin of ANTENNA_RATIO_MARGIN percent, because the router's
 # wires run longer and lower than its estimate. On routed wires the margin is
 # ROUTE_ANTENNA_RATIO_MARGIN where a level sets it: each diode added there
@@ -113,6 +114,7 @@ proc route_detailed {stem} {
     -droute_end_iter $end_iteration \
     -verbose 1]
   detailed_route {*}$route_args
+  check_converged $stem
 
   set margin $::env(ANTENNA_RATIO_MARGIN)
   if {[info exists ::env(ROUTE_ANTENNA_RATIO_MARGIN)]} {
@@ -124,10 +126,20 @@ proc route_detailed {stem} {
     puts "$stem: antenna round $round"
     repair_antennas $::env(DIODE_CELL) -ratio_margin $margin
     detailed_route {*}$route_args
+    check_converged $stem
   }
   check_antennas -report_file $reports/${stem}_antennas.rpt
   if {![design_is_routed]} {
     error "$stem: some nets are not routed"
+  }
+}
+
+proc check_converged {stem} {
+  global results
+  set violations [detailed_route_num_drvs]
+  if {$violations > 0} {
+    write_db $results/${stem}_unconverged.odb
+    error "$stem: the router ended with $violations violations"
   }
 }
 

@@ -45,14 +45,19 @@ export SCAN_SDC_FILE  = $(PROJECT_DIR)/constraints/tpg_part_scan.sdc
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# The die is as wide as the top's partition row allows, and the height follows
-# from the cell area after scan replacement.
+# The outline puts the final layout's cells at 54% of the core, and the front
+# end's window is bounded by u_part0's share of its quarter of the top's
+# south edge. Both are derived in the specification's outline section.
 export CORE_UTILIZATION = 54
-export DIE_WIDTH        = 540
+export DIE_WIDTH        = 610
+export CORE_ROWS        = 125
 export CORE_MARGIN_X    = 2.76
 export CORE_MARGIN_Y    = 2.72
-export FE_PIN_PITCH     = 1.6
-export FE_WINDOW        = 180
+export FE_WINDOW        = 210
+
+# Final cells (tree, hold buffers, diodes) per placed cell area, from
+# tpg_part-signoff-6, for the placed database's utilization check
+export FINAL_CELL_GROWTH = 1.10
 
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
@@ -70,7 +75,9 @@ export SCAN_GROUPS     = clk
 # -----------------------------------------------------------------------------
 
 export PLACE_REPAIR_SETUP                 = 0
-export PLACE_DENSITY                      = 0.62
+# The target density sits just above the placed utilization, so that the
+# cells spread over the whole core instead of crowding the pins' corner.
+export PLACE_DENSITY                      = 0.52
 export GPL_TIMING_DRIVEN                  = 1
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0

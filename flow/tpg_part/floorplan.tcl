@@ -9,25 +9,22 @@ set dbu [$block getDbUnitsPerMicron]
 # Outline
 # -----------------------------------------------------------------------------
 
-# The width is fixed by the partition row of the top. The height gives the
-# target utilization for the scan-replaced cells plus the well taps, which
-# take one 0.46 um site in every 28 um of row.
+# The outline comes from the final layout's cell area, derived in the
+# specification's outline section, so the width and row count are settings.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master    [$inst getMaster]
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set utilization  [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set tap_share    [expr {0.46 / 28.0}]
-set die_width    $::env(DIE_WIDTH)
-set margin_x     $::env(CORE_MARGIN_X)
-set margin_y     $::env(CORE_MARGIN_Y)
-set row_height   2.72
-set core_width   [expr {$die_width - 2 * $margin_x}]
-set rows         [expr {int(ceil($cell_area / ($utilization - $tap_share) / $core_width / $row_height))}]
-set core_height  [expr {$rows * $row_height}]
-set die_height   [expr {$core_height + 2 * $margin_y}]
-puts [format "floorplan: cell area %.0f um2, core %.2f x %.2f um, %d rows" $cell_area $core_width $core_height $rows]
+set die_width   $::env(DIE_WIDTH)
+set margin_x    $::env(CORE_MARGIN_X)
+set margin_y    $::env(CORE_MARGIN_Y)
+set rows        $::env(CORE_ROWS)
+set core_width  [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$rows * 2.72}]
+set die_height  [expr {$core_height + 2 * $margin_y}]
+puts [format "floorplan: cell area %.0f um2, core %.2f x %.2f um, %d rows, %.1f%% before the tree and repairs" \
+  $cell_area $core_width $core_height $rows [expr {100.0 * $cell_area / $core_width / $core_height}]]
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \
@@ -52,14 +49,16 @@ proc place_edge_pins {ports edge x pitch} {
   return $x
 }
 
-# Front end in a window at the west end of the south edge, crossing marks
-# beside it, so the top's input strip feeds both from below.
-set pitch $::env(FE_PIN_PITCH)
-set x [place_edge_pins [lsort -dictionary [lmap port [get_ports {fe_data[*]}] {get_full_name $port}]] south 0.8 $pitch]
-if {$x > $::env(FE_WINDOW)} {
-  error "floorplan: front-end pins end at $x um, outside the $::env(FE_WINDOW) um window"
-}
-place_edge_pins [lsort -dictionary [lmap port [get_ports {xing_*}] {get_full_name $port}]] south [expr {$x + 2 * $pitch}] $pitch
+# Front end spread evenly over a window at the west end of the south edge,
+# in bit order, so that each lane sits above its own bits. The window is as
+# wide as u_part0's share of its quarter of the top's south edge allows.
+# Crossing marks follow the window.
+set fe_ports [lsort -dictionary [lmap port [get_ports {fe_data[*]}] {get_full_name $port}]]
+set window $::env(FE_WINDOW)
+set step   [expr {($window - 1.6) / ([llength $fe_ports] - 1)}]
+place_edge_pins $fe_ports south 0.8 $step
+set pitch 1.6
+place_edge_pins [lsort -dictionary [lmap port [get_ports {xing_*}] {get_full_name $port}]] south [expr {$window + 2 * $pitch}] $pitch
 
 # Sums and corrections at the west end of the north edge, which faces the
 # SRAMs of every partition in either orientation.
@@ -70,8 +69,10 @@ set centre [expr {$die_width / 2.0}]
 place_edge_pins [list clk] north $centre $pitch
 place_edge_pins [lsort -dictionary [lmap port [get_ports {rst_n test_mode scan_*}] {get_full_name $port}]] north [expr {$centre - 16.0}] $pitch
 
-# Register bus east of the clock, towards the top's register slave
-place_edge_pins [lsort -dictionary [lmap port [get_ports {cfg_*}] {get_full_name $port}]] north [expr {$centre + 16.0}] $pitch
+# Register bus at the east end of the north edge, which faces the die's
+# centre in either orientation, where the top's register slave sits
+set cfg_ports [lsort -dictionary [lmap port [get_ports {cfg_*}] {get_full_name $port}]]
+place_edge_pins $cfg_ports north [expr {$die_width - 0.8 - $pitch * [llength $cfg_ports]}] $pitch
 
 set unplaced {}
 foreach bterm [$block getBTerms] {
