@@ -56,6 +56,13 @@ switch $mode {
   capture       { set_case_analysis 1 [get_ports test_mode] }
 }
 
+# OpenSTA's clock search does not see case analysis, so clk_ref would reach
+# every ref-domain register behind the mux together with clk_scan. The mux's
+# functional arc is therefore also disabled in the test modes.
+if {!$functional} {
+  set_disable_timing -from A0 -to X [get_cells u_ref_clock_mux/u_mux]
+}
+
 # -----------------------------------------------------------------------------
 # On-chip variation
 # -----------------------------------------------------------------------------
@@ -127,21 +134,22 @@ if {$functional} {
 # Every port in the test modes (clk_scan)
 # -----------------------------------------------------------------------------
 
-# The tester drives and samples every port on clk_scan, with half the scan
-# period on each side.
+# The tester works at the pins, so these delays count from scan_clk at its
+# port and not from the mean arrival inside. It changes an input between 10
+# and 20 ns after the rising edge and strobes an output 20 ns after it. The
+# 10 ns of input hold leave room for the test clock's insertion delay.
 if {!$functional} {
-  set scan [at_mean_arrival clk_scan]
   set inputs [get_ports {fe_data[*] fe_first trg_ready reg_req reg_write reg_addr[*] reg_wdata[*]
                          core_rst_n ref_rst_n sc_rst_n test_mode}]
-  set_input_delay  {*}$scan -max 20.0 $inputs
-  set_input_delay  {*}$scan -min 0.0  $inputs
+  set_input_delay  -clock clk_scan -max 20.0 $inputs
+  set_input_delay  -clock clk_scan -min 10.0 $inputs
   set outputs [get_ports {trg_data[*] trg_valid reg_ack reg_rdata[*]}]
-  set_output_delay {*}$scan -max 20.0 $outputs
-  set_output_delay {*}$scan -min 0.0  $outputs
+  set_output_delay -clock clk_scan -max 20.0 $outputs
+  set_output_delay -clock clk_scan -min 0.0  $outputs
 
   # sc_clk is idle in the test modes
-  set_input_delay  {*}$scan -max 20.0 [get_ports sc_clk]
-  set_input_delay  {*}$scan -min 0.0  [get_ports sc_clk]
+  set_input_delay  -clock clk_scan -max 20.0 [get_ports sc_clk]
+  set_input_delay  -clock clk_scan -min 10.0 [get_ports sc_clk]
 }
 
 # -----------------------------------------------------------------------------
@@ -151,7 +159,9 @@ if {!$functional} {
 if {$functional} {
   # Each reset pin is asserted asynchronously and released through its domain's
   # synchronizer. The bound is one cycle of that domain. The input delays only
-  # give the pins an arrival.
+  # give the pins an arrival, so the hold check is false although it falls in
+  # one clock. The raw pin reaches only the synchronizer's two flops, which
+  # the sign-off's crossing check proves as a reset chain in func.
   set_input_delay 0.0 -clock clk_core [get_ports core_rst_n]
   set_input_delay 0.0 -clock clk_ref  [get_ports ref_rst_n]
   set_input_delay 0.0 -clock clk_sc   [get_ports sc_rst_n]
@@ -180,14 +190,22 @@ if {!$functional} {
   set_false_path -hold -from [get_clocks clk_scan] -to [get_clocks clk_ref]
 }
 
-# LOCK is asynchronous in every mode. It gates the core reset and reaches the
-# sc domain through a synchronizer. The PLL model gives it no arc, so its
-# paths start unclocked and only the bound applies to them. The flow's timer
-# needs a clock on them to repair them, so there LOCK arrives on clk_ref,
-# whose hold check against the core and sc flops is false, because the
-# clocks are asynchronous and every load is a synchronizer or reset flop.
+# LOCK is asynchronous in every mode. It gates the core reset and reaches
+# the sc domain through a synchronizer. The PLL model gives it no arc, so its
+# paths start unclocked at the pin and only this bound applies to them.
+# OpenSTA times a set_max_delay from an inner pin as a path of its own, but
+# still warns that the pin is no valid start point (STA-1554), so that one
+# message is suppressed for this line. An input delay on the pin would avoid
+# the warning, but the sign-off counts it as a constraint that hides paths.
+suppress_msg 1554
+set_max_delay 13.333 -ignore_clock_latency -from [get_pins u_pll/LOCK]
+unsuppress_msg 1554
+
+# The flow's timer repairs only clocked paths and counts an unclocked
+# synchronizer input as unconstrained, so there LOCK arrives on clk_ref, the
+# PLL's reference. Its hold check is false, because every load is a
+# synchronizer or reset flop of another clock.
 if {$mode eq "flow"} {
   set_input_delay 0.0 -clock clk_ref [get_pins u_pll/LOCK]
-  set_false_path -hold -from [get_pins u_pll/LOCK]
+  set_false_path -hold -through [get_pins u_pll/LOCK]
 }
-set_max_delay 13.333 -ignore_clock_latency -from [get_pins u_pll/LOCK]

@@ -34,6 +34,10 @@ library (tpg_pll_ss_100C_1v60) {
   }
   default_operating_conditions : ss_100C_1v60;
 
+  /* Only the cell area and the control pins' setup and hold are the
+     specification's figures. The pin capacitances and the transition and
+     capacitance limits rest on the PLL abstract and are estimates until
+     the analog team delivers its own views. */
   default_max_transition : 1.5;
   default_input_pin_cap  : 0.002;
   default_output_pin_cap : 0.0;
@@ -115,7 +119,12 @@ library (tpg_pll_ss_100C_1v60) {
       }
     }
 
-    /* Outputs. CLKOUT is the clk_core source and LOCK is asynchronous, so neither has an arc. */
+    /* Outputs. CLKOUT is the clk_core source and LOCK is asynchronous, so
+       neither has an arc. The analog team's figures give no output drive,
+       so neither pin has a drive table either. The timer therefore takes
+       a zero transition and no load-dependent delay at both pins, their
+       max_transition is never reached, and max_capacitance is the only
+       check on their loads. */
     pin (CLKOUT) {
       direction        : output;
       max_capacitance  : 0.10;
