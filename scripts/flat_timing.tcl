@@ -48,8 +48,8 @@ if {$mode ni {func shift capture}} {
   fail "SIGNOFF_MODE must be func, shift or capture, not '$mode'"
   finish
 }
-if {$corner ni {slow fast}} {
-  fail "FLAT_CORNER must be slow or fast, not '$corner'"
+if {$corner ni {slow typical fast}} {
+  fail "FLAT_CORNER must be slow, typical or fast, not '$corner'"
   finish
 }
 file mkdir $reports
@@ -59,11 +59,19 @@ set prefix $reports/${mode}_$corner
 # Libraries and netlists
 # -----------------------------------------------------------------------------
 
-# The SRAM has a typical view only, which stands in at both corners. The
+# The SRAM has a typical view only, which stands in at every corner. The
 # partition is read as its netlist, and its own Liberty is never loaded.
 set kit_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-set cell_lib [dict get {slow sky130_fd_sc_hd__ss_100C_1v60 fast sky130_fd_sc_hd__ff_n40C_1v95} $corner]
-set pll_lib  [dict get {slow tpg_pll_ss_100C_1v60 fast tpg_pll_ff_n40C_1v95} $corner]
+set cell_lib [dict get {
+  slow    sky130_fd_sc_hd__ss_100C_1v60
+  typical sky130_fd_sc_hd__tt_025C_1v80
+  fast    sky130_fd_sc_hd__ff_n40C_1v95
+} $corner]
+set pll_lib [dict get {
+  slow    tpg_pll_ss_100C_1v60
+  typical tpg_pll_tt_025C_1v80
+  fast    tpg_pll_ff_n40C_1v95
+} $corner]
 read_liberty [need_file $kit_libs/$cell_lib.lib]
 read_liberty [need_file $::env(FLAT_SRAM_LIB)]
 read_liberty [need_file $::env(FLAT_VIEWS)/$pll_lib.lib]
@@ -451,27 +459,148 @@ if {$top_spef ne "" && [llength $partial]} {
 # -----------------------------------------------------------------------------
 
 # The tree is built, so the SDC places the port delays at the mean clock
-# arrival of this layout.
+# arrival of this layout. A warning while the SDC is read, such as a name
+# that matches nothing, fails the run.
 set ::clock_tree_built 1
 set sta_recovery_removal_checks_enabled 1
 foreach sdc $::env(FLAT_SDC) {
-  source [need_file $sdc]
+  set sdc_text [capture [list source [need_file $sdc]]]
+  puts -nonewline $sdc_text
+  set sdc_warnings [regexp -all -inline -line {^(?:Warning|Error).*$} $sdc_text]
+  if {[llength $sdc_warnings]} {
+    fail "[llength $sdc_warnings] warnings while reading $sdc, first '[lindex $sdc_warnings 0]'"
+  }
 }
 set_propagated_clock [all_clocks]
 
+# The slack of a set_max_delay that ends at a pin, or empty
+proc max_delay_slack {name} {
+  set object [get_pins -quiet $name]
+  if {![llength $object]} {
+    set object [get_ports -quiet $name]
+  }
+  if {![llength $object]} {
+    return ""
+  }
+  foreach path_end [find_timing_paths -to $object -path_delay max -group_path_count 1] {
+    set slack [get_property $path_end slack]
+    if {[$path_end is_path_delay] && [string is double -strict $slack] && abs($slack) < 1e6} {
+      return $slack
+    }
+  }
+  return ""
+}
+
+# LOCK has no arc in the PLL model, so the first flop of its synchronizer
+# sees only an unclocked arrival, which check_setup lists as unconstrained
+# although the SDC bounds it. An unconstrained endpoint passes only with
+# such a bound, and every other line of check_setup fails.
 set setup_problems [capture {check_setup -verbose}]
+set bounded {}
+set unexplained {}
+set section ""
+foreach line [split $setup_problems \n] {
+  if {[string trim $line] eq ""} continue
+  if {[regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} $line]} {
+    set section unconstrained
+    continue
+  }
+  if {$section eq "unconstrained" && [regexp {^\s+(\S+)$} $line -> name]} {
+    set slack [max_delay_slack $name]
+    if {$slack ne ""} {
+      lappend bounded [format "%8.3f  %s" $slack $name]
+      continue
+    }
+    lappend unexplained "unconstrained endpoint $name"
+    continue
+  }
+  set section other
+  lappend unexplained $line
+}
 set check_file [open ${prefix}_check_setup.rpt w]
 puts $check_file $setup_problems
+if {[llength $bounded]} {
+  puts $check_file "Unclocked endpoints bounded by set_max_delay (slack, pin):"
+  puts $check_file [join $bounded \n]
+}
 close $check_file
-if {[string trim $setup_problems] ne ""} {
-  set first [lindex [split [string trim $setup_problems] \n] 0]
-  fail "check_setup is not clean ($first), listed in ${prefix}_check_setup.rpt"
+foreach line $bounded {
+  puts "FLAT-TIMING unclocked endpoint, bounded by set_max_delay: [string trim $line]"
+}
+if {[llength $unexplained]} {
+  fail "check_setup is not clean ([lindex $unexplained 0]), listed in ${prefix}_check_setup.rpt"
+}
+
+# -----------------------------------------------------------------------------
+# Clock pin slew
+# -----------------------------------------------------------------------------
+
+# Every input pin of a leaf cell on a clock network: tree buffers, clock
+# gates, muxes, register, latch and SRAM clock pins, and the PLL's REF. At
+# the typical corner only the register and macro clock pins are held to the
+# limit, as in the sign-off.
+set slew_limit [dict get $::env(FLAT_CLOCK_SLEW_LIMITS) $corner]
+if {![string is double -strict $slew_limit]} {
+  fail "clock slew limit '$slew_limit' of the $corner corner is not a number"
+  finish
+}
+set register_clock_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set register_clock_pins [get_full_name $pin] 1
+}
+set slew_file [open ${prefix}_clock_slew.rpt w]
+set clock_pins 0
+set slew_over 0
+foreach class {tree sink} {
+  set slowest($class) ""
+}
+foreach cell [get_cells -hierarchical -filter "is_hierarchical == 0" *] {
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+    if {![sta::is_clock $pin]} continue
+    set name [get_full_name $pin]
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+      fail "no slew at clock pin $name"
+      continue
+    }
+    set class [expr {[dict exists $register_clock_pins $name] ? "sink" : "tree"}]
+    incr clock_pins
+    puts $slew_file [format "%-4s %7.3f  %s" $class $slew $name]
+    if {$slowest($class) eq "" || $slew > [lindex $slowest($class) 0]} {
+      set slowest($class) [list $slew $name]
+    }
+    if {($class eq "sink" || $corner ne "typical") && $slew > $slew_limit} {
+      incr slew_over
+    }
+  }
+}
+close $slew_file
+if {$clock_pins == 0 || $slowest(sink) eq ""} {
+  fail "no clock pins found"
+  finish
+}
+foreach class {tree sink} {
+  if {$slowest($class) eq ""} continue
+  lassign $slowest($class) slew name
+  puts [format "FLAT-TIMING clock slew %-7s %-7s %-4s worst %6.3f ns  %s" $mode $corner $class $slew $name]
+}
+puts "FLAT-TIMING clock slew $mode $corner $clock_pins pins, $slew_over over $slew_limit ns"
+if {$slew_over} {
+  fail "clock pin slew over $slew_limit ns at $slew_over pins in $label, listed in ${prefix}_clock_slew.rpt"
+}
+
+# Slack is signed off at the slow and fast corners only
+if {$corner eq "typical"} {
+  puts "FLAT-TIMING typical corner: clock pin slew only, slack is not judged"
+  finish
 }
 
 # -----------------------------------------------------------------------------
 # Slack
 # -----------------------------------------------------------------------------
 
+# Every path, with the total negative slack, and the worst path of every
+# group written out
 foreach {check side} {setup max hold min} {
   set slack [worst_slack -$side]
   set total [total_negative_slack -$side]
@@ -479,9 +608,8 @@ foreach {check side} {setup max hold min} {
     fail "no $check path, or unreadable slack '$slack' or TNS '$total'"
     continue
   }
-  puts [format "FLAT-TIMING %-5s %-7s %-4s worst %8.3f ns  TNS %9.3f ns" $check $mode $corner $slack $total]
+  puts [format "FLAT-TIMING all   %-7s %-4s %s worst %8.3f ns  TNS %9.3f ns" $mode $corner $side $slack $total]
 
-  # The worst path of every group, worst first
   set path_report [capture {
     report_checks -path_delay $side -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 3
   }]
@@ -494,11 +622,88 @@ foreach {check side} {setup max hold min} {
     fail "unreadable $check path report ${prefix}_$check.rpt"
     continue
   }
-  puts "FLAT-TIMING $check path $start -> $end slack $path_slack"
+  puts "FLAT-TIMING all   $side path $start -> $end slack $path_slack"
+  if {$slack < 0} {
+    fail "$side slack [format %.3f $slack] ns in $label"
+  }
+}
 
+# Each kind of check on its own. Recovery and removal end at the registers'
+# asynchronous pins, setup and hold at every other register and macro pin
+# and at the outputs.
+set async_pins [all_registers -async_pins]
+set data_pins {}
+foreach pin [all_registers -data_pins] {
+  if {[get_property $pin lib_pin_name] ni {RESET_B SET_B}} {
+    lappend data_pins $pin
+  }
+}
+set data_pins [concat $data_pins [get_pins {u_pll/EN u_pll/TRIM[*]}] [all_outputs]]
+foreach {check side pins roles} [list \
+    setup    max $data_pins  {setup {output setup}} \
+    hold     min $data_pins  {hold {output hold}} \
+    recovery max $async_pins {recovery} \
+    removal  min $async_pins {removal}] {
+  set ends [find_timing_paths -path_delay $side -to $pins -group_path_count 1 -sort_by_slack]
+  set worst_end ""
+  foreach path_end $ends {
+    if {[$path_end check_role] ni $roles && ![$path_end is_path_delay]} continue
+    if {$worst_end eq "" || [get_property $path_end slack] < [get_property $worst_end slack]} {
+      set worst_end $path_end
+    }
+  }
+  if {$worst_end eq ""} {
+    fail "no $check check in $label"
+    continue
+  }
+  set slack [get_property $worst_end slack]
+  set start [get_full_name [get_property $worst_end startpoint]]
+  set end   [get_full_name [get_property $worst_end endpoint]]
+  puts [format "FLAT-TIMING %-8s %-7s %-4s worst %8.3f ns  %s -> %s" $check $mode $corner $slack $start $end]
   if {$slack < 0} {
     fail "$check slack [format %.3f $slack] ns in $label"
   }
+}
+
+# -----------------------------------------------------------------------------
+# PLL control pins
+# -----------------------------------------------------------------------------
+
+# EN and TRIM are checked against REF with the PLL's own 1.5 ns setup and
+# 0.8 ns hold. The run fails if the Liberty read gives other figures. In the
+# test modes the PLL is bypassed and its settings come from clk_scan, so
+# only the crossing's bound applies there, within the setup slack above.
+if {$mode eq "func"} {
+  set pll_file [open ${prefix}_pll.rpt w]
+  foreach {check side margin_name margin} {setup max {library setup time} -1.500 hold min {library hold time} 0.800} {
+    set worst ""
+    foreach pin [get_pins {u_pll/EN u_pll/TRIM[*]}] {
+      set name [get_full_name $pin]
+      set text [capture [list report_checks -to $pin -path_delay $side -format full_clock_expanded -digits 3]]
+      puts $pll_file $text
+      if {![regexp -line {^Endpoint: u_pll \(rising edge-triggered flip-flop clocked by clk_ref\)} $text] ||
+          ![regexp -line "^\\s*(-?\[0-9.\]+)\\s+\\S+\\s+$margin_name\$" $text -> value] ||
+          ![regexp -line {^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $text -> slack]} {
+        fail "no $check check of $name against REF on clk_ref"
+        continue
+      }
+      if {abs($value - $margin) > 0.0005} {
+        fail "$name $check margin $value ns, not the PLL's $margin ns"
+      }
+      if {$worst eq "" || $slack < [lindex $worst 0]} {
+        set worst [list $slack $name]
+      }
+    }
+    if {$worst eq ""} continue
+    lassign $worst slack name
+    puts [format "FLAT-TIMING pll %-5s %-4s worst %8.3f ns at %s" $check $corner $slack $name]
+    if {$slack < 0} {
+      fail "PLL control $check slack [format %.3f $slack] ns at $name"
+    }
+  }
+  close $pll_file
+} else {
+  puts "FLAT-TIMING pll $mode: PLL bypassed, EN and TRIM bounded from clk_scan only"
 }
 
 if {$mode ne "func"} {
@@ -594,6 +799,17 @@ if {[llength $core_sinks] == 0 || $sram_sinks != 16} {
   puts "FLAT-TIMING insertion worst pin $worst_pin"
   if {$corner eq "slow" && $highest > $insertion_limit} {
     fail "clk_core insertion [format %.3f $highest] ns at $worst_pin exceeds $insertion_limit ns"
+  }
+}
+
+# Every register of a partition is on clk_core, so each must count among
+# the sinks above
+foreach partition $partitions {
+  set registers [llength [lsearch -all -glob [dict keys $late] $partition/*]]
+  set reached   [llength [lsearch -all -glob $core_sinks $partition/*]]
+  puts [format "FLAT-TIMING insertion %-8s clk_core reaches %5d of %5d registers" $partition $reached $registers]
+  if {$registers == 0 || $reached != $registers} {
+    fail "clk_core reaches $reached of $registers registers of $partition"
   }
 }
 
