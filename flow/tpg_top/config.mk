@@ -77,13 +77,20 @@ export SCAN_SDC_FILE  = $(PROJECT_DIR)/constraints/tpg_top_scan.sdc
 # The outline of the first floorplan was 3,520 x 1,175 um. Its detailed route
 # kept most violations in the north band, where the global route used 88% of
 # the horizontal tracks; 100 um more height adds tracks there only, since the
-# stacks, partitions and inner SRAM row keep their places.
-export DIE_WIDTH      = 3520
+# stacks, partitions and inner SRAM row keep their places. The width follows
+# the partition row and the junctions, as derived in the specification.
+export DIE_WIDTH      = 3880
 export DIE_HEIGHT     = 1275
 export CORE_MARGIN_X  = 2.76
 export CORE_MARGIN_Y  = 2.72
 export INPUT_STRIP    = 25
 export SRAM_CHANNEL   = 60
+
+# The junction between each stack and the partition row holds the RMW
+# engines of the stack's lower SRAM and about 155 nets that cross it
+# upright. At 60 um (tpg_top-route-5) they needed 90% of the strap-free
+# met2 and met4 tracks, and the router left 543 violations there.
+export JUNCTION_CHANNEL = 100
 
 # The channel above the partition row carries every partition bus beside the
 # logic that the placer puts there. The channel inside each stack carries both

@@ -68,9 +68,12 @@ set ram1_y [sram_y [expr {$ram0_y + $sram_height + $::env(STACK_CHANNEL)}]]
 put u_ram0 $west_x $ram0_y R180
 put u_ram1 $west_x $ram1_y MY
 
-# Partition row above the input strip, u_part2 and u_part3 mirrored
+# Partition row above the input strip, u_part2 and u_part3 mirrored. The
+# channel between each stack and the row carries the partition's sums and
+# corrections to its engines and the stack's port-0 buses.
 lassign [size u_part0] part_width part_height
-set part_x [expr {$west_x + $sram_width + $channel}]
+set junction $::env(JUNCTION_CHANNEL)
+set part_x [expr {$west_x + $sram_width + $junction}]
 set part_y [expr {$core_y0 + ceil($::env(INPUT_STRIP) / 2.72) * 2.72}]
 set part_pitch [expr {$part_width + $::env(PART_CHANNEL)}]
 foreach {name orientation} {u_part0 R0 u_part1 R0 u_part2 MY u_part3 MY} {
@@ -80,12 +83,12 @@ foreach {name orientation} {u_part0 R0 u_part1 R0 u_part2 MY u_part3 MY} {
 set row_east [expr {$part_x - $::env(PART_CHANNEL)}]
 
 # East stack, port 0 towards u_part3
-set east_x [expr {$row_east + $channel}]
+set east_x [expr {$row_east + $junction}]
 put u_ram6 $east_x $ram0_y MX
 put u_ram7 $east_x $ram1_y R0
 
 # Inner row above the partitions, centred on them
-set row_west  [expr {$west_x + $sram_width + $channel}]
+set row_west  [expr {$west_x + $sram_width + $junction}]
 set row_width [expr {4 * $sram_width + 3 * $channel}]
 set inner_x   [expr {($row_west + $row_east - $row_width) / 2.0}]
 set inner_y   [sram_y [expr {$part_y + $part_height + $::env(ROW_CHANNEL)}]]
@@ -148,16 +151,10 @@ foreach name [dict keys $macros] {
     [expr {double([$box xMax]) / $dbu + 2}] [expr {double([$box yMax]) / $dbu + 2}]]
 }
 
-# The channels between two SRAMs carry their port buses. Soft blockages keep
-# the placer from filling them with logic that would crowd their mouths.
-set ram0_box [[dict get $macros u_ram0] getBBox]
-set ram1_box [[dict get $macros u_ram1] getBBox]
-set ram6_box [[dict get $macros u_ram6] getBBox]
-set ram7_box [[dict get $macros u_ram7] getBBox]
-create_blockage -soft -region [list $west_x [expr {double([$ram0_box yMax]) / $dbu}] \
-  [expr {$west_x + $sram_width}] [expr {double([$ram1_box yMin]) / $dbu}]]
-create_blockage -soft -region [list $east_x [expr {double([$ram6_box yMax]) / $dbu}] \
-  [expr {$east_x + $sram_width}] [expr {double([$ram7_box yMin]) / $dbu}]]
+# The channels between two SRAMs of the inner row carry their port buses.
+# Soft blockages keep the placer from filling them with logic that would
+# crowd their mouths. The channels inside the stacks hold the RMW engines of
+# their two SRAMs (below), so they stay open.
 set inner_x [expr {($row_west + $row_east - $row_width) / 2.0 + $sram_width}]
 for {set gap 0} {$gap < 3} {incr gap} {
   create_blockage -soft -region [list $inner_x $inner_y [expr {$inner_x + $channel}] [expr {$inner_y + $sram_height}]]
@@ -166,10 +163,11 @@ for {set gap 0} {$gap < 3} {incr gap} {
 
 # The channel above the partition row and the channels between partitions
 # carry the partitions' buses. Without soft blockages the placer strings the
-# tracker along them over 2 mm, so they are left to buffers. A partial
+# tracker along them over 2 mm, so they are left to buffers, except for the
+# band under the inner row where the RMW engines sit. A partial
 # blockage of 20% there left 86 cells that legalization could not place.
 create_blockage -soft -region [list $row_west [expr {$part_y + $part_height + 2}] \
-  $row_east [expr {$inner_y - 2}]]
+  $row_east [expr {$inner_y - 54}]]
 set gap_x [expr {$row_west + $part_width}]
 for {set gap 0} {$gap < 3} {incr gap} {
   create_blockage -soft -region [list $gap_x $part_y [expr {$gap_x + $::env(PART_CHANNEL)}] \
