@@ -23,6 +23,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/pll.mk
 include scripts/timing.mk
+include scripts/budgets.mk
 
 # -----------------------------------------------------------------------------
 # Continuous integration

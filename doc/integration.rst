@@ -8,22 +8,299 @@
 Malindi-TPG integration notes
 ===============================
 
-1. Hand-off views
+1. Design
+=========
+
+``tpg_top`` is the trigger-primitive generator of the front-end ASIC, a hard
+block for the chip's own floorplan. It contains four copies of the hardened
+partition ``tpg_part`` (``u_part0`` to ``u_part3``), eight 256 x 32 OpenRAM
+SRAMs (``u_ram0`` to ``u_ram7``) and the core clock PLL ``u_pll``. The chip
+delivers the front-end bus, the 37.5 MHz reference, the slow-control clock,
+three resets, the test pins and two supply pairs, and takes the trigger output
+and the register port. The block makes its own 75 MHz core clock, so no core
+clock crosses its boundary.
+
+These notes give what the chip needs from the views alone. Layout figures are
+those of the top's last routed run, ``tpg_top-route-5``, with the partition of
+``tpg_part-signoff-6``. The top is not signed off (run ``tpg_top-signoff-2``
+fails), and it is being rebuilt on a wider outline, so every top figure below
+holds as of that run. Top timing figures rest on the PLL abstract and on the
+SRAM's typical-only Liberty, so they are estimates.
+
+2. Supplies
+===========
+
+The block has one digital supply pair and the PLL's own pair. They are listed
+in the following table.
+
+============  =======  =======  ===========================================================
+ supply        volts    layer    pins
+============  =======  =======  ===========================================================
+ VDD, VSS      1.8      met5     the top grid's horizontal straps, 1.6 um wide, 27.2 um
+                                 apart on each net and interleaved, 46 for VDD and 47 for
+                                 VSS, from the west edge to the east edge (from x = 204.36
+                                 um in the rows beside the PLL)
+ VDDA, VSSA    1.8      met5     one 6 x 6 um pin each on the west edge, VSSA at y =
+                                 1,072.24 um and VDDA at y = 1,081.24 um
+============  =======  =======  ===========================================================
+
+VDDA and VSSA feed the PLL alone. They run as separate met5 straps from their
+pins to the PLL and must never be joined to VDD and VSS, neither inside the
+block nor on the chip. The chip brings them from a supply pair of their own.
+
+The static IR drop of each net is given in the following table with the load
+that it assumed. Every figure is at the typical corner, with the activity of
+the testbench workload on the final netlist. The limits are the
+specification's: 2% at the top and 1% in the partition for each digital rail,
+and 2% at 3 mA for the PLL supply.
+
+==========  ======  =================  =========================================  ====================
+ level       net     drop               load                                       run
+==========  ======  =================  =========================================  ====================
+ tpg_top     VDD     0.078%, 1.41 mV    120.2 mW (about 67 mA), the whole          tpg_top-signoff-2
+                                        block's workload power, with 3 mA taken
+                                        for each SRAM
+ tpg_top     VSS     0.041%, 0.73 mV    as VDD                                     tpg_top-signoff-2
+ tpg_top     VDDA    0.027%, 0.49 mV    5.4 mW, 3 mA                               tpg_top-signoff-2
+ tpg_top     VSSA    0.053%, 0.96 mV    5.4 mW, 3 mA                               tpg_top-signoff-2
+ tpg_part    VDD     0.008%, 0.14 mV    8.02 mW (about 4.5 mA)                     tpg_part-signoff-6
+==========  ======  =================  =========================================  ====================
+
+The sign-off feeds each net over its pin shapes, and the top's abstract gives
+every met5 strap as a pin over its whole length. The top figures therefore
+assume each strap held at the supply along its length. A chip grid that
+reaches the straps only at the die edges adds its own drop, and that case has
+not been run.
+
+3. Clocks, resets and start-up
+==============================
+
+3.1 Clocks
+----------
+
+The block's clocks are listed in the following table.
+
+==========  ==========  ===========  ====================================================
+ clock       pin         frequency    use
+==========  ==========  ===========  ====================================================
+ clk_core    none        75 MHz       PLL output, twice ref_clk, every core flop and the
+                                      SRAMs
+ clk_ref     ref_clk     37.5 MHz     PLL reference and the PLL control registers
+ clk_sc      sc_clk      10 MHz       register port and status
+ clk_scan    scan_clk    25 MHz       every flop in test mode
+==========  ==========  ===========  ====================================================
+
+``ref_clk`` and ``sc_clk`` are asynchronous to each other. ``clk_core`` is
+treated as asynchronous to both, and every path between them passes a
+synchronizer. The front-end bus and the trigger output are timed against
+``clk_core`` inside the block, as the interface specification gives.
+
+3.2 Resets
+----------
+
+Each domain has its own active-low reset pin, asserted asynchronously and
+released through a synchronizer in its domain. Every reset pin must be held
+low for at least 500 ns while ``ref_clk`` and ``sc_clk`` run. The pins are
+listed in the following table.
+
+============  ========  =============================================================
+ pin           domain    held in reset also
+============  ========  =============================================================
+ core_rst_n    core      while the synchronized PLL LOCK is low, except in test mode
+ ref_rst_n     ref       never
+ sc_rst_n      sc        never
+============  ========  =============================================================
+
+No order of release is required. Each reset alone leaves the other domains
+working, as the specification describes, and a register access to a domain in
+reset is refused at once with the REFUSED status bit set.
+
+3.3 Start-up and PLL lock
+-------------------------
+
+In normal start-up the chip powers VDD and VDDA, starts ``ref_clk`` and
+``sc_clk``, and holds the three resets low for at least 500 ns. When
+``ref_rst_n`` is released, PLL_CTRL takes its reset value (EN = 1, TRIM =
+0x80), so the PLL starts at once. The PLL model asserts LOCK 256 reference
+cycles (6.83 us) after the reference edge that samples EN high, and again
+after any change of TRIM. This lock time is the behavioral model's and an
+estimate until the analog team gives its own figure.
+
+Until LOCK is seen high through its synchronizer, the core domain stays in
+reset even after ``core_rst_n`` is released. During that time
+``trg_valid`` is low, ``fe_data`` and ``fe_first`` are ignored, and core
+register accesses are refused. PLL_CTRL and STATUS stay reachable, so
+software can read STATUS.LOCK and change TRIM. Once the core leaves reset it
+waits for the first ``fe_first`` mark before it processes a crossing.
+
+When lock is lost, the core returns to reset and the sticky LOCK_LOST bit is
+set. The core starts again with the next ``fe_first`` after it relocks.
+
+4. Test mode and scan
+=====================
+
+With ``test_mode`` high, clock muxes replace ``clk_core``, ``clk_ref`` and
+``clk_sc`` by ``scan_clk``, so the PLL is bypassed, and the reset
+synchronizers pass the reset pins straight to their flops. ``test_mode`` must
+be static. ``scan_en`` high selects shift and low selects capture. The three
+reset pins must be held high during shift, because in test mode they reach
+the flops directly. The tester changes an input 10 to 20 ns after the rising
+edge of ``scan_clk`` and strobes an output 20 ns after it, at the pins.
+
+Every flop is on one of ten chains, which are listed in the following table
+with their lengths in run ``tpg_top-route-5``.
+
+=======  ==================  ==================  ==========  =============================
+ chain    ports               domain              flops       lockup latches
+=======  ==================  ==================  ==========  =============================
+ 0, 1     scan_in/out[1:0]    u_part0             843, 844    none
+ 2, 3     scan_in/out[3:2]    u_part1             843, 844    none
+ 4, 5     scan_in/out[5:4]    u_part2             843, 844    none
+ 6, 7     scan_in/out[7:6]    u_part3             843, 844    none
+ 8        scan_in/out[8]      top, core           2,989       none
+ 9        scan_in/out[9]      top, ref then sc    120         scan_lockup_9_1, open while
+                                                              the ref-domain clock is low
+=======  ==================  ==================  ==========  =============================
+
+The longest chain, 8, sets the shift length at 2,989 cycles. Every chain ends
+on a flop with an asynchronous reset or set, so ``scan_out`` is known once the
+resets have acted. The scan shift simulation of the final netlist shifted
+every chain (3,245 cycles, no wrong or unknown bit) in run
+``tpg_top-signoff-2``.
+
+5. Outline, pins and keep-outs
+==============================
+
+The block's outline in run ``tpg_top-route-5`` is 3,520 x 1,275 um, with the
+long side south. Its signal pins are placed as in the following table.
+
+=======  =======  ===============================================================
+ edge     layer    pins
+=======  =======  ===============================================================
+ south    met2     fe_data[447:0] and fe_first, each partition's 112 bits inside
+                   its own quarter of the edge
+ north    met2     trg_data[119:0], trg_valid, trg_ready
+ west     met3     ref_clk, sc_clk, scan_clk, the resets, the register port,
+                   test_mode, scan_en, scan_in, scan_out
+=======  =======  ===============================================================
+
+The top routes on met1 to met5, with its power grid on met4 and met5. Its
+abstract obstructs li1 to met5 over the whole outline, so the chip places no
+cell and routes no wire over the block, and reaches it only at its pins. The
+partitions route on met1 to met4, with their supply pins on met4, and the top
+routes met5 over them.
+
+The PLL sits in the north-west corner (origin at 22.76, 1,090.24 um,
+orientation N). It has a 20 um halo with no cells, and no met1 to met4
+routing crosses the PLL or its halo. Its abstract obstructs met1 to met4 over
+the whole macro, and its pins are on met5. The keep-out lies inside the
+block and is held by the block's own floorplan, so the chip needs none of its
+own for it.
+
+6. Hand-off views
 =================
 
-Each level is delivered as GDS, LEF, Liberty (slow, typical and fast),
-gate-level netlist, SPEF and SDC. ``make part-views`` builds the partition's
-views from its routed database under ``build/flow/tpg_part``, each Liberty in a
-session with its corner alone. The top's views are not built yet, because the
-top has not been routed. The PLL is delivered
-as an abstract (LEF), Liberty for the three corners and a behavioral model.
-The PLL views are written from the analog team's figures and are estimates
-until the analog team delivers its own. The behavioral model locks 256
-reference cycles (6.8 us) after EN is sampled high or TRIM changes, multiplies
-the reference by two from the second reference edge on, and stops its output
-when EN is low.
+6.1 Views by level
+------------------
 
-2. Partition ports
+The views of each level are listed in the following table. ``make
+part-views`` and ``make top-views`` write them from each level's final
+database, each Liberty view in a session with its corner alone.
+
+=========  ================================  ===============================  =========================
+ view       tpg_top                           tpg_part                         tpg_pll
+=========  ================================  ===============================  =========================
+ GDS        6_final.gds                       6_final.gds                      none, a black box
+ LEF        abstract, signal pins met2 and    abstract, signal pins met2,      views/tpg_pll.lef, pins
+            met3, supply pins met5,           supply pins met4, obstruction    met5, obstruction met1
+            obstruction li1 to met5           li1 to met4                      to met4
+ Liberty    ss and ff                         ss, tt and ff                    ss, tt and ff, written
+                                                                               by hand
+ netlist    6_final.v                         6_final.v                        behavioral model
+                                                                               views/tpg_pll.v
+ SPEF       slow, typical and fast            slow, typical and fast           none
+ SDC        tpg_top.sdc and                   tpg_part.sdc and                 none
+            tpg_top_scan.sdc                  tpg_part_scan.sdc
+=========  ================================  ===============================  =========================
+
+The SDC files of a level serve every mode. ``SIGNOFF_MODE`` set to
+``func``, ``shift`` or ``capture`` selects the mode, and without it the files
+give the flow's mode, in which the functional and test clocks are both
+defined. The top has no typical Liberty view, because its flow holds no
+typical view of the partition.
+
+6.2 Timing arcs
+---------------
+
+The Liberty views of both levels are written by ``write_timing_model`` from
+the final database with its extracted parasitics and the level's SDC in the
+flow's mode. They hold timing and pin capacitance only, without power. The
+arcs count the level's own clock tree (the partition's ``clk`` to
+``sum_valid`` is 2.73 ns at ss into 0.5 fF).
+
+An arc can only refer to a clock port. At the top, ``clk_core`` starts at the
+PLL inside the block, so ``fe_data``, ``fe_first``, ``trg_ready``,
+``trg_data`` and ``trg_valid`` carry arcs against ``scan_clk`` only. Their
+functional timing is not in the Liberty view. The chip must take it from the
+budgets of the interface specification (input delay 6.0 ns on the front-end
+bus, output delay 5.3 ns on the trigger output, both against the mean
+``clk_core`` arrival at the port registers), which the top's own sign-off
+holds. The register port has arcs against ``sc_clk``, and the test pins
+against ``ref_clk``, ``sc_clk`` and ``scan_clk``.
+
+The LEF views of these runs carry no antenna areas on their pins. The
+abstract script writes them from the cells behind each pin from commit
+e630a02 on, so the rebuilt views will carry them.
+
+6.3 PLL views
+-------------
+
+The PLL's views are written from the analog team's figures and are estimates
+until that team delivers its own. The cell area (160 x 160 um) and the
+control pins' setup of 1.5 ns and hold of 0.8 ns to REF are the
+specification's. Pin capacitances and the transition and capacitance limits
+rest on the abstract alone.
+
+The figures give no output drive for CLKOUT or LOCK, so their Liberty pins
+have no drive tables. The timer takes a zero transition and no
+load-dependent delay at both pins. In run ``tpg_top-route-5`` at ss, the
+CLKOUT net carries 84 fF (20 loads, 19 of them antenna diodes) against the
+Liberty's 0.10 pF limit, and the wire alone gives a transition of 6.8 ps at
+the first clock mux. The error lies on the path that every ``clk_core`` sink
+shares, so it cancels in setup and hold between core flops. It makes the
+clock insertion figures optimistic by the first mux's extra delay at the
+true PLL transition, which is unknown. LOCK drives 14 fF into one buffer
+and a diode, and is bounded only by a maximum delay, so its missing drive has
+no effect on a check. A drive table from the analog team removes both
+caveats.
+
+7. Checks on the views
+======================
+
+What was run on each view, and what was not, is listed in the following table.
+
+===============  ======================================================  ==========================================
+ view             run on it                                               not run
+===============  ======================================================  ==========================================
+ partition GDS    DRC and LVS clean (tpg_part-signoff-6)                  nothing
+ top GDS          DRC with 43 violations and LVS with 11 shorts, both     a clean DRC or LVS, which the open route
+                  from the bounded route (tpg_top-signoff-2)              leaves
+ netlists         bench on both final netlists, equivalence, scan         nothing on the rebuilt top yet
+                  shift and four-state reset simulations
+                  (tpg_top-signoff-2)
+ SPEF             slow and fast read by flat timing, which fails at       the typical SPEF by any check of these
+                  the top (tpg_top-signoff-2), and by the port-budget     runs
+                  runs
+ SDC              read in every mode without a warning by the sign-off    nothing
+                  (tpg_top-signoff-2) and by the port-budget runs
+ Liberty, LEF     every Liberty view parsed by sta and yosys, every       a comparison of any Liberty view with
+                  LEF by OpenROAD. The partition views time the top in    flat timing of its layout
+                  its own sign-off
+ PLL views        parsed by sta and yosys, and used in the top's flow     any comparison with the analog design
+                  and sign-off
+===============  ======================================================  ==========================================
+
+8. Partition ports
 ==================
 
 The partition ``tpg_part`` has the ports listed in the following table. Every
@@ -63,8 +340,11 @@ The sums of a half word sampled at E0 leave the partition at E2 and are
 written to the SRAMs at E3. A correction leaves at E5 and is read from its SRAM
 at E6 or E7.
 
-3. Partition port budgets
+9. Partition port budgets
 =========================
+
+9.1 Derivation
+--------------
 
 Every partition input goes straight to a flop and every output comes from a
 flop, so each top-level path through a partition port holds exactly one
@@ -110,13 +390,154 @@ port gets half of its 40 ns period on each side. Every sign-off mode holds
 ``scan_en`` by case analysis, so only the flow times it, against ``clk_core``
 with the whole cycle, to build its distribution to every flop.
 
-4. Partition pins
-=================
+9.2 Preliminary figures
+-----------------------
 
-The partition is 540 um wide, one fourth of the partition row less its 20 um
-channels. Its height follows from the cell area after scan replacement, with
-the well taps, at 54% utilization, and is 345.44 um for the netlist of this
-revision. Signal pins are on met2 at the north and south edges, and the supply
+The figures in this section are preliminary. They come from
+``make port-budgets`` (``scripts/port_budgets.tcl``) on the final netlists
+and SPEF of run ``tpg_top-route-5`` with the partition of
+``tpg_part-signoff-6``, stitched across the boundary as in flat timing, and
+will change with the rebuilt top. They rest on the PLL abstract and the
+SRAM's typical-only Liberty, so they are estimates.
+
+Each figure is the worst time of a port group, counted from the mean clock
+arrival at that partition copy's own registers. An input is read at the
+partition's first cell on the net and an output at its driver, so the short
+wire inside the partition is counted on the top's side. At ss an input may
+arrive until half the period, and an output must not be required before half
+the period less the 0.4 ns setup uncertainty. At ff an input must not arrive
+before the mean, and an output must not have to hold beyond the 0.05 ns hold
+uncertainty. ``test_mode`` and ``scan_en`` are held by case analysis in every
+mode and carry no figure. Unused ``cfg_wdata`` bits are left out.
+
+The mean clock arrival at the partition registers at ss is 5.906, 5.604,
+5.559 and 5.606 ns on ``clk_core`` for ``u_part0`` to ``u_part3``, and about
+0.66 ns later on ``clk_scan``. The func figures at ss are given in the
+following table.
+
+==============  =====  ================  =========  =========  =========  =========
+ ports           dir    limit (ns)        u_part0    u_part1    u_part2    u_part3
+==============  =====  ================  =========  =========  =========  =========
+ fe_data         in     at most 6.667     6.362      6.678      6.711      6.677
+ xing_*          in     at most 6.667     1.593      2.295      3.111      3.610
+ cfg_* inputs    in     at most 6.667     2.684      3.769      4.281      4.666
+ cfg_rdata       out    at least 6.267    5.625      5.605      5.236      4.848
+ sum_*           out    at least 6.267    1.398      2.578      2.216      2.052
+ cor_*           out    at least 6.267    4.363      4.884      5.434      5.319
+ rst_n           in     at most 6.667     3.322      5.189      5.664      6.450
+ scan_in         in     at most 6.667     7.640      8.291      8.889      9.235
+ scan_out        out    at least 6.267    4.265      4.177      3.243      2.674
+==============  =====  ================  =========  =========  =========  =========
+
+The shift and capture figures at ss are the same, and are given in the
+following table. In the test modes the tester times the top's pins against
+``scan_clk`` at its port, so ``fe_data`` and ``scan_in`` arrive with the
+tester's 20 ns, and ``scan_out`` is required 20 ns before the pin is strobed.
+
+==============  =====  ===============  =========  =========  =========  =========
+ ports           dir    limit (ns)       u_part0    u_part1    u_part2    u_part3
+==============  =====  ===============  =========  =========  =========  =========
+ fe_data         in     at most 20.0     13.867     14.183     14.216     14.182
+ xing_*          in     at most 20.0     1.626      2.328      3.144      3.643
+ cfg_* inputs    in     at most 20.0     2.717      3.802      4.314      4.699
+ cfg_rdata       out    at least 19.6    32.326     32.305     31.936     31.548
+ sum_*           out    at least 19.6    28.098     29.278     28.864     28.752
+ cor_*           out    at least 19.6    31.063     31.584     32.135     32.020
+ rst_n           in     at most 20.0     16.996     18.862     19.338     20.124
+ scan_in         in     at most 20.0     14.478     15.129     15.727     16.073
+ scan_out        out    at least 19.6    11.103     11.016     10.082     9.513
+==============  =====  ===============  =========  =========  =========  =========
+
+The hold figures at ff in func are given in the following table.
+
+==============  =====  ==============  =========  =========  =========  =========
+ ports           dir    limit (ns)      u_part0    u_part1    u_part2    u_part3
+==============  =====  ==============  =========  =========  =========  =========
+ fe_data         in     at least 0      -0.128     -0.006     0.006      -0.030
+ xing_*          in     at least 0      0.180      0.307      0.579      0.752
+ cfg_* inputs    in     at least 0      0.142      0.467      0.656      0.628
+ cfg_rdata       out    at most 0.05    -0.677     -0.794     -0.971     -1.350
+ sum_*           out    at most 0.05    -0.205     -0.307     -0.204     -0.234
+ cor_*           out    at most 0.05    -0.067     0.154      -0.011     -0.134
+ rst_n           in     at least 0      0.808      1.336      1.480      1.680
+ scan_in         in     at least 0      0.104      0.337      0.561      0.670
+ scan_out        out    at most 0.05    -0.748     -0.737     -1.054     -1.167
+==============  =====  ==============  =========  =========  =========  =========
+
+The hold figures at ff in shift and capture are the same, and are given in
+the following table.
+
+==============  =====  ==============  =========  =========  =========  =========
+ ports           dir    limit (ns)      u_part0    u_part1    u_part2    u_part3
+==============  =====  ==============  =========  =========  =========  =========
+ fe_data         in     at least 0      7.724      7.846      7.858      7.822
+ xing_*          in     at least 0      0.169      0.296      0.568      0.741
+ cfg_* inputs    in     at least 0      0.131      0.456      0.645      0.617
+ cfg_rdata       out    at most 0.05    -0.688     -0.806     -0.982     -1.361
+ sum_*           out    at most 0.05    -0.216     -0.318     -0.215     -0.245
+ cor_*           out    at most 0.05    -0.079     0.143      -0.022     -0.145
+ rst_n           in     at least 0      8.671      9.199      9.343      9.543
+ scan_in         in     at least 0      7.956      8.190      8.414      8.522
+ scan_out        out    at most 0.05    -2.895     -2.884     -3.202     -3.314
+==============  =====  ==============  =========  =========  =========  =========
+
+The front-end bus uses its whole half cycle at ss, with 10 to 45 ps over it
+in ``u_part1`` to ``u_part3``, and arrives up to 0.128 ns before the mean at
+ff. The outputs leave most of their half cycle unused inside the partition,
+because each comes straight from a flop, and the top uses the rest.
+``sum_*`` is required only 1.4 to 2.6 ns after the mean, because
+``sum_starts`` reaches the ready flags of the 256 ring rows in the same cycle
+(the tightest paths below). In func the scan ports exceed the partition's
+share, because the top gives them half a cycle at its own pins, but none of
+them is among the tightest paths. ``cor_*`` of ``u_part1`` must hold 0.15 ns
+after the mean against the 0.05 ns share, and the tightest hold paths of the
+block run through it, still at +0.054 ns.
+
+The five tightest boundary paths in func at ss are given in the following
+table.
+
+============  ===========================================  ==========================================
+ slack (ns)    startpoint                                   endpoint
+============  ===========================================  ==========================================
+ -0.242        u_part0/u_sums/sum_starts[2]$_DFF_PN0_/Q    u_ring/u_release/ready[207]$_DFF_PN0_/D
+ -0.222        u_part0/u_sums/sum_starts[2]$_DFF_PN0_/Q    u_ring/u_release/ready[213]$_DFF_PN0_/D
+ -0.177        u_part0/u_sums/sum_starts[2]$_DFF_PN0_/Q    u_ring/u_release/ready[79]$_DFF_PN0_/D
+ -0.143        u_part0/u_sums/sum_starts[2]$_DFF_PN0_/Q    u_ring/u_release/ready[203]$_DFF_PN0_/D
+ -0.133        u_part0/u_sums/sum_starts[2]$_DFF_PN0_/Q    u_ring/u_release/ready[11]$_DFF_PN0_/D
+============  ===========================================  ==========================================
+
+The five tightest boundary paths in shift and capture at ss are given in the
+following table.
+
+============  ==============================================================  =============
+ slack (ns)    startpoint                                                      endpoint
+============  ==============================================================  =============
+ 7.079         u_part3/u_regs/g_channel[15].threshold_value[2]$_DFF_PN0_/Q    scan_out[6]
+ 7.671         u_part2/u_regs/g_channel[15].threshold_value[2]$_DFF_PN0_/Q    scan_out[4]
+ 7.741         u_part3/u_regs/access_write$_DFF_PN0_/Q                        scan_out[7]
+ 8.421         u_part2/u_regs/access_write$_DFF_PN0_/Q                        scan_out[5]
+ 8.565         u_part1/u_regs/g_channel[15].threshold_value[2]$_DFF_PN0_/Q    scan_out[2]
+============  ==============================================================  =============
+
+The five tightest hold paths across the boundary at ff are the same in all
+three modes, and are given in the following table.
+
+============  ============================================================  ====================================================
+ slack (ns)    startpoint                                                    endpoint
+============  ============================================================  ====================================================
+ 0.054         u_part1/g_lin[0].u_linearizer/cor_energy[2]$_SDFF_PP1_/Q     u_ring/g_sram[2].u_rmw/stage_energy[2]$_DFF_P_/D
+ 0.056         u_part1/g_lin[0].u_linearizer/cor_energy[14]$_SDFF_PP1_/Q    u_ring/g_sram[2].u_rmw/stage_energy[14]$_DFF_P_/D
+ 0.058         u_part1/g_lin[0].u_linearizer/cor_energy[9]$_SDFF_PP1_/Q     u_ring/g_sram[2].u_rmw/stage_energy[9]$_DFF_P_/D
+ 0.062         u_part1/g_lin[0].u_linearizer/cor_tag[5]$_DFF_P_/Q           u_ring/g_sram[2].u_rmw/writeback_row[5]$_DFF_P_/D
+ 0.072         u_part1/g_lin[0].u_linearizer/cor_energy[11]$_SDFF_PP1_/Q    u_ring/g_sram[2].u_rmw/stage_energy[11]$_DFF_P_/D
+============  ============================================================  ====================================================
+
+10. Partition pins
+==================
+
+In run ``tpg_part-signoff-6`` the partition is 540 x 345.44 um. Its height
+follows from the cell area after scan replacement, with the well taps, at 54%
+utilization. Signal pins are on met2 at the north and south edges, and the supply
 pins are the met4 straps, 1.6 um wide at a 27.14 um pitch. The pins are placed
 as in the following table, with x measured from the partition's west edge in
 orientation N. The mirrored partitions (FN) see the same pins from the east.
