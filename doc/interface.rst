@@ -141,29 +141,24 @@ The registers are listed in the following table. Addresses are word
 addresses, and unlisted bits read 0. W1C bits are cleared by writing 1. A
 counter saturates at 0xFFFF, and any write to it clears it.
 
-==========================  ========  ======  ======  ===========  =======================================
- address                     name      domain  access  reset        fields
-==========================  ========  ======  ======  ===========  =======================================
- 0x0000                      ID        sc      RO      0x54504701   identification
- 0x0001                      STATUS    sc      RO/W1C  see fields   0 LOCK, 1 CORE_RESET, 2 REF_RESET,
-                                                                    8 LOCK_LOST (W1C), 9 REFUSED (W1C)
- 0x1000                      PLL_CTRL  ref     RW      0x00008001   0 EN, 15:8 TRIM
- 0x2000                      CORE_     core    RO/W1C  0            0 RUNNING, 8 FE_FIRST_ERROR (W1C)
-                             STATUS
- 0x2001                      LOST_     core    counter 0            15:0 crossings lost to a full ring
-                             COUNT
- 0x2002                      TRACKER_  core    counter 0            15:0 tracker errors
-                             ERRORS
- 0x3p00 + 2c                 CHAN_A    core    RW      0            31 ENABLE, 25:16 THRESHOLD,
-                                                                    9:0 PEDESTAL
- 0x3p01 + 2c                 CHAN_B    core    RW      0            25:16 OFFSET, 11:0 GAIN
- 0x3p40                      DROP_     core    counter 0            15:0 dropped ToT starts
-                             COUNT
- 0x3p41                      PROTOCOL_ core    counter 0            15:0 reserved types, orphan codes,
-                             ERRORS                                 starts while a pulse is live
- 0x3p42                      CLAMP_    core    counter 0            15:0 clamped pulses
-                             COUNT
-==========================  ========  ======  ======  ===========  =======================================
+=============  =================  ========  =========  ============  ====================================
+ address        name               domain    access     reset         fields
+=============  =================  ========  =========  ============  ====================================
+ 0x0000         ID                 sc        RO         0x54504701    identification
+ 0x0001         STATUS             sc        RO/W1C     see fields    0 LOCK, 1 CORE_RESET, 2 REF_RESET,
+                                                                      8 LOCK_LOST (W1C), 9 REFUSED (W1C)
+ 0x1000         PLL_CTRL           ref       RW         0x00008001    0 EN, 15:8 TRIM
+ 0x2000         CORE_STATUS        core      RO/W1C     0             0 RUNNING, 8 FE_FIRST_ERROR (W1C)
+ 0x2001         LOST_COUNT         core      counter    0             15:0 crossings lost to a full ring
+ 0x2002         TRACKER_ERRORS     core      counter    0             15:0 tracker errors
+ 0x3p00 + 2c    CHAN_A             core      RW         0             31 ENABLE, 25:16 THRESHOLD,
+                                                                      9:0 PEDESTAL
+ 0x3p01 + 2c    CHAN_B             core      RW         0             25:16 OFFSET, 11:0 GAIN
+ 0x3p40         DROP_COUNT         core      counter    0             15:0 dropped ToT starts
+ 0x3p41         PROTOCOL_ERRORS    core      counter    0             15:0 reserved types, orphan codes,
+                                                                      starts while a pulse is live
+ 0x3p42         CLAMP_COUNT        core      counter    0             15:0 clamped pulses
+=============  =================  ========  =========  ============  ====================================
 
 In partition addresses, p is ``reg_addr[9:8]`` and c is the channel, 0 to 15.
 Bits 11:10 and 7 of a partition address are ignored. STATUS.LOCK is the PLL

@@ -4,9 +4,9 @@
    Partition at 54% with its front end spread
    ---------------------------------------------------------------------------
 
-=====================================================
+======================================================
 tpg_part-signoff-7: partition at 54%, front end spread
-=====================================================
+======================================================
 
 The partition of ``tpg_part-signoff-6`` filled 61.1% of its core on its
 final layout, because the floorplan was sized for 54% of the cells after scan
@@ -30,12 +30,12 @@ The placed cell density by sixth of the core's width, west to east, is
 given in the following table, counted in openroad from the placed database
 as cell area per column over the column's core area, taps left out.
 
-=======================  ====  ====  ====  ====  ====  ====
- run                      1     2     3     4     5     6
-=======================  ====  ====  ====  ====  ====  ====
- tpg_part-signoff-6       60.1  63.4  57.3  59.9  55.3  28.1
- tpg_part-signoff-7       51.0  50.9  50.6  48.4  43.7  42.5
-=======================  ====  ====  ====  ====  ====  ====
+====================  ======  ======  ======  ======  ======  ======
+ run                   1 (%)   2 (%)   3 (%)   4 (%)   5 (%)   6 (%)
+====================  ======  ======  ======  ======  ======  ======
+ tpg_part-signoff-6    60.1    63.4    57.3    59.9    55.3    28.1
+ tpg_part-signoff-7    51.0    50.9    50.6    48.4    43.7    42.5
+====================  ======  ======  ======  ======  ======  ======
 
 The flow ran from synthesis to GDS at commit e630a02 (8 threads). The
 detailed route converged in one router call and two antenna rounds with no
@@ -59,18 +59,18 @@ by SHA-256, so the routed databases of the first build were kept.
 
 The figures before and after are given in the following table.
 
-=============================  ==================  ==================
- figure                         tpg_part-signoff-6  tpg_part-signoff-7
-=============================  ==================  ==================
- die (um)                       540 x 345.44        610 x 345.44
- die area (um2)                 186,538             210,718
- final cells without fill (um2) 110,939 (61.1%)     111,770 (54.4%)
- setup slack at ss (ns)         +0.159              +0.539
- hold slack at ff (ns)          +0.057              +0.101
- wire length (um)               447,857             474,862
- power (mW)                     8.02                8.14
- IR drop                        0.008%              0.007%
-=============================  ==================  ==================
+=================================  ===================  ===================
+ figure                             tpg_part-signoff-6   tpg_part-signoff-7
+=================================  ===================  ===================
+ die (um)                           540 x 345.44         610 x 345.44
+ die area (um2)                     186,538              210,718
+ final cells without fill (um2)     110,939 (61.1%)      111,770 (54.4%)
+ setup slack at ss (ns)             +0.159               +0.539
+ hold slack at ff (ns)              +0.057               +0.101
+ wire length (um)                   447,857              474,862
+ power (mW)                         8.02                 8.14
+ IR drop                            0.008%               0.007%
+=================================  ===================  ===================
 
 The routed layout, drawn from the GDS with ``scripts/layout_png.py``, is in
 ``tpg_part-routed.png``, and the placement density map, drawn with
