@@ -124,7 +124,8 @@ build/flow/%/3_place.odb: build/flow/%/2_floorplan.odb build/flow/%/place.stamp
 cts_script = $(firstword $(wildcard flow/$(1)/cts.tcl) flow/common/cts.tcl)
 
 build/flow/%/cts.stamp: FORCE
-	$(input_hash) $(call cts_script,$*) flow/common/report.tcl $(FLOW_COMMON) flow/$*/config.mk $(TIMING_INPUTS_$*)
+	$(input_hash) $(call cts_script,$*) $(wildcard flow/$*/clock_report.tcl) flow/common/report.tcl \
+	  $(FLOW_COMMON) flow/$*/config.mk $(TIMING_INPUTS_$*)
 
 build/flow/%/4_cts.odb: build/flow/%/3_place.odb build/flow/%/cts.stamp
 	$(call flow_orfs,$*) run RUN_SCRIPT=$(call cts_script,$*) RUN_LOG_NAME_STEM=4_cts

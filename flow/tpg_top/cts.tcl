@@ -3,6 +3,7 @@
 # Top clock trunk, branches and timing repair
 # -----------------------------------------------------------------------------
 
+set stage_start   [clock seconds]
 set stage_input   $::env(RESULTS_DIR)/3_place.odb
 set scan_stitched 1
 source flow/common/open.tcl
@@ -22,12 +23,234 @@ proc microns {value} {
   return [expr {double($value) / $dbu}]
 }
 
+proc location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list [microns $x] [microns $y]]
+}
+
+# The place of the pin nearest the centre of a group of pins. Their centre
+# itself can fall inside an SRAM, from where legalization would move a cell
+# hundreds of microns.
+proc centre {places} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach place $places {
+    set sum_x [expr {$sum_x + [lindex $place 0]}]
+    set sum_y [expr {$sum_y + [lindex $place 1]}]
+  }
+  set x [expr {$sum_x / [llength $places]}]
+  set y [expr {$sum_y / [llength $places]}]
+  set best ""
+  foreach place $places {
+    set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set nearest $place
+    }
+  }
+  return $nearest
+}
+
+# -----------------------------------------------------------------------------
+# Slew budget and stage pitch
+# -----------------------------------------------------------------------------
+
+# Tree pins are held to four fifths of the SDC's design-wide max transition
+# at ss, which leaves room for routing detours. Clock pins must meet
+# sign-off's 150 ps at tt, about 0.3 ns at ss, so every macro pin has its
+# own buffer beside it and the registers hang on the tree builder's leaves.
+set channel [open $::env(SDC_FILE)]
+set found [regexp {set_max_transition\s+([0-9.]+)\s+\[current_design\]} [read $channel] -> max_slew]
+close $channel
+if {!$found} {
+  error "cts: no design-wide set_max_transition in $::env(SDC_FILE)"
+}
+set clock_slew [expr {0.8 * $max_slew}]
+set clock_cell sky130_fd_sc_hd__clkbuf_16
+
+# Input capacitance of the clock buffer, and the load at which its rise
+# transition at ss reaches the budget, from the kit's slow view
+set kit_lib [lsearch -inline $::env(SLOW_LIB_FILES) *sky130_fd_sc_hd__ss_*]
+set channel [open $kit_lib]
+set text [read $channel]
+close $channel
+set start [string first "cell (\"$clock_cell\")" $text]
+if {$start < 0 ||
+    ![regexp -start $start {pin \("A"\) \{[^\}]*?\scapacitance : ([0-9.]+);} $text -> input_cap] ||
+    ![regexp -start $start {rise_transition \("[^"]*"\) \{\s*index_1\("[^"]*"\);\s*index_2\("([^"]*)"\);\s*values\("([^"]*)"} \
+       $text -> loads transitions]} {
+  error "cts: no input capacitance or rise transition of $clock_cell in $kit_lib"
+}
+unset text
+set loads       [split [string map {" " ""} $loads] ,]
+set transitions [split [string map {" " ""} $transitions] ,]
+set load_limit  ""
+for {set index 1} {$index < [llength $loads]} {incr index} {
+  set low_load  [lindex $loads [expr {$index - 1}]]
+  set high_load [lindex $loads $index]
+  set low_slew  [lindex $transitions [expr {$index - 1}]]
+  set high_slew [lindex $transitions $index]
+  if {$high_slew >= $clock_slew} {
+    set load_limit [expr {$low_load + ($clock_slew - $low_slew) / ($high_slew - $low_slew) * ($high_load - $low_load)}]
+    break
+  }
+}
+if {$load_limit eq ""} {
+  error "cts: $clock_cell never reaches $clock_slew ns in $kit_lib"
+}
+
+# A trunk stage drives its wire and up to three clock buffers: the next
+# stage, its hub and a partition branch. A hub drives heads that stand
+# beside it. The wire capacitance comes in F/m.
+set wire_cap   [expr {[est::wire_clk_capacitance [sta::cmd_scene]] * 1e6}]
+set pitch      [expr {($load_limit - 3 * $input_cap) / $wire_cap}]
+set hub_fanout [expr {int(floor($load_limit / ($input_cap + 20 * $wire_cap)))}]
+puts [format "clock slew budget %.2f ns at ss: %s drives %.1f fF, stage pitch %.0f um, hub fanout %d" \
+  $clock_slew $clock_cell [expr {$load_limit * 1e3}] $pitch $hub_fanout]
+
+# -----------------------------------------------------------------------------
+# Clock inputs
+# -----------------------------------------------------------------------------
+
+proc mux_output {mux} {
+  return [get_pins $mux/u_mux/X]
+}
+
+proc pin_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# One name at a time, since a list of escaped names is read as one pattern
+proc pins_of {names} {
+  return [lmap name $names {get_pins $name}]
+}
+
+proc input_iterms {net} {
+  return [lmap iterm [$net getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]
+}
+
+# Registers of clk_ref and clk_sc, for the test-mode balance
+set test_groups [dict create]
+foreach mux {u_ref_clock_mux u_sc_clock_mux} {
+  set pins {}
+  set net [sta::sta_to_db_net [get_nets -of_objects [mux_output $mux]]]
+  foreach iterm [input_iterms $net] {
+    set inst [$iterm getInst]
+    if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+      lappend pins {*}[lmap load [input_iterms [[$inst findITerm GCLK] getNet]] {pin_name $load}]
+    } else {
+      lappend pins [pin_name $iterm]
+    }
+  }
+  dict set test_groups $mux $pins
+}
+
+# Each clock input gets a clock buffer beside its pin, since the port's
+# driver would otherwise see the whole wire to the PLL and the muxes.
+set core     [$block getCoreArea]
+set core_x   [microns [$core xMin]]
+set core_y   [microns [$core yMin]]
+set core_top [microns [$core yMax]]
+set core_end [microns [$core xMax]]
+foreach port {ref_clk sc_clk scan_clk} {
+  set bterm [$block findBTerm $port]
+  set loads [lmap iterm [input_iterms [$bterm getNet]] {pin_name $iterm}]
+  set box   [$bterm getBBox]
+  set x     [expr {min(max([microns [$box xMin]], $core_x + 5), $core_end - 5)}]
+  set y     [expr {min(max([microns [$box yMin]], $core_y + 5), $core_top - 5)}]
+  insert_buffer -buffer_cell $clock_cell -load_pins [pins_of $loads] -location [list $x $y] \
+    -buffer_name ${port}_input -net_name ${port}_input_net
+}
+
+# -----------------------------------------------------------------------------
+# Clock gates
+# -----------------------------------------------------------------------------
+
+# Every clock gate stands among its registers and drives a buf_16 beside
+# it, which drives the root of the gate's own tree. The gate alone cannot
+# drive the wire to a root that the tree builder places hundreds of microns
+# away. A buf_16 rather than a clock buffer, because the tree builder skips
+# a net that one of its own clock buffers drives (CTS-0105). The tree step
+# left drivers up to 300 um from their gates, so the drivers are put back
+# beside their gates after the tree and again after timing repair.
+set gate_registers [dict create]
+set gate_drivers   [dict create]
+set tree_nets      {}
+set gates [lmap gate [get_cells -hier * -filter "ref_name =~ *dlclkp*"] {sta::sta_to_db_inst $gate}]
+foreach inst $gates {
+  set loads [input_iterms [[$inst findITerm GCLK] getNet]]
+  lassign [centre [lmap iterm $loads {location $iterm}]] x y
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  dict set gate_registers [$inst getName]/CLK [lmap iterm $loads {pin_name $iterm}]
+}
+detailed_placement
+
+foreach inst $gates {
+  set box   [$inst getBBox]
+  set place [list [microns [expr {[$box xMax] + $dbu}]] [microns [$box yMin]]]
+  set pins  [dict get $gate_registers [$inst getName]/CLK]
+  set driver [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -load_pins [pins_of $pins] \
+    -location $place -buffer_name gated_clock -net_name gated_clock_net]
+  lappend tree_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $driver]/X]]]
+  dict set gate_drivers $inst [sta::sta_to_db_inst $driver]
+}
+detailed_placement
+
+proc rejoin_gate_drivers {} {
+  global gate_drivers dbu
+  set moved 0
+  dict for {gate driver} $gate_drivers {
+    set gate_box   [$gate getBBox]
+    set driver_box [$driver getBBox]
+    if {abs([$gate_box xMax] - [$driver_box xMin]) + abs([$gate_box yMin] - [$driver_box yMin]) > 20 * $dbu} {
+      $driver setLocation [expr {[$gate_box xMax] + $dbu}] [$gate_box yMin]
+      incr moved
+    }
+  }
+  if {$moved} {
+    detailed_placement
+  }
+  return $moved
+}
+
+# -----------------------------------------------------------------------------
+# clk_ref and clk_sc
+# -----------------------------------------------------------------------------
+
+# Each of these trees has a root buffer beside its mux, a tap for its free
+# registers and the clock gates' branches, balanced against each other below.
+set domains [dict create]
+foreach {mux domain} {u_ref_clock_mux clk_ref u_sc_clock_mux clk_sc} {
+  set net  [sta::sta_to_db_net [get_nets -of_objects [mux_output $mux]]]
+  set free {}
+  set places {}
+  set groups [dict create]
+  foreach iterm [input_iterms $net] {
+    set name [pin_name $iterm]
+    if {[dict exists $gate_registers $name]} {
+      dict set groups $name [list $name [dict get $gate_registers $name] 0.0]
+    } else {
+      lappend free $name
+      lappend places [location $iterm]
+    }
+  }
+  set place [centre $places]
+  set tap [get_full_name [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -load_pins [pins_of $free] \
+    -location $place -buffer_name ${domain}_tap -net_name ${domain}_tap_net]]
+  lappend tree_nets [get_full_name [get_nets -of_objects [get_pins $tap/X]]]
+  dict set groups tap [list $tap/A $free 0.0]
+  set loads [lmap iterm [input_iterms $net] {pin_name $iterm}]
+  insert_buffer -buffer_cell $clock_cell -load_pins [pins_of $loads] \
+    -location [location [sta::sta_to_db_pin [mux_output $mux]]] -buffer_name ${domain}_root -net_name ${domain}_root_net
+  dict set domains $mux $groups
+}
+
 # -----------------------------------------------------------------------------
 # Sinks of clk_core
 # -----------------------------------------------------------------------------
 
-set mux_output [get_pins -of_objects [get_cells u_core_clock_mux/*] -filter "direction == output"]
-set root_net   [get_full_name [get_nets -of_objects $mux_output]]
+set root_net [get_full_name [get_nets -of_objects [mux_output u_core_clock_mux]]]
 
 # The partition's own insertion delay, as its slow view gives it
 set partition_lib [lsearch -inline $::env(SLOW_LIB_FILES) *tpg_part*]
@@ -40,44 +263,53 @@ if {!$found} {
 }
 puts [format "partition insertion delay from its slow view: %.3f ns" $partition_latency]
 
-# Partition, SRAM and clock-gate pins each get a branch of their own, and the
-# registers a tap per trunk stage. A branch is balanced on the registers it
-# clocks, and a partition pin leads them by the partition's insertion delay.
+# Each partition pin, SRAM clock pin and clock gate gets a branch, and the
+# free registers a tap for each square of a quarter pitch that holds any,
+# which keeps each tap's tree to a few levels. An entry holds its kind, its
+# load pin, the place of its end, the offset of its clocked pins and those
+# pins.
 set branches      {}
-set register_pins {}
-set srams         {}
+set registers     {}
 set partition_top 0
-foreach pin [get_pins -of_objects [get_nets $root_net] -filter "direction == input"] {
-  set name  [get_full_name $pin]
-  set iterm [sta::sta_to_db_pin $pin]
-  set inst  [$iterm getInst]
-  lassign [$iterm getAvgXY] found x y
-  set x [microns $x]
-  set y [microns $y]
-  set master [[$inst getMaster] getName]
-  if {$master eq "tpg_part"} {
-    lappend branches [list $name $x $y $partition_latency [list $name] partition]
+set srams         {}
+foreach iterm [input_iterms [sta::sta_to_db_net [get_nets $root_net]]] {
+  set name   [pin_name $iterm]
+  set inst   [$iterm getInst]
+  set master [$inst getMaster]
+  set place  [location $iterm]
+  if {[$master getName] eq "tpg_part"} {
+    lappend branches [list partition $name $place $partition_latency [list $name]]
     set partition_top [expr {max($partition_top, [microns [[$inst getBBox] yMax]])}]
-  } elseif {[[$inst getMaster] isBlock]} {
-    lappend branches [list $name $x $y 0.0 [list $name] sram]
+  } elseif {[$master isBlock]} {
+    lappend branches [list sram $name $place 0.0 [list $name]]
     lappend srams $inst
-  } elseif {[string match *dlclkp* $master]} {
-    set gated_clock [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
-    set gated_pins  [get_pins -of_objects [get_nets -of_objects $gated_clock] -filter "direction == input"]
-    lappend branches [list $name $x $y 0.0 [lmap gated $gated_pins {get_full_name $gated}] gate]
+  } elseif {[dict exists $gate_registers $name]} {
+    lappend branches [list gate $name $place 0.0 [dict get $gate_registers $name]]
   } else {
-    lappend register_pins [list $name $x $y]
+    lappend registers [list $name {*}$place]
   }
 }
-puts "clk_core loads: [llength $branches] branches, [llength $register_pins] registers"
+
+set tap_side [expr {$pitch / 4}]
+set squares  [dict create]
+foreach entry $registers {
+  lassign $entry name x y
+  dict lappend squares [expr {int(($x - $core_x) / $tap_side)}],[expr {int(($y - $core_y) / $tap_side)}] $entry
+}
+dict for {key entries} $squares {
+  set place [centre [lmap entry $entries {lrange $entry 1 2}]]
+  lappend branches [list tap tap $place 0.0 [lmap entry $entries {lindex $entry 0}]]
+}
+puts "clk_core loads: [llength $branches] branches, [llength $registers] registers on [dict size $squares] taps"
 
 # -----------------------------------------------------------------------------
-# Trunk along the north band
+# Trunk
 # -----------------------------------------------------------------------------
 
-# The trunk runs midway between the inner SRAM row and the core's north edge,
-# from the first rows east of the PLL halo and its clearance to the
-# easternmost sink.
+# The trunk leaves the clock mux, climbs east of the PLL halo and its
+# clearance to midway between the inner SRAM row and the core's north edge,
+# and runs east to the easternmost branch. Its stages stand at equal steps
+# of at most one pitch along that path, the first beside the mux.
 set inner_top 0
 foreach inst $srams {
   set box [$inst getBBox]
@@ -85,151 +317,171 @@ foreach inst $srams {
     set inner_top [expr {max($inner_top, [microns [$box yMax]])}]
   }
 }
-set core    [$block getCoreArea]
-set trunk_y [expr {($inner_top + [microns [$core yMax]]) / 2.0}]
-
+set trunk_y   [expr {($inner_top + $core_top) / 2.0}]
 set pll_box   [[sta::sta_to_db_inst [get_cells u_pll]] getBBox]
 set trunk_x   [expr {[microns [$pll_box xMax]] + $::env(PLL_HALO) + $::env(PLL_CLEARANCE)}]
 set trunk_end $trunk_x
-foreach entry [concat $branches $register_pins] {
-  set trunk_end [expr {max($trunk_end, [lindex $entry 1])}]
-}
-
-# A clkbuf_16 stage costs about 0.5 ns at the slow corner, and a millimetre of
-# met3 far less, so the stages stand up to 1,000 um apart.
-set trunk_stages [expr {int(ceil(($trunk_end - $trunk_x) / 1000.0)) + 1}]
-set trunk_pitch  [expr {($trunk_end - $trunk_x) / ($trunk_stages - 1)}]
-puts [format "trunk: %d stages at %.1f um pitch, y %.1f um, x %.1f to %.1f um" \
-  $trunk_stages $trunk_pitch $trunk_y $trunk_x $trunk_end]
-
-proc nearest_stage {x} {
-  global trunk_x trunk_pitch trunk_stages
-  set stage [expr {int(round(($x - $trunk_x) / $trunk_pitch))}]
-  return [expr {min(max($stage, 0), $trunk_stages - 1)}]
-}
-set stage_loads     [dict create]
-set stage_registers [dict create]
-set stage_branches  [dict create]
-foreach entry $register_pins {
-  set stage [nearest_stage [lindex $entry 1]]
-  dict lappend stage_loads     $stage [lindex $entry 0]
-  dict lappend stage_registers $stage [lindex $entry 0]
-}
 foreach entry $branches {
-  set stage [nearest_stage [lindex $entry 1]]
-  dict lappend stage_loads    $stage [lindex $entry 0]
-  dict lappend stage_branches $stage $entry
+  set trunk_end [expr {max($trunk_end, [lindex $entry 2 0])}]
+}
+lassign [location [sta::sta_to_db_pin [mux_output u_core_clock_mux]]] mux_x mux_y
+set path [list [list $mux_x $mux_y] [list $trunk_x $mux_y] [list $trunk_x $trunk_y] [list $trunk_end $trunk_y]]
+
+proc path_length {path} {
+  set length 0.0
+  foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+    set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  }
+  return $length
 }
 
-# Trunk buffers, each taking every load that is not yet served
-set loads [lmap entry [concat $branches $register_pins] {lindex $entry 0}]
-for {set stage 0} {$stage < $trunk_stages && [llength $loads] > 0} {incr stage} {
-  set x [expr {$trunk_x + $stage * $trunk_pitch}]
-  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [get_pins $loads] \
-    -location [list $x $trunk_y] -buffer_name clk_core_trunk -net_name clk_core_trunk
-  if {[dict exists $stage_loads $stage]} {
-    set served [dict get $stage_loads $stage]
-    set loads  [lmap pin $loads {if {$pin in $served} continue; set pin}]
+proc path_point {path distance} {
+  foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+    set step [path_length [list $from $to]]
+    if {$distance <= $step || $to eq [lindex $path end]} {
+      set share [expr {$step > 0 ? min(1.0, $distance / $step) : 0.0}]
+      return [list [expr {[lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0])}] \
+                   [expr {[lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1])}]]
+    }
+    set distance [expr {$distance - $step}]
   }
+}
+
+set trunk_length [path_length $path]
+set steps  [expr {max(1, int(ceil($trunk_length / $pitch)))}]
+set stages {}
+for {set step 0} {$step <= $steps} {incr step} {
+  lappend stages [path_point $path [expr {$trunk_length * $step / $steps}]]
+}
+puts [format "trunk: %d stages at %.1f um along %.1f um, y %.1f um, x %.1f to %.1f um" \
+  [llength $stages] [expr {$trunk_length / $steps}] $trunk_length $trunk_y $mux_x $trunk_end]
+
+# Each branch leaves the stage nearest its end
+set stage_branches [dict create]
+foreach entry $branches {
+  lassign [lindex $entry 2] x y
+  set nearest 0
+  set best 1e12
+  for {set stage 0} {$stage < [llength $stages]} {incr stage} {
+    lassign [lindex $stages $stage] stage_x stage_y
+    set distance [expr {abs($x - $stage_x) + abs($y - $stage_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $stage
+    }
+  }
+  dict lappend stage_branches $nearest $entry
 }
 
 # -----------------------------------------------------------------------------
 # Branches
 # -----------------------------------------------------------------------------
 
-# Branch drivers stand beside their trunk stage, so that every long wire has
-# a driver of its own. The partition branches leave the trunk directly,
-# while the top's own loads at a stage share one hub buffer, which keeps the
-# trunk nets light and puts the top's registers behind the partition pins.
+# A branch runs from its stage along the stage's row to the end's x and
+# then straight to the end, with a buffer at the stage and at least one every
+# pitch. Partition and SRAM pins get a buffer of their own beside them, and
+# a tap is a buf_16 at the centre of its registers for the same reason as a
+# gate's driver. Buffers go in from the end back to the stage, so each new
+# one drives the last.
 set groups   [dict create]
-set tap_nets {}
+proc add_branch {entry from} {
+  global pitch clock_cell groups tree_nets
+  lassign $entry kind name place offset clocked
+  lassign $place end_x end_y
+  lassign $from from_x from_y
+  set along    [expr {abs($end_x - $from_x)}]
+  set down     [expr {abs($end_y - $from_y)}]
+  set length   [expr {$along + $down}]
+  set segments [expr {max(1, int(ceil($length / $pitch)))}]
 
-# A branch has a clkbuf_16 at the trunk for the long wire. Partition and
-# SRAM pins get a second buffer beside the pin, which keeps their slew
-# within the specification's limit. A clock gate drives a tree of its own,
-# so it takes the long wire directly.
-proc add_branch {entry x near_cell} {
-  global trunk_y groups
-  lassign $entry pin pin_x pin_y offset clocked
-  set load $pin
-  if {$near_cell ne ""} {
-    set near [get_full_name [insert_buffer -buffer_cell $near_cell -load_pins [get_pins $pin] \
-      -location [list $pin_x $pin_y] -buffer_name clk_core_leaf -net_name clk_core_leaf]]
-    set load $near/A
+  switch $kind {
+    tap {
+      set buffer [get_full_name [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -load_pins [pins_of $clocked] \
+        -location $place -buffer_name clk_core_tap -net_name clk_core_tap_net]]
+      lappend tree_nets [get_full_name [get_nets -of_objects [get_pins $buffer/X]]]
+      set load $buffer/A
+      set name "tap [format {%.0f %.0f} {*}$place]"
+    }
+    gate {
+      set load $name
+    }
+    default {
+      set buffer [get_full_name [insert_buffer -buffer_cell $clock_cell -load_pins [get_pins $name] \
+        -location $place -buffer_name clk_core_branch -net_name clk_core_branch_net]]
+      set load $buffer/A
+    }
   }
-  set far [get_full_name [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [get_pins $load] \
-    -location [list $x $trunk_y] -buffer_name clk_core_branch -net_name clk_core_branch]]
-  dict set groups $pin [list $far/A $clocked $offset]
+  for {set segment 1} {$segment <= $segments} {incr segment} {
+    set distance [expr {$length * $segment / $segments}]
+    if {$distance <= $down} {
+      set point [list $end_x [expr {$end_y + ($from_y > $end_y ? $distance : -$distance)}]]
+    } else {
+      set rest [expr {$distance - $down}]
+      set point [list [expr {$end_x + ($from_x > $end_x ? $rest : -$rest)}] $from_y]
+    }
+    set buffer [get_full_name [insert_buffer -buffer_cell $clock_cell -load_pins [get_pins $load] \
+      -location $point -buffer_name clk_core_branch -net_name clk_core_branch_net]]
+    set load $buffer/A
+  }
+  dict set groups $name [list $load $clocked $offset]
 }
 
-for {set stage 0} {$stage < $trunk_stages} {incr stage} {
-  set x [expr {$trunk_x + $stage * $trunk_pitch}]
-  set registers {}
-  if {[dict exists $stage_registers $stage]} {
-    set registers [dict get $stage_registers $stage]
-  }
-  set top_branches {}
-  set partition_branches {}
-  if {[dict exists $stage_branches $stage]} {
-    foreach entry [dict get $stage_branches $stage] {
-      if {[lindex $entry 5] eq "partition"} {
-        lappend partition_branches $entry
-      } else {
-        lappend top_branches $entry
-      }
-    }
-  }
+proc load_pins {entry} {
+  lassign $entry kind name place offset clocked
+  return [expr {$kind eq "tap" ? $clocked : [list $name]}]
+}
 
-  # Partitions
-  foreach entry $partition_branches {
-    add_branch $entry $x sky130_fd_sc_hd__clkbuf_8
-  }
+# Stage buffers, each taking every load that is not yet served. A partition
+# branch leaves the stage directly, since the partitions set the latest
+# arrival. The other branches of a stage share hubs beside it.
+set loads [lmap iterm [input_iterms [sta::sta_to_db_net [get_nets $root_net]]] {pin_name $iterm}]
+for {set stage 0} {$stage < [llength $stages]} {incr stage} {
+  set place [lindex $stages $stage]
+  insert_buffer -buffer_cell $clock_cell -load_pins [pins_of $loads] -location $place \
+    -buffer_name clk_core_trunk -net_name clk_core_trunk_net
+  if {![dict exists $stage_branches $stage]} continue
 
-  # Hub for the top's loads
-  set hub_loads [concat $registers [lmap entry $top_branches {lindex $entry 0}]]
-  if {[llength $hub_loads] == 0} continue
-  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [get_pins $hub_loads] \
-    -location [list $x $trunk_y] -buffer_name clk_core_hub -net_name clk_core_hub
-
-  # SRAMs and clock gates
-  foreach entry $top_branches {
-    if {[lindex $entry 5] eq "sram"} {
-      add_branch $entry $x sky130_fd_sc_hd__clkbuf_4
+  set shared {}
+  foreach entry [dict get $stage_branches $stage] {
+    if {[lindex $entry 0] eq "partition"} {
+      set loads [lmap pin $loads {if {$pin eq [lindex $entry 1]} continue; set pin}]
+      add_branch $entry $place
     } else {
-      add_branch $entry $x ""
+      lappend shared $entry
     }
   }
-
-  # Registers: one tap, built into a tree by the tree builder below. The tap
-  # driver is a buf_16, because the tree builder skips a net that one of its
-  # own clock buffers drives (CTS-0105).
-  if {[llength $registers] == 0} continue
-  set buffer [get_full_name [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -load_pins [get_pins $registers] \
-    -location [list $x $trunk_y] -buffer_name clk_core_tap -net_name clk_core_tap]]
-  lappend tap_nets [get_full_name [get_nets -of_objects [get_pins $buffer/X]]]
-  dict set groups tap_$stage [list $buffer/A $registers 0.0]
+  for {set first 0} {$first < [llength $shared]} {incr first $hub_fanout} {
+    set group  [lrange $shared $first [expr {$first + $hub_fanout - 1}]]
+    set served [concat {*}[lmap entry $group {load_pins $entry}]]
+    set loads  [lmap pin $loads {if {$pin in $served} continue; set pin}]
+    insert_buffer -buffer_cell $clock_cell -load_pins [pins_of $served] -location $place \
+      -buffer_name clk_core_hub -net_name clk_core_hub_net
+    foreach entry $group {
+      add_branch $entry $place
+    }
+  }
+}
+if {[llength $loads]} {
+  error "cts: [llength $loads] clk_core loads left off the trunk, first [lindex $loads 0]"
 }
 
 # -----------------------------------------------------------------------------
 # Clock trees
 # -----------------------------------------------------------------------------
 
-# Only the listed nets get a tree, so the trunk and branches stay as placed.
-# The clock gates' outputs are listed too, and clk_ref and clk_sc keep a stock
-# tree. The names go as plain words, since the tree builder does not read the
-# braces that a Tcl list puts around a name with brackets.
-set gated_nets {}
-foreach gate [get_cells -hier * -filter "ref_name =~ *dlclkp*"] {
-  lappend gated_nets [[[sta::sta_to_db_inst $gate] findITerm GCLK] getNet]
-}
-foreach mux {u_ref_clock_mux u_sc_clock_mux} {
-  lappend gated_nets [sta::sta_to_db_net [get_nets -of_objects \
-    [get_pins -of_objects [get_cells $mux/*] -filter "direction == output"]]]
-}
-set tree_nets [concat $tap_nets [lmap net $gated_nets {$net getName}]]
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -clk_nets [join $tree_nets]
-estimate_parasitics -placement
+# Only the listed nets get a tree, so the trunk and branches stay as placed:
+# the taps, the gates' drivers, and clk_ref and clk_sc. Every listed net
+# holds registers only, and the stage balances the partitions and SRAMs
+# itself, so the tree builder's balancing of macro against register
+# latencies has nothing to do and stays off. Clusters of at most 12
+# registers within 50 um keep the leaves' wires short. The names go as plain
+# words, since the tree builder does not read the braces that a Tcl list
+# puts around a name with brackets.
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 50 \
+  -repair_clock_nets -no_insertion_delay -clk_nets [join $tree_nets]
 detailed_placement
+puts "clock gate drivers put back: [rejoin_gate_drivers]"
+estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
 # Branch balance
@@ -248,50 +500,134 @@ proc mean_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
-# Every group is delayed to the latest one
-set target 0.0
-dict for {name group} $groups {
-  lassign $group head pins offset
-  set target [expr {max($target, [mean_arrival $pins] + $offset)}]
-}
-puts [format "branch target: %.3f ns at the slow corner" $target]
-
-# Delay cells go ahead of each branch driver, coarse ones first. A coarse
-# cell goes in while the gap exceeds its delay, the finest while the gap
-# exceeds half of it. Each cell's delay is measured at its first use.
-set cell_delay  [dict create]
+# Delay cells go ahead of a group's head pin, coarse ones first. Their
+# delays at ss are measured once, each in turn ahead of the earliest group,
+# where they stay.
 set delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkbuf_1}
+set cell_delay  [dict create]
+
+proc add_delay {head cell name} {
+  set location [lmap value [lrange [[sta::sta_to_db_pin [get_pins $head]] getAvgXY] 1 2] {microns $value}]
+  return [get_full_name [insert_buffer -buffer_cell $cell -load_pins [get_pins $head] \
+    -location $location -buffer_name ${name}_delay -net_name ${name}_delay_net]]
+}
+
+set earliest ""
 dict for {name group} $groups {
   lassign $group head pins offset
   set arrival [expr {[mean_arrival $pins] + $offset}]
-  set before  $arrival
-  foreach cell $delay_cells {
-    set share [expr {$cell eq [lindex $delay_cells end] ? 0.5 : 1.0}]
-    while {![dict exists $cell_delay $cell] || $target - $arrival > [dict get $cell_delay $cell] * $share} {
-      set location [lmap value [lrange [[sta::sta_to_db_pin [get_pins $head]] getAvgXY] 1 2] {microns $value}]
-      set buffer [get_full_name [insert_buffer -buffer_cell $cell -load_pins [get_pins $head] \
-        -location $location -buffer_name clk_core_delay -net_name clk_core_delay]]
-      set previous $arrival
-      set arrival  [expr {[mean_arrival $pins] + $offset}]
-      if {![dict exists $cell_delay $cell]} {
-        dict set cell_delay $cell [expr {$arrival - $previous}]
-        if {[dict get $cell_delay $cell] <= 0.0} {
-          error "cts: $cell adds no delay ahead of $name"
-        }
+  if {$earliest eq "" || $arrival < $earliest_arrival} {
+    set earliest $name
+    set earliest_arrival $arrival
+  }
+}
+lassign [dict get $groups $earliest] head pins offset
+foreach cell $delay_cells {
+  set before [mean_arrival $pins]
+  add_delay $head $cell clk_core
+  estimate_parasitics -placement
+  dict set cell_delay $cell [expr {[mean_arrival $pins] - $before}]
+  if {[dict get $cell_delay $cell] <= 0.0} {
+    error "cts: $cell adds no delay ahead of $head"
+  }
+}
+puts "delay cells at ss: [join [dict values [dict map {cell value} $cell_delay {format {%s %.3f ns} [string map {sky130_fd_sc_hd__ {}} $cell] $value}]] {, }]"
+
+# Each pass measures every group and adds the cells that fit its gap to the
+# target: coarse cells while they fit, and in the last pass the finest cell
+# while the gap exceeds half its delay. Parasitics are estimated afresh
+# before each pass, since inserted cells leave them stale.
+proc pad_pass {groups target name last} {
+  global cell_delay delay_cells
+  detailed_placement
+  estimate_parasitics -placement
+  set cells 0
+  dict for {key group} $groups {
+    lassign $group head pins offset
+    set gap [expr {$target - [mean_arrival $pins] - $offset}]
+    foreach cell $delay_cells {
+      set delay [dict get $cell_delay $cell]
+      set share [expr {$last && $cell eq [lindex $delay_cells end] ? 0.5 : 1.0}]
+      while {$gap > $delay * $share} {
+        add_delay $head $cell $name
+        set gap [expr {$gap - $delay}]
+        incr cells
       }
-      if {$arrival > $target + [dict get $cell_delay $cell] / 2.0} {
-        remove_buffers [get_cells $buffer]
-        set arrival $previous
-        break
-      }
-      set head $buffer/A
     }
   }
-  puts [format "branch %-40s %.3f ns, delayed to %.3f ns" $name $before [expr {[mean_arrival $pins] + $offset}]]
+  return $cells
 }
-detailed_placement
+
+proc group_spread {groups} {
+  set values {}
+  dict for {key group} $groups {
+    lassign $group head pins offset
+    lappend values [expr {[mean_arrival $pins] + $offset}]
+  }
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# Every group of clk_core is delayed to the latest one
+set natural {}
+dict for {name group} $groups {
+  lassign $group head pins offset
+  lappend natural [list $name [expr {[mean_arrival $pins] + $offset}]]
+}
+set natural [lsort -real -decreasing -index 1 $natural]
+set target  [lindex $natural 0 1]
+puts "latest branches at ss: [join [lmap entry [lrange $natural 0 2] {format {%s %.3f ns} {*}$entry}] {, }]"
+set cells [pad_pass $groups $target clk_core 0]
+incr cells [pad_pass $groups $target clk_core 1]
+estimate_parasitics -placement
+puts [format "clk_core: %d delay cells, branches at %.3f .. %.3f ns" $cells {*}[group_spread $groups]]
+
+# clk_ref and clk_sc, each to its own latest group
+dict for {mux domain_groups} $domains {
+  set domain [dict get {u_ref_clock_mux clk_ref u_sc_clock_mux clk_sc} $mux]
+  set latest [lindex [group_spread $domain_groups] 1]
+  set cells [pad_pass $domain_groups $latest $domain 0]
+  incr cells [pad_pass $domain_groups $latest $domain 1]
+  estimate_parasitics -placement
+  puts [format "%s: %d delay cells, groups at %.3f .. %.3f ns" $domain $cells {*}[group_spread $domain_groups]]
+}
 unset_case_analysis [get_ports test_mode]
+
+# -----------------------------------------------------------------------------
+# Test-mode balance
+# -----------------------------------------------------------------------------
+
+# In the test modes clk_scan reaches every register through the three muxes,
+# and the clk_core tree is far deeper than those of clk_ref and clk_sc. The
+# scan clock is delayed ahead of the ref and sc muxes only, which their
+# functional clocks never pass. With test_mode at 1 the arrivals carry
+# scan_clk's input delay as data, the same on every path, so only their
+# differences are used.
+set_case_analysis 1 [get_ports test_mode]
+estimate_parasitics -placement
+set core_pins {}
+set core_total 0.0
+dict for {name group} $groups {
+  lassign $group head pins offset
+  foreach pin $pins {
+    set core_total [expr {$core_total + [get_property [get_pins $pin] arrival_max_rise] + $offset}]
+    lappend core_pins $pin
+  }
+}
+set scan_target [expr {$core_total / [llength $core_pins]}]
+set test_pads [dict create]
+foreach mux {u_ref_clock_mux u_sc_clock_mux} {
+  dict set test_pads $mux [list $mux/u_mux/A1 [dict get $test_groups $mux] 0.0]
+}
+set before [group_spread $test_pads]
+set cells [pad_pass $test_pads $scan_target clk_scan 0]
+incr cells [pad_pass $test_pads $scan_target clk_scan 1]
+estimate_parasitics -placement
+puts [format "clk_scan: clk_ref and clk_sc from %.3f .. %.3f to %.3f .. %.3f ns against clk_core at %.3f ns, %d delay cells" \
+  {*}$before {*}[group_spread $test_pads] $scan_target $cells]
+unset_case_analysis [get_ports test_mode]
+detailed_placement
 report_cts
+
 
 # -----------------------------------------------------------------------------
 # Constraints against the tree
@@ -317,6 +653,7 @@ repair_timing -setup -hold \
   -repair_tns   100 \
   -verbose
 detailed_placement
+puts "clock gate drivers put back: [rejoin_gate_drivers]"
 optimize_mirroring
 check_placement -verbose
 global_connect
@@ -331,3 +668,25 @@ source flow/common/report.tcl
 
 source flow/common/checks.tcl
 write_db $results/4_cts.odb
+
+# The tree is judged at ss and tt in func and shift, each corner and mode in
+# a session of its own, two at a time
+set ::env(CLOCK_REPORT_DB) $results/4_cts.odb
+foreach corner {slow typical} {
+  set ::env(CLOCK_REPORT_CORNER) $corner
+  set sessions {}
+  foreach mode {func shift} {
+    set ::env(SIGNOFF_MODE) $mode
+    lappend sessions [open "|$::env(OPENROAD_EXE) -exit -no_init -no_splash flow/tpg_top/clock_report.tcl 2>@1" r]
+  }
+  unset ::env(SIGNOFF_MODE)
+  foreach session $sessions {
+    foreach line [split [read $session] \n] {
+      if {[regexp {^clock tree |ERROR|^Error} $line]} {
+        puts $line
+      }
+    }
+    close $session
+  }
+}
+puts [format "4_cts: stage time %.1f min" [expr {([clock seconds] - $stage_start) / 60.0}]]

@@ -15,22 +15,5 @@ set stage_input   $::env(RESULTS_DIR)/5_2_route.odb
 set scan_stitched 1
 source flow/common/open.tcl
 
-# -----------------------------------------------------------------------------
-# Net names
-# -----------------------------------------------------------------------------
-
-# The clock tree stage gives each trunk, branch and delay buffer and the net
-# that it drives the same name, which a Verilog netlist cannot hold in one
-# module. The nets are renamed here, before the final netlist is written.
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    $net rename ${name}_net
-    incr renamed
-  }
-}
-puts "fill: $renamed nets renamed apart from their drivers"
-
 source flow/common/routed_repair.tcl
 fill_and_write
