@@ -21,14 +21,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # through the timer directly.
 sta::set_cmd_scene [sta::find_scene slow]
 repair_clock_inverters
-# The tree builder's balancing of macro and register latencies crashes on
-# the top (a segmentation fault in its latency balancer), so a level with
-# macros on its clock turns it off and balances in timing repair instead.
-set cts_args {-sink_clustering_enable -repair_clock_nets}
-if {$::env(CTS_NO_INSERTION_DELAY)} {
-  lappend cts_args -no_insertion_delay
-}
-clock_tree_synthesis {*}$cts_args
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets
 estimate_parasitics -placement
 detailed_placement
 report_cts
