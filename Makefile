@@ -24,6 +24,7 @@ include scripts/checks.mk
 include scripts/pll.mk
 include scripts/timing.mk
 include scripts/budgets.mk
+include scripts/views.mk
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -54,7 +55,12 @@ check: ci-test
 # Every level from its sources to GDS, the sign-off command on each, then the
 # project's own checks of the final netlists. A stage that cannot be built
 # stops it. Every own check runs (-k) before a failing one fails the target.
-signoff: part-views top-views
+# Each level is built by a make of its own: flow.mk picks the partition's
+# abstract stage when it is read, so a make that starts before the partition
+# is routed would write the top's view of it from the placed database.
+signoff:
+	$(MAKE) part-views
+	$(MAKE) top-views
 	signoff run signoff/tpg_part.toml --out $(BUILD)/signoff/tpg_part
 	signoff run signoff/tpg_top.toml --out $(BUILD)/signoff/tpg_top
 	$(MAKE) -k check-floorplan-final check-scan-shift check-scan-shift-bad check-reset-x check-reset-x-bad \

@@ -203,31 +203,63 @@ own for it.
 6.1 Views by level
 ------------------
 
-The views of each level are listed in the following table. ``make
-part-views`` and ``make top-views`` write them from each level's final
-database, each Liberty view in a session with its corner alone.
+``make handoff-views`` collects the views of both levels into
+``build/handoff/tpg_part`` and ``build/handoff/tpg_top``. It first builds each
+level's final database and views through ``make part-views`` and ``make
+top-views``, which rebuild nothing that is up to date. The views are listed
+in the following table by their names in those folders.
 
-=========  ================================  ===============================  =========================
- view       tpg_top                           tpg_part                         tpg_pll
-=========  ================================  ===============================  =========================
- GDS        6_final.gds                       6_final.gds                      none, a black box
- LEF        abstract, signal pins met2 and    abstract, signal pins met2,      views/tpg_pll.lef, pins
-            met3, supply pins met5,           supply pins met4, obstruction    met5, obstruction met1
-            obstruction li1 to met5           li1 to met4                      to met4
- Liberty    ss and ff                         ss, tt and ff                    ss, tt and ff, written
-                                                                               by hand
- netlist    6_final.v                         6_final.v                        behavioral model
-                                                                               views/tpg_pll.v
- SPEF       slow, typical and fast            slow, typical and fast           none
- SDC        tpg_top.sdc and                   tpg_part.sdc and                 none
-            tpg_top_scan.sdc                  tpg_part_scan.sdc
-=========  ================================  ===============================  =========================
+=========  ================================  ================================  =========================
+ view       tpg_top                           tpg_part                          tpg_pll
+=========  ================================  ================================  =========================
+ GDS        tpg_top.gds                       tpg_part.gds                      none, a black box
+ LEF        tpg_top.lef, abstract, signal     tpg_part.lef, abstract, signal    views/tpg_pll.lef, pins
+            pins met2 and met3, supply pins   pins met2, supply pins met4,      met5, obstruction met1
+            met5, obstruction li1 to met5     obstruction li1 to met4           to met4
+ Liberty    tpg_top_ss_100C_1v60.lib,         tpg_part_ss_100C_1v60.lib,        ss, tt and ff, written
+            tpg_top_tt_025C_1v80.lib,         tpg_part_tt_025C_1v80.lib,        by hand
+            tpg_top_ff_n40C_1v95.lib          tpg_part_ff_n40C_1v95.lib
+ netlist    tpg_top.v                         tpg_part.v                        behavioral model
+                                                                                views/tpg_pll.v
+ SPEF       tpg_top_slow.spef,                tpg_part_slow.spef,               none
+            tpg_top_typical.spef,             tpg_part_typical.spef,
+            tpg_top_fast.spef                 tpg_part_fast.spef
+ SDC        tpg_top_func.sdc,                 tpg_part_func.sdc,                none
+            tpg_top_shift.sdc,                tpg_part_shift.sdc,
+            tpg_top_capture.sdc               tpg_part_capture.sdc
+=========  ================================  ================================  =========================
 
-The SDC files of a level serve every mode. ``SIGNOFF_MODE`` set to
-``func``, ``shift`` or ``capture`` selects the mode, and without it the files
-give the flow's mode, in which the functional and test clocks are both
-defined. The top has no typical Liberty view, because its flow holds no
-typical view of the partition.
+Each folder also holds ``manifest.sha256`` with the SHA-256 of each view in
+the format of ``sha256sum``, so ``sha256sum -c manifest.sha256`` checks a
+delivered folder. The target fails before it writes anything when a view
+that the flow leaves is missing or empty, as ``make handoff-views-bad``
+shows. The slow, typical and fast SPEF files are extracted with the kit's
+maximum, nominal and minimum RC rules.
+
+Each Liberty view is written in a session with its corner alone, because
+with several corners loaded each view would get the slow corner's
+clock-to-output times. The top's flow loads only its slow and fast corners,
+so its typical view is written by the hand-off target from the final
+database with the typical SPEF and the tt views of the kit cells, the PLL
+and the partition, and the SRAM's typical view, which stands in at each
+corner.
+
+The SDC of each mode is written by OpenSTA's ``write_sdc`` after the level's
+sources (``tpg_top.sdc`` with ``tpg_top_scan.sdc``, ``tpg_part.sdc`` with
+``tpg_part_scan.sdc``) are read on the final netlist and slow SPEF with
+``SIGNOFF_MODE`` set to the mode. The written files hold the mode's case
+analysis and need neither ``SIGNOFF_MODE`` nor the helper of the sign-off
+installation that the sources call, and all their clocks are propagated.
+Their port delays count from the clock arrival at one register clock pin
+(``-reference_pin``), which the sources choose at the mean arrival at ss. At
+ff the sources choose another ``clk_core`` pin of the top, whose arrival in
+run ``tpg_top-route-5`` differs by about 0.02 ns. Read back on the final
+netlists at ss, the top's func and shift files and the partition's func file
+gave the same setup and hold reports as their sources. Each file of the top
+gives one warning (STA-1554) for the maximum delay from ``u_pll/LOCK``,
+which the sources suppress, and that path is still timed. The sources read
+without ``SIGNOFF_MODE`` give the flow's mode, in which the functional and
+test clocks are both defined.
 
 6.2 Timing arcs
 ---------------
@@ -245,8 +277,31 @@ functional timing is not in the Liberty view. The chip must take it from the
 budgets of the interface specification (input delay 6.0 ns on the front-end
 bus, output delay 5.3 ns on the trigger output, both against the mean
 ``clk_core`` arrival at the port registers), which the top's own sign-off
-holds. The register port has arcs against ``sc_clk``, and the test pins
-against ``ref_clk``, ``sc_clk`` and ``scan_clk``.
+holds.
+
+The top's arcs are listed by clock pin in the following table. The three
+resets have setup arcs without hold, because their hold check is false. Each
+clock pin also carries its insertion delay as minimum and maximum clock tree
+path arcs, given at ss for run ``tpg_top-route-5``.
+
+==========  ==============================================  ==============================  ==============
+ clock pin   setup and hold arcs                             clock-to-output arcs            insertion (ns)
+==========  ==============================================  ==============================  ==============
+ ref_clk     scan_en, test_mode, scan_in[9], and setup       none                            2.01 to 2.57
+             only from ref_rst_n
+ sc_clk      reg_req, reg_write, reg_addr, reg_wdata,        reg_ack, reg_rdata,             1.36 to 2.06
+             scan_en, test_mode, and setup only from the     scan_out[9]
+             three resets
+ scan_clk    all data inputs, and setup only from the        all outputs                     1.76 to 7.86
+             three resets
+==========  ==============================================  ==============================  ==============
+
+The top's SDC also gives its clock pins the ``sky130_fd_sc_hd__buf_4``
+driving cell of the other inputs, and ``write_timing_model`` counts that
+cell's delay into every arc from a clock pin. At tt in run
+``tpg_top-route-5`` it adds about 0.48 ns at ``ref_clk``, 0.36 ns at
+``scan_clk`` and 0.08 ns at ``sc_clk``, so a chip that models its own clock
+drivers counts that delay twice. The partition's views leave it out.
 
 The LEF views of these runs carry no antenna areas on their pins. The
 abstract script writes them from the cells behind each pin from commit

@@ -4,7 +4,8 @@
 # -----------------------------------------------------------------------------
 
 # Run with: QT_QPA_PLATFORM=offscreen CONGESTION_ODB=FILE CONGESTION_PNG=FILE
-#   [CONGESTION_DIRECTION=Horizontal] openroad -no_init -exit congestion_png.tcl
+#   [CONGESTION_DIRECTION=Horizontal] [CONGESTION_AREA="x0 y0 x1 y1"]
+#   openroad -no_init -exit congestion_png.tcl
 # The records keep it reduced to 32 colors (convert FILE -colors 32 PNG8:FILE).
 # The heat map needs the GUI, so the script reads the database and then runs
 # itself again inside it.
@@ -27,5 +28,9 @@ gui::set_heatmap Routing ShowLegend 0
 gui::set_heatmap Routing rebuild
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
 gui::fit
-save_image -width 700 $::env(CONGESTION_PNG)
+set area {}
+if {[info exists ::env(CONGESTION_AREA)]} {
+  set area [list -area $::env(CONGESTION_AREA)]
+}
+save_image -width 700 {*}$area $::env(CONGESTION_PNG)
 gui::hide

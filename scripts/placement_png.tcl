@@ -21,10 +21,10 @@ gui::set_display_controls "Instances/*" visible true
 gui::set_heatmap Placement ShowLegend 0
 gui::set_heatmap Placement rebuild
 gui::set_display_controls "Heat Maps/Placement Density" visible true
+gui::fit
+set area {}
 if {[info exists ::env(PLACEMENT_AREA)]} {
-  gui::zoom_to {*}$::env(PLACEMENT_AREA)
-} else {
-  gui::fit
+  set area [list -area $::env(PLACEMENT_AREA)]
 }
-save_image -width 900 $::env(PLACEMENT_PNG)
+save_image -width 900 {*}$area $::env(PLACEMENT_PNG)
 gui::hide
