@@ -134,22 +134,23 @@ if {$functional} {
 # Every port in the test modes (clk_scan)
 # -----------------------------------------------------------------------------
 
-# The tester works at the pins, so these delays count from scan_clk at its
-# port and not from the mean arrival inside. It changes an input between 10
-# and 20 ns after the rising edge and strobes an output 20 ns after it. The
-# 10 ns of input hold leave room for the test clock's insertion delay.
+# The tester drives and samples every port on clk_scan, with half the scan
+# period on each side of the mean test-clock arrival at the port registers.
+# The clock tree brings the three domains' trees level in the test modes, so
+# the sc-domain port registers arrive with the rest.
 if {!$functional} {
+  set scan [at_mean_arrival clk_scan]
   set inputs [get_ports {fe_data[*] fe_first trg_ready reg_req reg_write reg_addr[*] reg_wdata[*]
                          core_rst_n ref_rst_n sc_rst_n test_mode}]
-  set_input_delay  -clock clk_scan -max 20.0 $inputs
-  set_input_delay  -clock clk_scan -min 10.0 $inputs
+  set_input_delay  {*}$scan -max 20.0 $inputs
+  set_input_delay  {*}$scan -min 0.0  $inputs
   set outputs [get_ports {trg_data[*] trg_valid reg_ack reg_rdata[*]}]
-  set_output_delay -clock clk_scan -max 20.0 $outputs
-  set_output_delay -clock clk_scan -min 0.0  $outputs
+  set_output_delay {*}$scan -max 20.0 $outputs
+  set_output_delay {*}$scan -min 0.0  $outputs
 
   # sc_clk is idle in the test modes
-  set_input_delay  -clock clk_scan -max 20.0 [get_ports sc_clk]
-  set_input_delay  -clock clk_scan -min 10.0 [get_ports sc_clk]
+  set_input_delay  {*}$scan -max 20.0 [get_ports sc_clk]
+  set_input_delay  {*}$scan -min 0.0  [get_ports sc_clk]
 }
 
 # -----------------------------------------------------------------------------

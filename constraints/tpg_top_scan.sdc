@@ -24,16 +24,17 @@ switch $mode {
 # Scan ports
 # -----------------------------------------------------------------------------
 
-# In the test modes the tester drives and strobes the scan ports at the pins,
-# with the timing of every other port (tpg_top.sdc). In func each chain end
-# belongs to the domain of its end flop: chain 9 starts in the ref domain and
-# ends in the sc domain, every other chain is in the core domain.
+# In the test modes the tester works on clk_scan with half the scan period on
+# each side. In func each chain end belongs to the domain of its end flop:
+# chain 9 starts in the ref domain and ends in the sc domain, every other chain
+# is in the core domain.
 source /opt/signoff/sdc.tcl
 if {$mode in {shift capture flow}} {
-  set_input_delay  -clock clk_scan -max 20.0 [get_ports {scan_in[*] scan_en}]
-  set_input_delay  -clock clk_scan -min 10.0 [get_ports {scan_in[*] scan_en}]
-  set_output_delay -clock clk_scan -max 20.0 [get_ports {scan_out[*]}]
-  set_output_delay -clock clk_scan -min 0.0  [get_ports {scan_out[*]}]
+  set scan [at_mean_arrival clk_scan]
+  set_input_delay  {*}$scan -max 20.0 [get_ports {scan_in[*] scan_en}]
+  set_input_delay  {*}$scan -min 0.0  [get_ports {scan_in[*] scan_en}]
+  set_output_delay {*}$scan -max 20.0 [get_ports {scan_out[*]}]
+  set_output_delay {*}$scan -min 0.0  [get_ports {scan_out[*]}]
 }
 if {$mode eq "func"} {
   set core [at_mean_arrival clk_core]

@@ -61,11 +61,9 @@ func mode. They are listed in the following table.
  PLL EN, TRIM          clk_ref     setup 1.5 ns, hold 0.8 ns at the PLL's REF
 ====================  ==========  ============================================
 
-In the shift and capture modes the tester works at the pins on ``scan_clk``
-(40 ns). It changes every input, scan ports included, between 10 and 20 ns
-after a rising edge of ``scan_clk`` at its pin, and it strobes every output
-20 ns after that edge. The 10 ns before an input may change cover the test
-clock's insertion delay inside the block.
+In the shift and capture modes every port, the scan ports included, is
+timed on ``scan_clk`` (40 ns), with half the period on each side of the mean
+test-clock arrival at the port registers.
 
 Each port is driven by the equivalent of ``sky130_fd_sc_hd__buf_4`` and loaded
 with 10 fF.

@@ -68,15 +68,11 @@ modes      = ["func"]
 input_pct  = [0, 50]
 output_pct = [0, 50]
 
-# The tester drives and strobes the pins against scan_clk at its port. It
-# changes an input 10 to 20 ns after the rising edge and strobes an output
-# 20 ns after it.
 [[timing.port]]
 name      = "*"
 modes     = ["shift", "capture"]
-input_ns  = [10, 20]
+input_ns  = [0, 20]
 output_ns = [0, 20]
-against   = "pin"
 
 [[timing.macro_pin]]
 name   = ["u_ram*/u_sram/addr0*", "u_ram*/u_sram/addr1*", "u_ram*/u_sram/wmask0*"]
