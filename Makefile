@@ -30,7 +30,7 @@ include scripts/views.mk
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-ci-test: check-lock check-function check-numlin1 check-early-part check-early-top check-floorplan check-floorplan-bad check-flow-bad
+ci-test: check-lock check-function check-numlin1 sim-release-bad check-early-part check-early-top check-floorplan check-floorplan-bad check-flow-bad
 
 check-lock:
 	signoff lock

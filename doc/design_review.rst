@@ -13,10 +13,11 @@ Malindi-TPG design review
 
 The plan was reviewed by reading, with concrete cases worked step by step.
 Each finding that held is listed in the following table with its fix and the
-test or run that covers it. Bench runs are named by their ``+test`` argument.
+test or run that covers it. Bench runs are named by their ``+test`` argument,
+implementation runs as in the run table, and checks by their make target.
 
 =====  ========  ===========================================  ===========================================  =================================
- id     severity  failing case                                 fix or reason for none                       covered by
+ id    severity   failing case                                 fix or reason for none                       covered by
 =====  ========  ===========================================  ===========================================  =================================
  DR1    high      At the sustained maximum ToT rate every M    Each SRAM reads in any free port-1 slot      max_tot
                   slot holds an RMW read, so a release that    into a two-entry staging buffer, and an
@@ -31,20 +32,24 @@ test or run that covers it. Bench runs are named by their ``+test`` argument.
                   second correction with a stale origin        its next code; an orphan code is a
                                                                protocol error; a zero-count decrement is
                                                                counted and not applied
- DR4    medium    With one linearizer, 16 clamps need 35       A 64-crossing tracker window, derived for    sim-numlin1
-                  crossings to write back, beyond a            both values of NUM_LIN
+ DR4    medium    With one linearizer, 16 clamps need 35       A 64-crossing tracker window, derived for    clamp16 and clamp with NUM_LIN 1
+                  crossings to write back, beyond a            both values of NUM_LIN                       (``make sim-numlin1``)
                   32-entry window
  DR5    high      A register access during loss of lock       PLL control and status stay reachable; an    registers
                   waited for ever on the core in reset         access to a domain in reset is refused at
                                                                once
- DR6    medium    A ToT load on one half of a partition is     None in the architecture: one SRAM takes     one_half
+ DR6    medium    A ToT load on one half of a partition is     None in the architecture: one SRAM takes     one_half, max_tot
                   served at one completion per crossing        one correction per crossing. The rate per
                                                                half is specified
- DR7    medium    The SRAM placement and orientations could    Orientation table, 60 um channels, read-     floorplan check, top global
-                  not be met and read capture was too far      capture flops within 100 um                  route, sign-off capacitance
-                  from the read pins
- DR8    high      The west edge had no room for its 111 pins   A 100 um west strip below the PLL halo       floorplan check, top global
-                                                                                                            route
+ DR7    medium    The SRAM placement and orientations could    Orientation table, 60 um channels, read-     check-floorplan-final (rules of
+                  not be met and read capture was too far      capture flops within 100 um                  the top) and the global route of
+                  from the read pins                                                                        tpg_top-route-4 pass. The
+                                                                                                            capacitance of tpg_top-signoff-2
+                                                                                                            fails at u_ram3 dout1[10]
+                                                                                                            (30.09 fF against 27.56 fF)
+ DR8    high      The west edge had no room for its 111 pins   A 100 um west strip below the PLL halo       check-floorplan-final (rules of
+                                                                                                            the top), global route of
+                                                                                                            tpg_top-route-4
  DR9    medium    The ToT latency budget left out the          The stage is in the budget (13 to 15 of 16   latency
                   release choice                               cycles)
  R1     high      fe_first had no defined period, so two       fe_first marks the phase-0 half of tag 0     fe_first

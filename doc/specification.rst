@@ -348,14 +348,14 @@ starts on those channels are dropped and counted.
 
 The clocks are listed in the following table.
 
-============  ===========  =========  ==========================================
- clock         source       period     use
-============  ===========  =========  ==========================================
- clk_core      u_pll/CLKOUT 13.333 ns  partitions, SRAMs, ring, core registers
- clk_ref       ref_clk      26.667 ns  PLL reference and PLL control registers
- clk_sc        sc_clk       100 ns     register port and status
- clk_scan      scan_clk     40 ns      every flop in test mode
-============  ===========  =========  ==========================================
+============  =============  ===========  ==========================================
+ clock         source         period       use
+============  =============  ===========  ==========================================
+ clk_core      u_pll/CLKOUT   13.333 ns    partitions, SRAMs, ring, core registers
+ clk_ref       ref_clk        26.667 ns    PLL reference and PLL control registers
+ clk_sc        sc_clk         100 ns       register port and status
+ clk_scan      scan_clk       40 ns        every flop in test mode
+============  =============  ===========  ==========================================
 
 ``clk_core`` is the reference multiplied by two. ``clk_ref`` and ``clk_sc``
 are asynchronous to ``clk_core`` and to each other. In test mode
@@ -447,8 +447,8 @@ acted.
 7.1 Outline and area
 --------------------
 
-The die is a rectangle of about 3:1 with its long side south, 3,520 x
-1,275 um (4.49 mm2). The eight SRAMs, their pin-access channels and the
+The die is a rectangle of about 3:1 with its long side south, 3,880 x
+1,275 um (4.95 mm2, aspect ratio 3.04). The eight SRAMs, their pin-access channels and the
 horizontal routing tracks of the north band set the height. The area budget is given in the following table, with the measured
 figures of the first synthesis and placement (runs ``tpg_part-synth-1`` and
 ``tpg_part-place-1``).
@@ -457,27 +457,107 @@ figures of the first synthesis and placement (runs ``tpg_part-synth-1`` and
  item                                        area (mm2)    basis
 ==========================================  ============  ================================
  8 SRAMs, 479.78 x 397.5 um                  1.53          macro size
- 4 partitions, 540 x 345.44 um               0.75          about 9,600 cells, 94,500 um2
-                                                           after scan replacement, at 54%
+ 4 partitions, 610 x 345.44 um               0.84          110,939 um2 of final cells
+                                                           each, at 54%
  PLL with its 20 um halo, 200 x 200 um       0.04          macro size and keep-out
- top logic, about 16,900 cells               0.16          synthesized cell area, in the
+ top logic, about 23,700 cells               0.17          synthesized cell area, in the
                                                            north band, the west strip and
                                                            beside the SRAMs
- channels and strips                         2.01          remainder
+ channels and strips                         2.37          remainder
 ==========================================  ============  ================================
 
 The first estimate was 15,000 cells per partition (140,000 um2 of cells, an
 outline of 540 x 481 um) and 14,000 cells at the top. With ``NUM_LIN`` = 2
 the partition synthesizes to 9,619 cells and 83,948 um2, and with
-``NUM_LIN`` = 1 to 8,908 cells, so ``NUM_LIN`` stays at 2. The partition
-outline at 54% utilization is 540 x 345.44 um.
+``NUM_LIN`` = 1 to 8,908 cells, so ``NUM_LIN`` stays at 2.
+
+The top synthesizes to 23,712 cells and 167,175 um2 of cell area (netlist of
+run ``tpg_top-route-5``), about 70% above the first estimate. Its cells are
+given by unit in the following table. Every flop is also a scan flop, and
+the 40 clock gates and three clock muxes are counted in their units.
+
+===========================================================================  =======  =======
+ unit                                                                        cells    flops
+===========================================================================  =======  =======
+ pending-pulse tracker                                                       8,265    754
+ RMW engines (8)                                                             5,116    504
+ release queue, ready flags and chooser                                      4,929    571
+ compression (16 sums)                                                       1,552    0
+ staging buffers (8)                                                         1,392    512
+ output FIFO                                                                 1,223    489
+ core registers                                                              539      127
+ register port                                                               399      94
+ PLL control                                                                 114      22
+ crossing counter, ring control, synchronizers, clock muxes, SRAM wrappers   183      36
+ total                                                                       23,712   3,109
+===========================================================================  =======  =======
+
+Three parts make up most of the difference. The tracker alone takes more than
+half of the first estimate of the top, because its 64 counts of 7 bits are
+looked up by four correction lanes and decremented up to four at a time in
+every cycle, and its completions are decoded onto all 256 ring rows. The
+release keeps a ready flag for every one of the 256 ring rows and finds the
+oldest ready crossing among them in one cycle (1,426 cells for the chooser
+alone). The staging buffers and the output FIFO were added after the first
+estimate, so that the release goes on while ``trg_ready`` is low (design
+review, DR1), and take 2,615 cells. The planned size of the top is therefore
+about 23,700 cells. No logic is added to the design or removed from it to meet
+either figure.
+
+Placement, the clock tree and routing add buffers, clock and hold cells and
+antenna diodes. The placed cells of the final databases (runs
+``tpg_top-route-5`` and ``tpg_part-signoff-6``), without fillers, decaps
+and well taps, are compared with the first estimate of about 74,000 cells
+(4 x 15,000 + 14,000) in the following table.
+
+===========  =========  ==============  =========================  =========  ======================
+ level        copies     synthesized     placed, without diodes     diodes     placed, with diodes
+===========  =========  ==============  =========================  =========  ======================
+ tpg_part     4          9,625           10,454                     459        10,913
+ tpg_top      1          23,712          34,056                     3,789      37,845
+ total                   62,212          75,872                     5,625      81,497
+===========  =========  ==============  =========================  =========  ======================
+
+The block holds 75,872 placed cells without diodes, 3% above the estimate,
+and 81,497 with them. Most of the growth is at the top, where the flow's
+repair of timing, slew and capacitance takes the buffers and inverters from
+3,786 to 12,976, the clock tree adds 748 cells, and 337 delay cells and
+3,789 diodes follow.
+
+The partition outline follows from its final layout. The first routed
+partition (run ``tpg_part-signoff-6``) placed 101,081 um2 of cells and taps,
+and its final layout held 110,939 um2 without fillers and decaps, because the
+clock tree, hold buffers and diodes add about 10%. On its 540 x 345.44 um die
+that was 61.1% of the core. At 54% the same cells need a core of about
+205,400 um2. The height stays at 125 rows (340.0 um), since the partition row,
+the channel above it and the inner SRAM row already fit the die height, so
+the core is 604.48 um wide and the die 610 x 345.44 um (210,718 um2). The
+placed cells then fill 49% of the core, and the placer's target density of
+0.52 spreads them over its whole width.
 
 The die height does not follow the partitions. The west stack (two SRAMs
 on the 6.9 um grid with a 100 um channel, raised 25 um off the south edge of
 the core) reaches y = 932 um, and the PLL with its halo takes the top 200 um
 of the core, so the stack and the PLL need about 1,135 um. The width follows
-the west strip, the two stacks with their channels and the partition row
-(4 x 540 um and three 20 um channels), which end at x = 3,460 um. The
+the west strip (100 um), the 60 um channel west of the west stack, the two
+stacks (479.78 um each), the two junctions between the stacks and the
+partition row (100 um each), the partition row (4 x 610 um and three 20 um
+channels) and the 60 um strip east of the east stack, 3,880 um in all. The
+sign-off goals for the outline (at most 5.0 mm2, aspect ratio 2.7 to 3.3)
+hold at 4.947 mm2 and 3.04.
+
+Each junction between a stack and the partition row was 60 um wide in the
+first routed top (run ``tpg_top-route-5``), which left 543 of its 551 router
+violations around the junction at u_ram0. About 155 nets cross each junction
+upright beside the RMW engine of the stack's lower SRAM, and at 60 um they
+needed about 90% of the met2 and met4 tracks that the power straps leave,
+while the lower part of the junction, at 59% of its tracks, routed nearly
+clean. At 60% use the crossing needs 155 / (0.6 x 2.78 tracks per um), about
+93 um, so each junction is 100 um wide. Global route counted every track in
+the junction, while the straps, the cell rails and the pin access left the
+router far fewer, so global route reported no overflow there. Its capacity
+in each junction is therefore cut to the share that the router could use
+(met1 by a further 50%, met2 by 30%, met3 by 50% and met4 by 25%). The
 partition row, the 120 um channel above it and the inner SRAM row reach
 y = 898 um.
 
@@ -496,26 +576,44 @@ band is about 375 um high and the stack leaves 138 um below the PLL halo
 The floorplan places the objects as in the following table, with x measured
 from the west edge.
 
-================  ============================================================
- object            place
-================  ============================================================
- west strip        x 0 to 100 below the PLL halo: west-edge pins, register
-                   port, reset synchronizers, scan ports
- u_ram0, u_ram1    stack in the south-west corner, x about 160 to 640
- partitions        a row along the south edge from x about 700 to 2,920, 20 um
-                   channels between them and a 25 um strip below them for the
-                   top's input buffers; u_part0 and u_part1 in orientation N,
-                   u_part2 and u_part3 mirrored (FN)
- u_ram2 to u_ram5  one row above the partitions, centred
- u_ram6, u_ram7    stack in the south-east corner, mirror image of the west
- u_pll             north-west corner above the west stack, 20 um halo
- top logic         RMW engines and read-capture flops beside their SRAMs;
-                   tracker, release, compression and output FIFO in the north
-                   band under the trg_* pins; PLL control beside the PLL halo
-================  ============================================================
+==================  ==============================================================
+ object              place
+==================  ==============================================================
+ west strip          x 0 to 100 below the PLL halo: west-edge pins, register
+                     port, reset synchronizers, scan ports
+ u_ram0, u_ram1      stack in the south-west corner, x about 160 to 640
+ partitions          a row along the south edge from x about 740 to 3,240,
+                     20 um channels between them and a 25 um strip below them
+                     for the top's input buffers; u_part0 and u_part1 in
+                     orientation N, u_part2 and u_part3 mirrored (FN)
+ u_ram2 to u_ram5    one row above the partitions, centred
+ u_ram6, u_ram7      stack in the south-east corner, mirror image of the west
+ u_pll               north-west corner above the west stack, 20 um halo
+ top logic           RMW engines and read-capture flops beside their SRAMs;
+                     tracker, release, compression and output FIFO in the north
+                     band under the trg_* pins; PLL control beside the PLL halo
+==================  ==============================================================
 
-Each partition keeps its 112 front-end pins in a 180 um window at its west end
-(1.6 um pitch), so every window lies inside its own quarter of the die edge.
+Each partition spreads its 112 front-end pins evenly over a 210 um window
+at the west end of its south edge, in bit order (1.88 um mean pitch), so
+that each lane sits above its own bits, and the crossing marks follow the
+window. The window is bounded by the rule that each partition's bits lie in
+its own quarter of the die edge. u_part0 begins at x = 739.78 um and the
+first quarter ends at 970 um, so only 230 um of u_part0 lie above its
+quarter, and u_part3, mirrored, keeps 330 um. The stacks at the ends of the
+row keep the outer partitions away from the die corners, so the front end
+cannot spread over a partition's whole width. The sums and corrections leave
+at the west end of the north edge, towards the stacks for u_part0 and
+u_part3 and towards u_ram2 and u_ram5 for the inner partitions, and the
+register bus at its east end, which faces the middle of the die in either
+orientation. The partition's placer target density (0.52) lies just above
+its placed utilization (49%), which spreads its cells over the whole core.
+
+Each RMW engine is held in a region 46 um high along the data pins of its
+SRAM's port 0, reaching 30 um past the edge that carries the address pins.
+Placed for wire length alone, the engines of run ``tpg_top-route-5`` spread
+up to 1.4 mm from their SRAMs, and the write data into u_ram4 set the worst
+setup slack.
 Soft blockages cover the channel above the partition row, the channels
 between partitions and those between SRAMs. The placer still puts logic
 there (about 1,300 cells in the 60 um channel of the first floorplan, 409 of
@@ -538,7 +636,8 @@ partition that writes it. The orientations are given in the following table.
  u_ram7         east stack, upper     N              bottom, west      top, east
 =============  ====================  =============  ================  ================
 
-Every SRAM channel is at least 60 um wide. The channel between the
+Every SRAM channel is at least 60 um wide, and each junction between a stack
+and the partition row 100 um. The channel between the
 partition row and the inner SRAM row is 120 um, and the channel inside a
 stack 100 um, because it carries both port-0 buses (about 94 nets) and every
 net from the west strip's register port to the core registers. The stacks
@@ -580,15 +679,34 @@ branches are balanced to the farthest partition, including that partition's
 own insertion delay. Insertion from ``u_pll/CLKOUT`` to any flop or SRAM is
 limited to 6.0 ns and planned at 5.0 ns.
 
-The trunk is a chain of ``clkbuf_16`` stages at most 1,000 um apart, midway
-between the inner SRAM row and the north edge of the core. Each partition
-pin, SRAM clock pin and clock gate has a branch of its own from its nearest
-stage, with a second buffer beside a partition or SRAM pin, and the top's
-registers hang on one tap per stage, from which the tree builder grows their
-tree. Every branch is then padded with delay cells until the mean arrival at
-its registers matches the latest branch at the slow corner. A partition
-branch counts the insertion delay of the partition's slow timing view on
-top of its pin arrival.
+The tree is sized from the clock slew limit at the slow corner. A
+``clkbuf_16`` may drive 255 fF at 80% of the 0.5 ns transition limit, which
+sets the pitch of every buffer on the tree at 1,082 um or less. The trunk
+starts beside ``u_core_clock_mux`` and runs at equal pitch, midway between
+the inner SRAM row and the north edge of the core, to the easternmost sink.
+Each partition pin leaves its nearest trunk stage directly, and the SRAM
+clock pins, the clock gates and the register taps hang on a hub buffer at
+that stage, with a buffer at least every pitch along each branch and a
+``clkbuf_16`` beside every partition and SRAM clock pin. The free registers
+are gathered on taps a quarter of a pitch square, and the tree builder grows
+a tree below each tap. Each clock gate is placed among its registers and
+drives a ``buf_16`` beside it, which roots a tree of its own.
+
+Every branch is then padded with delay cells until the mean arrival at its
+registers matches the latest branch at the slow corner. A partition branch
+counts the 1.851 ns of insertion delay of the partition's slow timing view
+on top of its pin arrival. The tree builder's own latency balancing is not
+used, because the stage balances the macro and partition branches itself.
+``clk_ref`` and ``clk_sc`` have their own trees behind a buffer at their
+pins. In the shift and capture modes all three trees run on ``clk_scan``, so
+delay cells on the ``scan_clk`` inputs of ``u_ref_clock_mux`` and
+``u_sc_clock_mux`` bring those two trees level with the ``clk_core`` tree
+there, while the functional clocks never pass them.
+
+On the placement of run ``tpg_top-route-5`` the tree reaches 5.49 ns at
+most (5.29 ns mean) at the slow corner, with 0.37 ns of skew, and the
+``clk_scan`` port registers lie within 0.19 ns of their mean in the shift
+mode.
 
 9. Verification
 ===============
@@ -652,26 +770,40 @@ The runs are listed in the following table.
  clamp          clamps with late codes, and orphan codes after a core reset
  one_half       a ToT load confined to one half of a partition
  overflow       ``trg_ready`` held low until the ring is full, with starts in the lost
-                crossings and their corrections on all eight SRAMs
+                crossings and their corrections on all eight SRAMs, then raised and
+                lowered on the ring-full decisions, so that base writes keep meeting the
+                last release read of their row, with RMW reads on every SRAM
  registers      the register map, colliding accesses, full-range channel settings,
                 events on every channel with the counters read back, and accesses
                 during loss of lock
  reset_each     each reset alone in mid-traffic at the minimum length, at every cycle of
                 a transfer between clocks, with an access in the first cycle after it
-                ends, and a test-mode segment on ``scan_clk``
+                ends, and a test-mode segment on ``scan_clk`` that also reads every
+                channel's settings while ``reg_wdata`` holds a value
  reset_all      all resets together from a random state, and the sc and target resets
                 together at every cycle of a transfer
  enable         channels disabled and enabled again during live pulses
  fe_first       crossing marks before, at and away from tag 0 of each turn
 =============  ===========================================================================
 
+The scoreboard follows the release path of sections 4.5 to 4.7 edge by
+edge: the ready and held flag of every row, the chooser's scan start, the
+release queue, the release reads of each SRAM in the port-1 slots that its
+RMW reads leave free, the staging buffers and the output FIFO. Before every
+edge it compares ``trg_valid`` with the model, and every transfer must carry
+the crossing at the head of the model's FIFO. The ring-full test of each base
+write is decided from the model's held flag as it was before the edge. The
+comparison is suspended only while a planned loss of lock resets the core at
+a time that the bench cannot see, and it resumes at the next core reset.
+
 A build with ``NUM_LIN`` = 1 runs 16 simultaneous clamps (``clamp16``) and the
-clamp run as the make target ``sim-numlin1``. The sign-off run of the
-testbench at commit 75c1f33 gave 2.0 cycles per crossing, a plain latency of
-9 cycles and a ToT latency of 13 cycles. Its mutant check caught 29 of 30
-mutants and 19 of 20 in control logic, and the runs cover 100% of the RTL's
-lines and 99.5% of its branches. The two mutants that survive that draw
-(CI run of commit 229942d) change no port under the inputs that this
+clamp run as the make target ``sim-numlin1``. The sign-off run of the function
+checks on this testbench (lock, design, bench, mutants and coverage at the
+default mutant seed) gave 2.0 cycles per crossing, a plain latency of 9 cycles
+and a ToT latency of 13 cycles, with 20.9 s for the twelve runs together. Its
+mutant check caught 29 of 30 mutants and 19 of 20 in control logic, and the
+runs cover 100% of the RTL's lines and 99.5% of its branches. The two mutants
+that survive that draw change no port under the inputs that this
 specification allows, so no bench test can kill them. Both stay listed as
 survivors.
 
@@ -694,16 +826,48 @@ crossing 0 after a counter start, so ``u_ram3`` takes one extra base write
 into row 0 per start. No release or RMW read reaches row 0 before the base
 write of crossing 0 in the second turn replaces it.
 
-Draws of other mutant seeds (2 to 5) leave survivors that no test of the
-specified behaviour reaches, such as tracker-error paths that never occur in
-operation and counter bits above 16,384 events. One survivor of seed 4 is a
-real weakness of the testbench: a mutant of the release logic that frees a
-row one edge before its last release read is not caught, because the
-scoreboard has no cycle-exact model of the release queue.
+Draws of other mutant seeds (2 to 5) leave survivors such as tracker-error
+paths that never occur in operation and counter bits above 16,384 events. The
+draw of seed 4, run again on this testbench, caught 28 of 30 mutants and 18
+of 20 in control logic. Three of its four survivors have not been analysed:
+the target-reset synchronizer of the core request without its reset
+(``rtl/tpg_sync.sv`` line 17, ``u_reg_port.u_core_tx.u_target_reset_sync``),
+the tracker's ``count_valid`` stuck at 1 (``rtl/tpg_tracker.sv`` line 113)
+and ``u_part0.u_regs.read_pending`` without its reset
+(``rtl/tpg_part_regs.sv`` line 174). The fourth is a mutant of the release
+logic that drops one SRAM from the test for the last release read of the
+queue head (``rtl/tpg_release.sv`` line 175), so the head row is freed
+once the other seven SRAMs have read it. An SRAM lags the others by at
+most the one edge in which an RMW read takes its port 1. It lags on the head
+only when the head entered the queue in the edge before, unread, and that
+happens only when the chooser found no ready row in the edge before that, so
+the head crossing had just become ready. A crossing becomes ready within the
+tracker window of section 4.4, but its row takes a base write again only 256
+crossings after its own, so no base write meets the early free and no port
+shows the mutant. The overflow run reaches the case that such a fault needs,
+and in the sign-off run above 69 base writes met the last release read of
+their row. The make target ``sim-release-bad`` builds the testbench on a copy
+of the release logic that frees the second queue entry before ``u_ram0`` has
+read it, and requires the overflow run to fail on the release-path
+comparison. The testbench without that comparison passed the same copy.
 
-The partition's own sign-off draw (run ``tpg_part-signoff-6``) leaves two
-survivors that no partition bench test kills: the test enable of one
-channel clock gate stuck at 0 (``rtl/tpg_clock_gate.sv`` line 13, the gate
-of channel 7 in ``u_regs``) and the register access flag without its reset
-(``rtl/tpg_part_regs.sv`` line 56, ``u_regs.access_valid``). They have not
-been analysed, and both stand as weaknesses of the testbench.
+The partition's own sign-off draw (run ``tpg_part-signoff-6``) left two
+survivors, and with this testbench it catches 29 of 30 mutants and all 20 in
+control logic. The first holds the test enable of channel 7's CHAN_B clock
+gate at 0 (``rtl/tpg_clock_gate.sv`` line 13,
+``u_regs.g_channel[7].u_gate_chan_b``). The test-mode segment of the reset_each run now kills it. In test mode every
+clock gate is open, so every channel setting reloads from the register bus in
+each cycle. Each CHAN_A and CHAN_B is read with ``reg_wdata`` held at
+0x80000010 and must return the fields of that value, which a closed gate
+keeps at 0.
+
+The second removes the reset of the partition's bus flag
+(``rtl/tpg_part_regs.sv`` line 56, ``u_regs.access_valid``). While the core
+reset is low the flag has no effect, because ``access_write`` and
+``read_pending`` are held at 0, and the first core clock edge in the reset
+loads it from ``cfg_valid``, which the reset clears. Only a core reset that
+sees no clock edge leaves it set, and then it makes one extra load of
+``cfg_rdata`` after the release. The top takes ``cfg_rdata`` only three edges
+after a partition access of its own, which loads it again, so no port of
+``tpg_top`` shows the mutant, and section 6.3 excludes such a reset in any
+case. It stays listed as a survivor.

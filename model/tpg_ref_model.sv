@@ -17,6 +17,10 @@ package tpg_ref_model;
   localparam int CLAMP_LENGTH  = 16;
   localparam int CLAMP_CODE    = 1023;
   localparam int COUNTER_MAX   = 65535;
+  localparam int ROWS          = 256;
+  localparam int SRAMS         = 8;
+  localparam int FIFO_DEPTH    = 4;
+  localparam int READ_SLOTS    = 64;
 
   localparam int TYPE_NO_HIT    = 0;
   localparam int TYPE_ADC       = 1;
@@ -132,6 +136,10 @@ package tpg_ref_model;
     int newest_number;
     int newest_edge;
 
+    // RMW reads by edge, one bit per SRAM
+    int read_edge_at [READ_SLOTS];
+    int read_mask_at [READ_SLOTS];
+
     // Crossing records, indexed by crossing number modulo RECORDS
     int record_number     [RECORDS];
     int record_tag        [RECORDS];
@@ -211,6 +219,10 @@ package tpg_ref_model;
         granted_edge[p]    = 0;
       end
       tracker_errors = 0;
+      for (int i = 0; i < READ_SLOTS; i++) begin
+        read_edge_at[i] = -1;
+        read_mask_at[i] = 0;
+      end
 
       // Crossings still inside the core are gone
       for (int r = 0; r < RECORDS; r++) begin
@@ -546,6 +558,7 @@ package tpg_ref_model;
         read_edge++;
       end
       write_edge = read_edge + 2;
+      note_read(2 * p + ram, read_edge);
 
       if ((at_edge - record_edge[r]) / 2 > max_pulse_span) begin
         max_pulse_span = (at_edge - record_edge[r]) / 2;
@@ -571,6 +584,24 @@ package tpg_ref_model;
       end
     endfunction
 
+    // A correction keeps its read even when the tracker refuses it
+    function void note_read(int sram, int at_edge);
+      int i;
+      i = at_edge % READ_SLOTS;
+      if (read_edge_at[i] != at_edge) begin
+        read_edge_at[i] = at_edge;
+        read_mask_at[i] = 0;
+      end
+      read_mask_at[i] |= 1 << sram;
+    endfunction
+
+    // SRAMs whose port 1 holds an RMW read at an edge
+    function int port_busy(int at_edge);
+      int i;
+      i = at_edge % READ_SLOTS;
+      return (read_edge_at[i] == at_edge) ? read_mask_at[i] : 0;
+    endfunction
+
     // -------------------------------------------------------------------------
     // Idle check: no pulse live or held anywhere
     // -------------------------------------------------------------------------
@@ -582,6 +613,201 @@ package tpg_ref_model;
         end
       end
       return 1;
+    endfunction
+
+  endclass
+
+  // ---------------------------------------------------------------------------
+  // Release path, edge by edge
+  // ---------------------------------------------------------------------------
+  // Queue entries and FIFO words hold crossing numbers, and rows are tags.
+
+  class tpg_release_path;
+
+    tpg_model model;
+
+    int ready_number [ROWS];
+    int held         [ROWS];
+    int ready_rows;
+    int scan_start;
+    int queue_number [2];
+    int queue_fill;
+    int head;
+    int taken        [SRAMS];
+    int in_flight    [SRAMS];
+    int fifo_number  [FIFO_DEPTH];
+    int fifo_write;
+    int fifo_read;
+    int fifo_fill;
+    int valid;
+    int full;
+
+    // Ring-full decisions
+    int newest_lost;
+    int last_read_losses;
+
+    function new(tpg_model reference_model);
+      model            = reference_model;
+      last_read_losses = 0;
+      reset();
+    endfunction
+
+    function void reset();
+      for (int row = 0; row < ROWS; row++) begin
+        ready_number[row] = -1;
+        held[row]         = 0;
+      end
+      for (int r = 0; r < SRAMS; r++) begin
+        taken[r]     = 0;
+        in_flight[r] = 0;
+      end
+      for (int i = 0; i < FIFO_DEPTH; i++) begin
+        fifo_number[i] = -1;
+      end
+      queue_number[0] = -1;
+      queue_number[1] = -1;
+      ready_rows      = 0;
+      scan_start      = 0;
+      queue_fill      = 0;
+      head            = 0;
+      fifo_write      = 0;
+      fifo_read       = 0;
+      fifo_fill       = 0;
+      valid           = 0;
+      full            = 0;
+      newest_lost     = 0;
+    endfunction
+
+    // Crossing on trg_data, or -1 while trg_valid is low
+    function int output_number();
+      return (valid != 0) ? fifo_number[fifo_read] : -1;
+    endfunction
+
+    function int row_of(int number);
+      return model.tag_at(model.slot(number));
+    endfunction
+
+    // First ready row at or after the scan start
+    function int oldest_ready();
+      if (ready_rows == 0) begin
+        return -1;
+      end
+      for (int i = 0; i < ROWS; i++) begin
+        if (ready_number[(scan_start + i) % ROWS] >= 0) begin
+          return (scan_start + i) % ROWS;
+        end
+      end
+      return -1;
+    endfunction
+
+    // Newest crossing whose even-SRAM base write is latched at this edge
+    function int base_number(int at_edge);
+      for (int n = model.newest_number; n >= 0 && n >= model.newest_number - 2; n--) begin
+        if (model.state(n) == XING_STORED && model.base_edge(n) == at_edge) begin
+          return n;
+        end
+      end
+      return -1;
+    endfunction
+
+    // One core edge with trg_ready as sampled at it. Returns the crossing that
+    // the edge loses to a full ring, or -1.
+    function int step(int at_edge, int ready_in);
+      int chosen;
+      int staged;
+      int compress;
+      int push;
+      int pop;
+      int busy;
+      int read [SRAMS];
+      int freed;
+      int base;
+      int lost;
+
+      // Choice, compression and reads from the state before the edge
+      chosen = oldest_ready();
+      staged = (queue_fill != 0);
+      for (int r = 0; r < SRAMS; r++) begin
+        staged &= (taken[r] == 2) || (taken[r] == 1 && in_flight[r] == 0);
+      end
+      compress = staged && (full == 0 || ready_in != 0);
+      push     = (chosen >= 0) && (queue_fill != 2 || compress != 0);
+      busy     = model.port_busy(at_edge);
+      for (int r = 0; r < SRAMS; r++) begin
+        read[r] = (taken[r] < queue_fill) && busy[r] == 0;
+      end
+
+      // The row whose last release read is latched at this edge
+      freed = -1;
+      for (int k = 0; k < 2; k++) begin
+        int read_before;
+        int read_after;
+        read_before = 1;
+        read_after  = 1;
+        for (int r = 0; r < SRAMS; r++) begin
+          read_before &= taken[r] > k;
+          read_after  &= (taken[r] > k) || (taken[r] == k && read[r] != 0);
+        end
+        if (read_before == 0 && read_after != 0) begin
+          freed = row_of(queue_number[head ^ k]);
+        end
+      end
+
+      // Ring-full test on the held flag before the edge
+      lost = -1;
+      base = base_number(at_edge);
+      if (base >= 0) begin
+        newest_lost = held[row_of(base)];
+        if (newest_lost != 0) begin
+          lost = base;
+          if (freed == row_of(base)) begin
+            last_read_losses++;
+          end
+        end
+      end
+
+      // Output FIFO
+      pop = (valid != 0) && (ready_in != 0);
+      if (compress) begin
+        fifo_number[fifo_write] = queue_number[head];
+        fifo_write              = (fifo_write + 1) % FIFO_DEPTH;
+      end
+      if (pop) begin
+        fifo_read = (fifo_read + 1) % FIFO_DEPTH;
+      end
+      fifo_fill = fifo_fill + compress - pop;
+      valid     = fifo_fill != 0;
+      full      = fifo_fill == FIFO_DEPTH;
+
+      // Release queue and reads
+      if (push) begin
+        queue_number[head ^ (queue_fill % 2)] = ready_number[chosen];
+        ready_number[chosen]                  = -1;
+        ready_rows--;
+      end
+      for (int r = 0; r < SRAMS; r++) begin
+        taken[r]     = taken[r] + read[r] - compress;
+        in_flight[r] = read[r];
+      end
+      queue_fill = queue_fill + push - compress;
+      head       = head ^ compress;
+
+      // Row flags
+      if (freed >= 0) begin
+        held[freed] = 0;
+      end
+      if (base >= 0 && lost < 0) begin
+        held[row_of(base)] = 1;
+        scan_start         = (row_of(base) + 1) % ROWS;
+      end
+      for (int n = model.newest_number; n >= 0 && n > model.newest_number - WINDOW - 8; n--) begin
+        if (model.state(n) == XING_STORED && model.complete(n) && model.ready_edge(n) == at_edge
+            && ready_number[row_of(n)] < 0) begin
+          ready_number[row_of(n)] = n;
+          ready_rows++;
+        end
+      end
+      return lost;
     endfunction
 
   endclass

@@ -23,7 +23,7 @@ BENCH_FLAGS   := --binary --timing -Wno-fatal -Wno-lint -Wno-style \
                  --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
                  --top-module tpg_tb --build-jobs $(THREADS)
 
-.PHONY: sim sim-numlin1
+.PHONY: sim sim-numlin1 sim-release-bad
 
 # -----------------------------------------------------------------------------
 # Models
@@ -82,6 +82,29 @@ sim-numlin1: $(BENCH_DIR)/lin1/Vtpg_tb
 	$(call bench_run,$<,clamp16,$(BENCH_DIR)/lin1/clamp16.log)
 	$(call bench_run,$<,clamp,$(BENCH_DIR)/lin1/clamp.log)
 	test ! -e $(BENCH_DIR)/lin1/failed
+
+# -----------------------------------------------------------------------------
+# Release-path comparison on broken release logic
+# -----------------------------------------------------------------------------
+
+# Only the bench's cycle model of the release path sees this fault, so the
+# overflow run must fail on that comparison.
+RELEASE_BAD_DIR := $(BENCH_DIR)/release_bad
+
+$(RELEASE_BAD_DIR)/Vtpg_tb: $(BENCH_RTL) $(BENCH_SOURCES) $(SRAM_MODEL) tests/cases/release_free_early_bad.sed
+	mkdir -p $(@D)
+	sed -f tests/cases/release_free_early_bad.sed rtl/tpg_release.sv > $(@D)/tpg_release.sv
+	! cmp -s rtl/tpg_release.sv $(@D)/tpg_release.sv
+	verilator $(BENCH_FLAGS) -Mdir $(@D) -o Vtpg_tb \
+	  $(filter-out rtl/tpg_release.sv,$(BENCH_RTL)) $(@D)/tpg_release.sv $(SRAM_MODEL) \
+	  $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v \
+	  $(BENCH_SOURCES) > $(@D)/build.log 2>&1 || { tail -40 $(@D)/build.log; exit 1; }
+
+sim-release-bad: $(RELEASE_BAD_DIR)/Vtpg_tb
+	timeout $(BENCH_TIMEOUT) $< +test=overflow +period_ns=$(BENCH_PERIOD) > $(RELEASE_BAD_DIR)/overflow.log 2>&1 || true
+	grep -q '^BENCH FAIL' $(RELEASE_BAD_DIR)/overflow.log
+	grep -q -E 'the release path (sends|has)' $(RELEASE_BAD_DIR)/overflow.log
+	grep -m 2 -E 'the release path (sends|has)' $(RELEASE_BAD_DIR)/overflow.log
 
 define newline
 

@@ -34,6 +34,7 @@ module tpg_tb;
   localparam logic [15:0] ADDR_TRACKER_ERRORS = 16'h2002;
   localparam logic [31:0] CHIP_ID             = 32'h5450_4701;
   localparam logic [31:0] PLL_CTRL_RESET      = 32'h0000_8001;
+  localparam logic [31:0] TEST_SETTING        = 32'h8000_0010;
 
   localparam logic [6:0] OFFSET_DROP_COUNT      = 7'h40;
   localparam logic [6:0] OFFSET_PROTOCOL_ERRORS = 7'h41;
@@ -43,6 +44,7 @@ module tpg_tb;
   localparam int READY_BURSTS = 1;
   localparam int READY_LOW    = 2;
   localparam int READY_RANDOM = 3;
+  localparam int READY_FULL   = 4;
 
   // ---------------------------------------------------------------------------
   // Design under test
@@ -231,6 +233,19 @@ module tpg_tb;
         end
         return 1'b1;
       end
+      READY_FULL: begin
+        // High while the newest crossing is lost, low once one is kept, each
+        // level for at least 4 cycles
+        if (ready_count > 0) begin
+          ready_count--;
+          return ready_level[0];
+        end
+        if (scoreboard.release_path.newest_lost != ready_level) begin
+          ready_level = scoreboard.release_path.newest_lost;
+          ready_count = 3;
+        end
+        return ready_level[0];
+      end
       default: begin
         return 1'b1;
       end
@@ -285,8 +300,15 @@ module tpg_tb;
         else report.fail($sformatf("trg_valid or trg_data changed at edge %0d before the transfer", at_edge));
     end
 
+    // A planned loss of lock resets the core at a time that the bench does
+    // not see, so the release path is not compared until the next core reset.
+    scoreboard.exact_suspended = core_window;
+
     // Outputs before the first reset has acted come from the random start
     // state and are not judged
+    if (settled != 0 && core_reset_seen == 0) begin
+      scoreboard.output_valid(at_edge, trg_valid);
+    end
     if (settled != 0 && trg_valid === 1'b1 && trg_ready === 1'b1 && core_reset_seen == 0) begin
       scoreboard.transfer(at_edge, trg_data);
     end else if (trg_valid !== 1'b0 && trg_valid !== 1'b1 && running != 0) begin
@@ -297,7 +319,7 @@ module tpg_tb;
     last_ready      = trg_ready;
     last_data       = trg_data;
     core_reset_seen = 0;
-    scoreboard.base_write(at_edge);
+    scoreboard.core_edge(at_edge, trg_ready);
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -775,6 +797,7 @@ module tpg_tb;
     report.check(model.tracker_errors == 0, "a write-back fell outside the 64-crossing tracker window");
     $display("SUMMARY crossings released %0d, lost %0d (%0d decided at the end), order checks %0d",
              scoreboard.transfers, scoreboard.lost_total, scoreboard.lost_undecided, scoreboard.order_checks);
+    $display("SUMMARY trg_valid compared with the release path before %0d edges", scoreboard.exact_edges);
     $display("SUMMARY ToT starts %0d, corrections %0d, drops %0d, clamps %0d, orphan codes %0d, reserved words %0d",
              model.total_starts, model.total_corrections, model.total_drops, model.total_clamps,
              model.total_orphans, model.total_reserved);
@@ -1280,10 +1303,7 @@ module tpg_tb;
     end
     start_counter();
 
-    // Ready low for 300 crossings: the ring fills after 256 and six more. The
-    // crossings around the first loss carry no pulse, so the crossing that
-    // reuses the row of the sixth held crossing must be kept.
-    scoreboard.exact_release = 1;
+    // Ready low for 300 crossings: the ring fills after 256 and six more.
     b    = crossing + 4;
     high = b + 300;
     wait_crossing(b);
@@ -1302,8 +1322,31 @@ module tpg_tb;
         stimulus.plan_pulse(channel(p, 12), n + 3, n + 4, $urandom_range(1023, 100));
       end
     end
+
     wait_crossing(high + 320);
+
+    // Then trg_ready keeps the ring at the edge of full, low until the newest
+    // crossing is lost and high until one is kept, so base writes keep meeting
+    // the release reads of their rows while RMW reads take port 1 of every
+    // SRAM at random
+    ready_count = 0;
+    ready_level = 1;
+    ready_mode  = READY_FULL;
+    traffic_channel[channel(0, 0)] = 1;
+    traffic_channel[channel(0, 8)] = 1;
+    for (int p = 1; p < PARTITIONS; p++) begin
+      traffic_channel[channel(p, 4)]  = 1;
+      traffic_channel[channel(p, 12)] = 1;
+    end
+    traffic_max_length = 2;
+    traffic_gap        = 1;
+    start_traffic();
+    wait_crossing(high + 800);
+    traffic_on = 0;
     ready_mode = READY_HIGH;
+
+    // A full ring drains by one crossing per crossing at most
+    wait_crossing(high + 1200);
     finish_run();
 
     first_lost  = -1;
@@ -1322,6 +1365,10 @@ module tpg_tb;
              b, high, first_lost, last_lost, scoreboard.lost_total, lost_pulses);
     report.check(scoreboard.lost_total > 0 && lost_pulses > 0,
                  "no crossing with ToT starts was lost with trg_ready held low");
+    $display("SUMMARY overflow: %0d crossings lost at the edge of the last release read of their row",
+             scoreboard.release_path.last_read_losses);
+    report.check(scoreboard.release_path.last_read_losses > 0,
+                 "no base write met the last release read of its row");
 
     top_alias_sweep();
 
@@ -2163,6 +2210,22 @@ module tpg_tb;
     check_counters(0);
     report.check(scoreboard.transfers - transfers_before >= 30,
                  $sformatf("test mode: %0d crossings left", scoreboard.transfers - transfers_before));
+
+    // With every clock gate open, each channel setting reloads from the
+    // register bus in every cycle, so a partition read whose reg_wdata holds
+    // a value returns that value from every channel. A gate that stays
+    // closed keeps its channel at 0.
+    for (int g = 0; g < CHANNELS; g++) begin
+      reg_access(1'b0, chan_a_address(g), TEST_SETTING, value, ok);
+      report.check(ok && value == (TEST_SETTING & 32'h83FF_03FF),
+                   $sformatf("test mode: CHAN_A of channel %0d read 0x%08h with reg_wdata 0x%08h",
+                             g, value, TEST_SETTING));
+      reg_access(1'b0, chan_b_address(g), TEST_SETTING, value, ok);
+      report.check(ok && value == (TEST_SETTING & 32'h03FF_0FFF),
+                   $sformatf("test mode: CHAN_B of channel %0d read 0x%08h with reg_wdata 0x%08h",
+                             g, value, TEST_SETTING));
+    end
+    expect_read(ADDR_STATUS, 32'h0000_0000, 32'h0000_0306, "test mode: STATUS after the setting reads");
     $display("SUMMARY test mode: %0d crossings released, trg_* compared between edges %0d times",
              scoreboard.transfers - transfers_before, stable_checks);
   endtask
@@ -2428,6 +2491,7 @@ module tpg_tb;
     report     = new();
     stimulus   = new(report);
     scoreboard = new(model, report);
+    scoreboard.exact_release = 1;
     if (!$value$plusargs("test=%s", test)) begin
       test = "workload";
     end

@@ -15,9 +15,6 @@ package tpg_tb_pkg;
   // Cycles after its ready edge by which a crossing must have left
   localparam int LEAVE_LIMIT = 40;
 
-  // Cycles after which the release of a plain crossing is certain
-  localparam int SETTLE_CYCLES = 32;
-
   // ---------------------------------------------------------------------------
   // Reporting
   // ---------------------------------------------------------------------------
@@ -164,8 +161,9 @@ package tpg_tb_pkg;
 
   class tpg_scoreboard;
 
-    tpg_model  model;
-    tpg_report report;
+    tpg_model        model;
+    tpg_report       report;
+    tpg_release_path release_path;
 
     int oldest_open;
     int last_released;
@@ -182,10 +180,13 @@ package tpg_tb_pkg;
     int order_checks;
     int mismatches;
     int exact_release;
+    int exact_suspended;
+    int exact_edges;
 
     function new(tpg_model reference_model, tpg_report log);
       model               = reference_model;
       report              = log;
+      release_path        = new(reference_model);
       oldest_open         = 0;
       last_released       = -1;
       transfers           = 0;
@@ -201,6 +202,8 @@ package tpg_tb_pkg;
       order_checks        = 0;
       mismatches          = 0;
       exact_release       = 0;
+      exact_suspended     = 0;
+      exact_edges         = 0;
     endfunction
 
     function string word_text(logic [119:0] word);
@@ -227,7 +230,24 @@ package tpg_tb_pkg;
     // LOST_COUNT and every open crossing are cleared by a core reset
     function void core_reset();
       lost_counted = 0;
+      release_path.reset();
       advance_oldest();
+    endfunction
+
+    function int exact();
+      return exact_release != 0 && exact_suspended == 0;
+    endfunction
+
+    // trg_valid before each edge against the release path
+    function void output_valid(int at_edge, logic valid);
+      if (!exact()) begin
+        return;
+      end
+      exact_edges++;
+      if (valid !== 1'(release_path.valid)) begin
+        report.fail($sformatf("trg_valid %b before edge %0d, the release path has %0d words in the FIFO",
+                              valid, at_edge, release_path.fifo_fill));
+      end
     endfunction
 
     // The open crossing with this tag nearest to the release position
@@ -251,7 +271,16 @@ package tpg_tb_pkg;
       int           number;
       int           r;
       logic [119:0] expected;
-      number = find_crossing(int'(word[119:112]), at_edge);
+      if (exact()) begin
+        number = release_path.output_number();
+        if (number >= 0 && model.tag_at(model.slot(number)) != int'(word[119:112])) begin
+          report.fail($sformatf("output at edge %0d (%s): the release path sends crossing %0d, tag %0d",
+                                at_edge, word_text(word), number, model.tag_at(model.slot(number))));
+          number = -1;
+        end
+      end else begin
+        number = find_crossing(int'(word[119:112]), at_edge);
+      end
       if (number < 0) begin
         report.fail($sformatf("output at edge %0d (%s) is no open crossing: repeated, lost or never processed",
                               at_edge, word_text(word)));
@@ -316,28 +345,25 @@ package tpg_tb_pkg;
       advance_oldest();
     endfunction
 
-    // Nothing has left for a while, and the occupant and every open crossing
-    // before it carry no pulse and completed long ago. The FIFO and the
-    // staging buffers then hold the oldest crossings in order, and every one
-    // of them has had all eight release reads.
-    function int release_settled(int occupant, int at_edge);
-      if (last_transfer_edge + SETTLE_CYCLES > at_edge) begin
-        return 0;
-      end
-      for (int k = oldest_open; k <= occupant; k++) begin
-        if (model.state(k) == XING_STORED
-            && (model.starts_at(model.slot(k)) != 0 || model.ready_edge(k) + SETTLE_CYCLES > at_edge)) begin
-          return 0;
-        end
-      end
-      return 1;
-    endfunction
-
-    // Ring-full decision at the even-SRAM base write of each crossing
-    function void base_write(int at_edge);
+    // Release path and ring-full decisions, once per core edge. The release
+    // path decides the test at each even-SRAM base write exactly. Without it,
+    // a crossing whose occupant may be leaving stays undecided until the end
+    // of the run.
+    function void core_edge(int at_edge, logic ready_in);
       int number;
       int occupant;
       int ahead;
+      if (exact_release != 0) begin
+        number = release_path.step(at_edge, ready_in === 1'b1);
+        if (exact_suspended == 0) begin
+          if (number >= 0) begin
+            model.set_state(number, XING_LOST);
+            lost_total++;
+            lost_counted++;
+          end
+          return;
+        end
+      end
       number = model.newest_number;
       while (number >= 0 && number >= oldest_open && model.known(number)
              && model.base_edge(number) > at_edge) begin
@@ -372,7 +398,7 @@ package tpg_tb_pkg;
         model.set_state(number, XING_LOST);
         lost_total++;
         lost_counted++;
-      end else if (exact_release == 0 || !release_settled(occupant, at_edge)) begin
+      end else begin
         model.set_state(number, XING_UNDECIDED);
       end
     endfunction
