@@ -163,11 +163,11 @@ for {set gap 0} {$gap < 3} {incr gap} {
 
 # The channel above the partition row and the channels between partitions
 # carry the partitions' buses. Without soft blockages the placer strings the
-# tracker along them over 2 mm, so they are left to buffers, except for the
-# band under the inner row where the RMW engines sit. A partial
+# tracker along them over 2 mm, so they are left to buffers and to the RMW
+# engines, which are moved in after global placement. A partial
 # blockage of 20% there left 86 cells that legalization could not place.
 create_blockage -soft -region [list $row_west [expr {$part_y + $part_height + 2}] \
-  $row_east [expr {$inner_y - 54}]]
+  $row_east [expr {$inner_y - 2}]]
 set gap_x [expr {$row_west + $part_width}]
 for {set gap 0} {$gap < 3} {incr gap} {
   create_blockage -soft -region [list $gap_x $part_y [expr {$gap_x + $::env(PART_CHANNEL)}] \

@@ -7,9 +7,12 @@
 # that faces the stack channel or the channel above the partitions, with the
 # address pins on the side edge beside them. Placed for wire length alone, the
 # engines of tpg_top-route-5 spread up to 1.4 mm from their SRAMs, and the
-# write data into u_ram4 set the worst setup slack. Each engine is held in a
-# 48 um high region along its SRAM's data edge that reaches 30 um past the
-# address edge.
+# write data into u_ram4 set the worst setup slack. Each engine is held in
+# the channel that its SRAM's data edge faces, as wide as the SRAM and 30 um
+# past its address edge. Held in 48 um bands instead, the engines' own wires
+# overflowed global route there (rmw6 alone in 2,846 overflowing GCell
+# edges), so each takes the channel's whole height, and the two engines of a
+# stack share its channel.
 #
 # The placer's own regions do not serve here: global placement stops on them
 # (GPL-0302 with a negative free area, then GPL-0304), and legalization with
@@ -36,10 +39,23 @@ for {set index 0} {$index < 8} {incr index} {
   } else {
     set region_x [list [$box xMin] [expr {[$box xMax] + $reach}]]
   }
-  if {$data_y > ([$box yMin] + [$box yMax]) / 2} {
-    set region_y [list [expr {[$box yMax] + 3 * $dbu}] [expr {[$box yMax] + 51 * $dbu}]]
+  # The channel that the data edge faces, up to the next macro
+  set facing_top    [expr {$data_y > ([$box yMin] + [$box yMax]) / 2}]
+  set channel_limit [expr {$facing_top ? [[$block getCoreArea] yMax] : [[$block getCoreArea] yMin]}]
+  foreach other [$block getInsts] {
+    if {![[$other getMaster] isBlock] || $other eq $sram} continue
+    set other_box [$other getBBox]
+    if {[$other_box xMax] <= [lindex $region_x 0] || [$other_box xMin] >= [lindex $region_x 1]} continue
+    if {$facing_top && [$other_box yMin] >= [$box yMax]} {
+      set channel_limit [expr {min($channel_limit, [$other_box yMin])}]
+    } elseif {!$facing_top && [$other_box yMax] <= [$box yMin]} {
+      set channel_limit [expr {max($channel_limit, [$other_box yMax])}]
+    }
+  }
+  if {$facing_top} {
+    set region_y [list [expr {[$box yMax] + 3 * $dbu}] [expr {$channel_limit - 3 * $dbu}]]
   } else {
-    set region_y [list [expr {[$box yMin] - 51 * $dbu}] [expr {[$box yMin] - 3 * $dbu}]]
+    set region_y [list [expr {$channel_limit + 3 * $dbu}] [expr {[$box yMin] - 3 * $dbu}]]
   }
 
   # Region on the site and row grid, and its engine
