@@ -66,7 +66,48 @@ implementation runs as in the run table, and checks by their make target.
                   older crossing that owns the row             write the SRAM, and it is never released
 =====  ========  ===========================================  ===========================================  =================================
 
-2. Not examined
+2. Floorplan and clock tree
+===========================
+
+The 610 um partition, the 3,880 x 1,275 um top with its 100 um junctions,
+the spread front end, the RMW engine regions and the rebuilt clock tree
+were reviewed by reading the specification's floorplan and clock-tree
+sections against the flow scripts and the placed and clock-tree databases
+of run ``tpg_top-grt-5``, with the figures worked out from them. The
+front-end quarters (u_part0 keeps 21.2 um to its quarter's edge), both
+outline derivations, the SRAM orientations and the test-mode balancing
+held. The findings are listed in the following table.
+
+=====  ========  ===========================================  ===========================================  =================================
+ id    severity   failing case                                 fix or reason for none                       covered by
+=====  ========  ===========================================  ===========================================  =================================
+ FR1    high      The read-capture flops moved with their      The read data is buffered and the section    setup at the clock tree stage of
+                  engines to the port-0 side, 521 to 737 um    says so; the half-cycle read has 2.25 ns     tpg_top-grt-5 (dout1 to captured)
+                  from the dout1 pins, against the rule of     of slack at ss
+                  100 um
+ FR2    high      Boundary skew at ss is up to 0.376 ns at     None yet: the tree balances each partition   check-flat-timing (open, in
+                  u_part1 against 0.25 ns                      pin with the partition's largest internal    signoff/pending)
+                                                               delay, not its mean
+ FR3    medium    The clock-tree figures of the               The section gives the figures of the new     4_cts log of the top run
+                  specification came from the old outline      outline's run
+ FR4    medium    Branches end up to 0.307 ns past the         None yet                                     clock report of the clock tree
+                  padding target                                                                            stage (open)
+ FR5    medium    u_pll/REF is the one clock pin over 150 ps   None yet: a buffer beside REF east of the    clock report at tt (open)
+                  at tt (0.171 ns), fed over about 770 um      keep-out would remove it
+ FR6    low       The trunk runs at y 1,101.3 um, not midway   None: the trunk height does not bind         none
+                  above the inner row (1,084 um)
+ FR7    low       The core clock mux sits 310 um below         None yet                                     none
+                  CLKOUT, pulled to the scan_clk pin
+ FR8    low       Port-0 address pins lie 130 to 220 um from   None: the engines now take the whole         none
+                  the engine band                              facing channel
+ FR9    low       Port-1 address bits 4 to 7 sit on the        None: they reach the release logic, which    none
+                  port-0 data edge, which the orientation      is not banded
+                  table does not show
+ FR10   low       The SRAM grid makes the row and stack        None: the section gives the nominal widths   check-floorplan (channel rules)
+                  channels 124.94 and 106.2 um wide
+=====  ========  ===========================================  ===========================================  =================================
+
+3. Not examined
 ===============
 
 The LOCK term of the core reset during scan shift is bypassed in test mode and

@@ -609,16 +609,15 @@ register bus at its east end, which faces the middle of the die in either
 orientation. The partition's placer target density (0.52) lies just above
 its placed utilization (49%), which spreads its cells over the whole core.
 
-Each RMW engine is held in a region 46 um high along the data pins of its
-SRAM's port 0, reaching 30 um past the edge that carries the address pins.
-Placed for wire length alone, the engines of run ``tpg_top-route-5`` spread
-up to 1.4 mm from their SRAMs, and the write data into u_ram4 set the worst
-setup slack.
-Soft blockages cover the channel above the partition row, the channels
-between partitions and those between SRAMs. The placer still puts logic
-there (about 1,300 cells in the 60 um channel of the first floorplan, 409 of
-them core registers), so the channel above the row is 120 um wide and carries
-the partitions' buses beside that logic (run ``tpg_top-grt-3``).
+Each RMW engine is moved, after global placement, into the channel that
+its SRAM's port-0 data edge faces, over the SRAM's width and 30 um past the
+edge that carries the port-0 address pins. The two engines of a stack share
+the channel inside it, and each engine of the inner row takes the channel
+between the partition row and its SRAM. Placed for wire length alone, the
+engines of run ``tpg_top-route-5`` spread up to 1.4 mm from their SRAMs,
+and the write data into u_ram4 set the worst setup slack. Held in 48 um
+bands instead of whole channels (run ``tpg_top-grt-5``), their own wires
+overflowed global route.
 
 7.3 SRAM orientation and channels
 ---------------------------------
@@ -643,7 +642,10 @@ stack 100 um, because it carries both port-0 buses (about 94 nets) and every
 net from the west strip's register port to the core registers. The stacks
 stand 25 um above the south edge of the core, because the port-1 pins of
 u_ram0 and u_ram6 face it. The read data pins allow 27.6 fF, about 120 um of
-wire, so every read-capture flop is placed within 100 um of its pins.
+wire. The read-capture flops belong to the RMW engines and sit with them on
+the port-0 side, up to about 740 um from the port-1 data pins, so the read
+data is buffered on its way. The half-cycle read then has 2.25 ns of setup
+slack at the slow corner after the clock tree (run ``tpg_top-grt-5``).
 
 7.4 Power
 ---------
