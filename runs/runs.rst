@@ -81,6 +81,9 @@ The runs are listed in the following table.
    tpg_top-route-5, top, det. route, , , , , "2,689,853, 60%", "551 router violations after 14 iterations and one antenna round, 19 antenna nets"
    tpg_top-route-5, top, final, -1.880, -47.430, -0.105, , "2,689,853, 60%", fill without the repairs on routed wires
    tpg_top-signoff-2, top, sign-off, -1.884, -47.73, -0.105, , "356,806 (cells), 60%", "SIGNOFF FAIL: routing, drc, lvs, antenna, slack, electrical, clocks open"
+   tpg_top-grt-5, top, placement, -0.006, -0.006, -0.770, n/a, "2,722,206, 55%", "3,880 x 1,275 um, 100 um junctions, engines in 48 um bands"
+   tpg_top-grt-5, top, clock tree, +0.041, 0.000, +0.043, n/a, "2,744,887, 56%", "insertion 5.674 ns, skew 0.394 ns at ss"
+   tpg_top-grt-5, top, global rt., , , , , n/a, "failed: GRT-0232 in the incremental route after repair; the engine bands overflowed"
 
 The partition's detailed routes end with 0 router violations, and its
 sign-off DRC found 0 markers (``tpg_part-signoff-3``). The overflow of
