@@ -159,6 +159,17 @@ build/flow/%/5_2_route.odb: build/flow/%/5_1_grt.odb build/flow/%/route.stamp
 	$(call flow_stage,$*,route,5_2_route) $(ROUTE_LIMITS_$*)
 
 # -----------------------------------------------------------------------------
+# Repair on routed wires
+# -----------------------------------------------------------------------------
+
+# The top repairs slew, capacitance, setup and hold on its extracted wires in
+# a stage of its own and routes the changed nets in a second session, and its
+# fill stage reads that stage's database. The partition's fill stage keeps its
+# own electrical repair.
+include flow/eco.mk
+build/flow/tpg_top/5_3_fill.odb: build/flow/tpg_top/5_2_eco.odb
+
+# -----------------------------------------------------------------------------
 # Fill, final database and GDS
 # -----------------------------------------------------------------------------
 

@@ -1,0 +1,403 @@
+# -----------------------------------------------------------------------------
+# eco.tcl
+# Timing and electrical repair on routed wires
+# -----------------------------------------------------------------------------
+
+# The repair session reads 5_2_route.odb and writes 5_2_eco_placed.odb, in
+# which only the changed nets lack their wires. The router then runs in a
+# session of its own (ECO_STEP=route) on that database and writes
+# 5_2_eco.odb. A router call that fails drops every routed wire of its
+# session, so the repaired database is kept for a new session.
+set ::clock_tree_built 1
+set scan_stitched 1
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair"}]
+set placed_odb $::env(RESULTS_DIR)/5_2_eco_placed.odb
+set wires_file $::env(RESULTS_DIR)/5_2_eco_wires.txt
+
+# Signature of each routed net's wire
+proc routed_wires {} {
+  global block
+  set wires [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set entries [$wire length]
+    set sum 0
+    for {set i 0} {$i < $entries} {incr i} {
+      set sum [expr {($sum * 31 + [$wire getData $i] + 7 * [$wire getOpcode $i]) % 2147483647}]
+    }
+    dict set wires [$net getName] "$entries [$wire count] $sum"
+  }
+  return $wires
+}
+
+# Pins of each signal net, with their cell's master, place and orientation
+proc net_pins {} {
+  global block
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] \
+        [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend terms [list PIN [$bterm getName]]
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+# Slack and electrical misses, one line each
+proc eco_summary {label} {
+  foreach {scene side} {slow max fast max slow min fast min} {
+    set slack [sta::worst_slack_scene [sta::find_scene $scene] $side]
+    set tns   [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side]
+    puts [format "%s: %-4s %s worst slack %.3f ns, total negative slack %.3f ns" \
+      $label $scene [expr {$side eq "max" ? "setup" : "hold "}] [expr {$slack * 1e9}] [expr {$tns * 1e9}]]
+  }
+  puts [format "%s: %d slew and %d capacitance misses" $label \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# Extracted parasitics of ODB for both corners, from a session of its own,
+# since extraction drops the router's patches from the database that it runs
+# on. A SPEF node that the reader does not find loses its resistors and
+# capacitors without an error, so every such warning stops the stage.
+proc read_extracted {odb stem} {
+  global results
+  set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+  set extraction "read_db $odb\n"
+  foreach {corner rules} {slow max fast min} {
+    append extraction "extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre\n"
+    append extraction "write_spef $results/${stem}_$corner.spef\n"
+  }
+  exec openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) << $extraction >@ stdout 2>@ stderr
+  file delete -force $::env(DESIGN_NAME).totCap
+
+  utl::teeStringBegin
+  foreach corner {slow fast} {
+    read_spef -corner $corner $results/${stem}_$corner.spef
+  }
+  set spef_log [utl::teeStringEnd]
+  set lost [regexp -all -line {^\[WARNING STA-165[1-7]\]} $spef_log]
+  if {$lost > 0} {
+    error "eco: $lost SPEF nodes of $stem not found, so its parasitics are incomplete"
+  }
+}
+
+# Violations listed in a router DRC report
+proc drc_count {report} {
+  set channel [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+
+if {$step eq "repair"} {
+
+  # ---------------------------------------------------------------------------
+  # Routed database
+  # ---------------------------------------------------------------------------
+
+  set stage_input $::env(RESULTS_DIR)/5_2_route.odb
+  source flow/common/open.tcl
+  source flow/common/routed_repair.tcl
+  set_dont_use $::env(DONT_USE_CELLS)
+
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+  # Routing layers and adjustments, as in global route
+  if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
+  }
+
+  # ---------------------------------------------------------------------------
+  # Net names
+  # ---------------------------------------------------------------------------
+
+  # The SPEF reader takes a node NAME:N as pin N of an instance NAME when one
+  # exists, so a net named like its driver loses its inner nodes. The clock
+  # tree names its nets so, and they are renamed before extraction.
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+      $net rename ${name}_net
+      incr renamed
+    }
+  }
+  puts "eco: $renamed nets renamed apart from their drivers"
+
+  # ---------------------------------------------------------------------------
+  # Wires and pins before the repair
+  # ---------------------------------------------------------------------------
+
+  set wires_before [routed_wires]
+  set channel [open $wires_file w]
+  dict for {name signature} $wires_before {
+    puts $channel [list $name $signature]
+  }
+  close $channel
+  puts "eco: [dict size $wires_before] routed nets of [llength [$block getNets]] in $stage_input"
+  set pins_before [net_pins]
+  set masters [cell_masters]
+
+  # ---------------------------------------------------------------------------
+  # Extracted parasitics
+  # ---------------------------------------------------------------------------
+
+  set named_odb $results/5_2_eco_named.odb
+  write_db $named_odb
+  read_extracted $named_odb 5_2_eco_routed
+  file delete $named_odb
+  eco_summary 5_2_eco_before
+
+  # ---------------------------------------------------------------------------
+  # Repair
+  # ---------------------------------------------------------------------------
+
+  # The global router drops the wire of every net that it routes again, and
+  # that includes the nets of moves that the timing repair tried and undid.
+  # Every wire is therefore held apart until it ends.
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set wire [$net getWire]
+    $wire detach
+    lappend held [$net getName] $wire
+  }
+
+  # The global router follows every change from here on, and gives the nets
+  # that change new guides when it ends.
+  global_route -start_incremental
+
+  # Removing a buffer merges two routed nets, and the global router then stops
+  # on the merged net (GRT-0703), so timing repair keeps every buffer.
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal
+  eco_summary 5_2_eco_repaired
+
+  # Only new and resized cells move, and they keep the placement's padding.
+  # The later stages legalize without it, so the routed layout does not meet
+  # it everywhere and it is set for these cells alone.
+  set changed [changed_cells $masters]
+  set padding $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  foreach inst $changed {
+    dpl::set_padding_inst $inst $padding $padding
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  puts "eco: [llength $changed] cells resized or added"
+
+  # Nets whose pins, or whose pins' cells, changed
+  set pins_after [net_pins]
+  set touched [dict create]
+  set new_nets 0
+  dict for {name terms} $pins_after {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} continue
+    if {![dict exists $pins_before $name]} {
+      incr new_nets
+    }
+    dict set touched $name 1
+  }
+  puts "eco: [dict size $touched] nets changed, $new_nets of them new"
+
+  global_route -end_incremental -congestion_report_file $reports/5_2_eco_congestion.rpt
+
+  # Every other net gets its wire back
+  set restored 0
+  foreach {name wire} $held {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [dict exists $touched $name]} {
+      odb::dbWire_destroy $wire
+      continue
+    }
+    $wire attach $net
+    incr restored
+  }
+  puts "eco: wires of $restored nets restored"
+  write_db $placed_odb
+
+  # ---------------------------------------------------------------------------
+  # Incremental route
+  # ---------------------------------------------------------------------------
+
+  # ECO_ROUTE_MINUTES bounds the router's session
+  set limit [expr {[info exists ::env(ECO_ROUTE_MINUTES)] ? $::env(ECO_ROUTE_MINUTES) : 240}]
+  set route_log $::env(LOG_DIR)/5_2_eco_route.log
+  set ::env(ECO_STEP) route
+  puts "eco: router session, log $route_log"
+  if {[catch {
+    exec timeout [expr {$limit * 60}] openroad -no_init -no_splash -exit -threads $::env(ROUTE_THREADS) \
+      flow/common/eco.tcl |& tee $route_log >@ stdout
+  }]} {
+    error "eco: router session failed or ran past $limit minutes, see $route_log"
+  }
+
+} else {
+
+  # ---------------------------------------------------------------------------
+  # Repaired database
+  # ---------------------------------------------------------------------------
+
+  set stage_input $placed_odb
+  source flow/common/open.tcl
+  source flow/common/routed_repair.tcl
+
+  # Routing layers, as in global route
+  if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
+  }
+
+  # ---------------------------------------------------------------------------
+  # Wires on the first iteration's worker boundaries
+  # ---------------------------------------------------------------------------
+
+  # The router's first iteration on a routed database opens every worker of
+  # 7 x 7 global-route cells, and a worker takes a pin as its own wherever a
+  # routed wire of the pin's net has a vertex on it inside the worker. A
+  # vertex on the worker's edge over a pin whose access points all lie in the
+  # next worker stops the router (DRT-1231), as the route stage splits its
+  # wires on those edges. Such nets are routed again from their guides.
+  set grid [$block getGCellGrid]
+  set edges [dict create]
+  foreach axis {x y} coordinates [list [$grid getGridX] [$grid getGridY]] {
+    for {set i 0} {$i < [llength $coordinates]} {incr i 7} {
+      dict set edges $axis[lindex $coordinates $i] 1
+    }
+  }
+  set vertices [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT \
+    $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA]
+  set decoder [odb::dbWireDecoder]
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    $decoder begin [$net getWire]
+    set on_edge 0
+    while {!$on_edge && [set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode ni $vertices} continue
+      lassign [$decoder getPoint] x y
+      if {![dict exists $edges x$x] && ![dict exists $edges y$y]} continue
+      foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+          set on_edge 1
+          break
+        }
+      }
+    }
+    if {$on_edge} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "eco: wires of $cleared nets with a vertex on a worker edge inside their own pins cleared"
+
+  # ---------------------------------------------------------------------------
+  # Nets to route
+  # ---------------------------------------------------------------------------
+
+  set channel [open $wires_file]
+  set wires_before [dict create]
+  while {[gets $channel line] >= 0} {
+    dict set wires_before [lindex $line 0] [lindex $line 1]
+  }
+  close $channel
+
+  set untouched {}
+  set unrouted 0
+  set unguided 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] ne "NULL"} {
+      lappend untouched [$net getName]
+      continue
+    }
+    incr unrouted
+    if {[llength [$net getGuides]] == 0} {
+      incr unguided
+      puts "eco: [$net getName] has no guide"
+    }
+  }
+  puts "eco: [llength $untouched] nets keep their wires, $unrouted nets to route"
+  if {$unguided > 0} {
+    error "eco: $unguided nets to route have no global route"
+  }
+
+  # ---------------------------------------------------------------------------
+  # Detailed route and antennas
+  # ---------------------------------------------------------------------------
+
+  # A router call that ends with violations stops the stage once the wires
+  # below are counted.
+  set route_failed [catch {route_detailed 5_2_eco} route_message]
+  global_connect
+
+  # ---------------------------------------------------------------------------
+  # Wires after the route
+  # ---------------------------------------------------------------------------
+
+  # The router may move the wires of neighbouring nets while it mends
+  # violations, which is counted, but no net that kept its wires may lose them.
+  set wires_after [routed_wires]
+  set lost {}
+  set moved 0
+  foreach name $untouched {
+    if {![dict exists $wires_after $name]} {
+      lappend lost $name
+    } elseif {[dict exists $wires_before $name] && [dict get $wires_before $name] ne [dict get $wires_after $name]} {
+      incr moved
+    }
+  }
+  set kept [expr {[llength $untouched] - [llength $lost]}]
+  puts "eco: [dict size $wires_before] routed nets before, [dict size $wires_after] after"
+  puts "eco: $kept of [llength $untouched] untouched nets routed after, $moved of them with new wires"
+
+  set input_report $reports/5_2_route_drc.rpt
+  set input_violations "no report"
+  if {[file exists $input_report]} {
+    set input_violations [drc_count $input_report]
+  }
+  puts "eco: [drc_count $reports/5_2_eco_drc.rpt] router violations, $input_violations in the routed input"
+
+  if {$route_failed} {
+    error "eco: $route_message"
+  }
+  if {[llength $lost] > 0} {
+    write_db $results/5_2_eco_rejected.odb
+    error "eco: [llength $lost] untouched nets lost their wires (first [lindex $lost 0]), database kept as 5_2_eco_rejected.odb"
+  }
+
+  # ---------------------------------------------------------------------------
+  # Database
+  # ---------------------------------------------------------------------------
+
+  report_design_area
+  source flow/common/checks.tcl
+  write_db $results/5_2_eco.odb
+
+  # ---------------------------------------------------------------------------
+  # Reports
+  # ---------------------------------------------------------------------------
+
+  read_extracted $results/5_2_eco.odb 5_2_eco
+  eco_summary 5_2_eco_after
+  set report_stage 5_2_eco
+  source flow/common/report.tcl
+}
