@@ -609,15 +609,17 @@ register bus at its east end, which faces the middle of the die in either
 orientation. The partition's placer target density (0.52) lies just above
 its placed utilization (49%), which spreads its cells over the whole core.
 
-Each RMW engine is moved, after global placement, into the channel that
-its SRAM's port-0 data edge faces, over the SRAM's width and 30 um past the
-edge that carries the port-0 address pins. The two engines of a stack share
-the channel inside it, and each engine of the inner row takes the channel
-between the partition row and its SRAM. Placed for wire length alone, the
-engines of run ``tpg_top-route-5`` spread up to 1.4 mm from their SRAMs,
-and the write data into u_ram4 set the worst setup slack. Held in 48 um
-bands instead of whole channels (run ``tpg_top-grt-5``), their own wires
-overflowed global route.
+The RMW engines are placed by the placer. Moved after global placement into
+48 um bands along their SRAMs' port-0 data edges (run ``tpg_top-grt-5``),
+their own wires overflowed global route there (10,585 overflowing GCell
+edges, 2,846 of them on u_ram6's engine), and the incremental route after
+the electrical repair failed. Moved into the whole channel that the data
+edge faces, they still left 20,694 units of overflow in a first global route
+without extra iterations, against 14,186 with the placer's own placement, and
+0.15 ns less setup slack after the clock tree. The engines of run
+``tpg_top-route-5`` spread up to 1.4 mm from their SRAMs, and the write data
+into u_ram4 set its worst setup slack, which the ECO stage on routed wires
+repairs.
 
 7.3 SRAM orientation and channels
 ---------------------------------

@@ -153,8 +153,8 @@ foreach name [dict keys $macros] {
 
 # The channels between two SRAMs of the inner row carry their port buses.
 # Soft blockages keep the placer from filling them with logic that would
-# crowd their mouths. The channels inside the stacks hold the RMW engines of
-# their two SRAMs (below), so they stay open.
+# crowd their mouths. The channels inside the stacks stay open to the RMW
+# engines of their two SRAMs, whose write data pins face them.
 set inner_x [expr {($row_west + $row_east - $row_width) / 2.0 + $sram_width}]
 for {set gap 0} {$gap < 3} {incr gap} {
   create_blockage -soft -region [list $inner_x $inner_y [expr {$inner_x + $channel}] [expr {$inner_y + $sram_height}]]
@@ -163,8 +163,7 @@ for {set gap 0} {$gap < 3} {incr gap} {
 
 # The channel above the partition row and the channels between partitions
 # carry the partitions' buses. Without soft blockages the placer strings the
-# tracker along them over 2 mm, so they are left to buffers and to the RMW
-# engines, which are moved in after global placement. A partial
+# tracker along them over 2 mm, so they are left to buffers. A partial
 # blockage of 20% there left 86 cells that legalization could not place.
 create_blockage -soft -region [list $row_west [expr {$part_y + $part_height + 2}] \
   $row_east [expr {$inner_y - 2}]]
