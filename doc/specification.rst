@@ -555,9 +555,10 @@ while the lower part of the junction, at 59% of its tracks, routed nearly
 clean. At 60% use the crossing needs 155 / (0.6 x 2.78 tracks per um), about
 93 um, so each junction is 100 um wide. Global route counted every track in
 the junction, while the straps, the cell rails and the pin access left the
-router far fewer, so global route reported no overflow there. Its capacity
-in each junction is therefore cut to the share that the router could use
-(met1 by a further 50%, met2 by 30%, met3 by 50% and met4 by 25%). The
+router far fewer, so global route reported no overflow there. A capacity
+cut to the share that the router had used (met1 by a further 50%, met2 by
+30%, met3 by 50% and met4 by 25%) left the 100 um junction overflowing in
+global route, so the junction keeps its full capacity. The
 partition row, the 120 um channel above it and the inner SRAM row reach
 y = 898 um.
 
