@@ -12,44 +12,49 @@ OpenRAM SRAMs and the PLL macro.
 ![Routed top level, met1 to met5, run tpg_top-route-5](runs/tpg_top-routed.png)
 
 The design is not signed off. The partition `tpg_part` gives SIGNOFF PASS
-(runs `tpg_part-signoff-5`, and `tpg_part-signoff-6` on its rebuilt GDS), but it misses the 54% utilization target, which
-the sign-off does not judge. The top has been routed on a 3,520 x 1,275 um
-outline and taken to GDS and a whole sign-off run, which fails (runs
-`tpg_top-route-5`, `tpg_top-signoff-2`). Its detailed route is bounded to 14
-router iterations and one antenna round and leaves 551 router violations,
-nearly all in one junction between `u_ram0` and `u_part0`, with 43 DRC
-violations, 11 LVS shorts and 19 antenna nets in the layout. The repairs on routed
-wires are left out, so the top misses setup by 1.884 ns and hold by up to
-2.690 ns, and 542 pins break the slew limit at ss. The picture shows
-the routed top. The RTL is frozen (section "RTL freeze"). Every known miss
-stands in `signoff/pending` with its figure.
+at 54% utilization on a 610 x 345.44 um outline with its front end spread
+(run `tpg_part-signoff-7`). The top was replanned around that partition on
+a 3,880 x 1,275 um outline with 100 um junctions between the SRAM stacks and
+the partition row, a clock tree built from its slew budget and an ECO stage
+for repairs on routed wires. On that outline it has been taken through its
+clock tree (insertion 5.674 ns at ss against 6.0 ns, setup +0.041 ns,
+hold +0.043 ns, run `tpg_top-grt-5`), but its detailed route has not
+finished. The best routed top is still that of the first full pass on a
+3,520 um outline (runs `tpg_top-route-5`, `tpg_top-signoff-2`), whose
+picture is shown, with 551 router violations, setup -1.884 ns and hold
+-0.438 ns. The RTL is frozen (section "RTL freeze"). Every known miss stands
+in `signoff/pending` with its figure, and release 1.0 has not been made.
 
 ## Targets and results
 
 The figures come from the runs named in the last column, recorded in
-`runs/runs.rst`. Timing is at ss with 5% OCV. Placement figures use ideal
-clocks and placement parasitics, the partition's sign-off figures its clock
-tree and extracted parasitics. Top figures rest on the partition abstract and
-the SRAM's typical-only Liberty, so they are estimates.
+`runs/runs.rst`, at the commit given there. Timing is at ss with 5% OCV.
+Placement figures use ideal clocks and placement parasitics, the partition's
+sign-off figures its clock tree and extracted parasitics. Top figures rest
+on the partition abstract and the SRAM's typical-only Liberty, so they are
+estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, routed partition (sign-off, ss) | 13.333 ns | setup +0.159 ns, hold +0.057 ns at ff | tpg_part-signoff-5 |
-| core clock, placed top | 13.333 ns, WNS no worse than -0.67 ns | +0.079 ns | tpg_top-route-4 |
-| core clock, top after global route | 13.333 ns | -1.245 ns, TNS -8.98 ns, hold +0.026 ns at ff | tpg_top-route-4 |
-| core clock, routed top (sign-off, ss) | 13.333 ns | setup -1.884 ns (130 endpoints), hold -0.438 ns at ss, -0.105 ns at ff, -2.690 ns in the test modes | tpg_top-signoff-2 |
+| core clock, routed partition (sign-off, ss) | 13.333 ns | setup +0.539 ns, hold +0.101 ns at ff | tpg_part-signoff-7 (e630a02) |
+| core clock, top after its clock tree (3,880 um outline) | 13.333 ns | setup +0.041 ns, hold +0.043 ns at ff | tpg_top-grt-5 (890306e) |
+| core clock, routed top (sign-off, ss, 3,520 um outline) | 13.333 ns | setup -1.884 ns (130 endpoints), hold -0.438 ns at ss, -0.105 ns at ff | tpg_top-signoff-2 (c196b95) |
 | crossings | 2 core cycles each | 2.0000 cycles | bench run workload |
 | plain latency | 12 cycles | 9 cycles | bench run latency |
 | ToT latency | 16 cycles | 13 cycles | bench run latency |
-| partition cells | about 15,000 | 9,625 (NUM_LIN 2) | tpg_part-signoff-5 |
-| top cells | about 14,000 | 23,712 synthesized, with ABC's delay mapping | tpg_top-signoff-2 |
-| partition utilization | 54% | 52% at the floorplan, 61.1% routed with clock tree, hold buffers and diodes (check-floorplan-final fails) | tpg_part-signoff-5 |
-| channels between partitions | 20 um | 20 um on the final layout | tpg_top-route-5, check-floorplan-final |
-| clock insertion | 6.0 ns | up to 7.557 ns at ss, mean 5.831 ns (check-flat-timing fails) | tpg_top-signoff-2 |
-| boundary skew | 0.25 ns | up to 1.648 ns at u_part1 (check-flat-timing fails) | tpg_top-signoff-2 |
-| digital IR drop | 2% top, 1% partition | top 0.078%, partition 0.008% | tpg_top-signoff-2, tpg_part-signoff-5 |
-| PLL supply drop | 2% at 3 mA | 0.027% VDDA, 0.053% VSSA, no wire in the keep-out | check-pll-supply on the final top |
-| DRC, LVS, antennas | clean | partition clean; top 43 DRC violations, 11 LVS shorts, 19 antenna nets, 551 router violations | tpg_part-signoff-5, tpg_top-signoff-2 |
+| partition cells | about 15,000 | 9,625 synthesized, 13,676 placed with tree, buffers, diodes and taps | tpg_part-signoff-7 |
+| top cells | about 14,000 | 23,712 synthesized (the specification's outline section explains the difference) | tpg_top-signoff-2 |
+| placed cells, both levels | about 74,000 | 75,872 without antenna diodes, 81,497 with them | tpg_top-route-5, tpg_part-signoff-6 |
+| partition utilization | 54% | 54.4% on the final layout (110,939 um2 of cells before, 61.1%) | tpg_part-signoff-7 |
+| partition die area | 202,000 to 220,000 um2 | 210,718 um2 | tpg_part-signoff-7 |
+| top die area, aspect ratio | 5.0 mm2, 2.7 to 3.3 | 4.947 mm2, 3.04 (3,880 x 1,275 um) | tpg_top-grt-5 |
+| channels between partitions | 20 um | 20 um | tpg_top-grt-5, check-floorplan |
+| clock insertion | 6.0 ns (5.0 planned) | 5.674 ns at ss after the clock tree, 7.557 ns routed on the old outline | tpg_top-grt-5, tpg_top-signoff-2 |
+| boundary skew | 0.25 ns | up to 0.376 ns at ss after the clock tree | tpg_top-grt-5 |
+| test-clock port skew | 1.2 ns | 0.202 ns from the mean after the clock tree, 4.05 ns routed on the old outline | tpg_top-grt-5, tpg_top-signoff-2 |
+| digital IR drop | 2% top, 1% partition | top 0.078%, partition 0.007% | tpg_top-signoff-2, tpg_part-signoff-7 |
+| PLL supply drop | 2% at 3 mA | 0.027% VDDA, 0.053% VSSA, no wire in the keep-out | check-pll-supply on the final top of tpg_top-route-5 |
+| DRC, LVS, antennas | clean | partition clean; top 43 DRC violations, 11 LVS shorts, 19 antenna nets, 551 router violations on the old outline | tpg_part-signoff-7, tpg_top-signoff-2 |
 
 ## RTL freeze
 
@@ -79,7 +84,10 @@ test it.
 | `make model` | the Murphi models of the SRAM ring (Debian package rumur) |
 | `make part-place`, `make top-place` | each level's flow through placement |
 | `make part-views` | the routed partition with its hand-off views: GDS, LEF, Liberty (three corners), netlist and SPEF |
-| `make top-cts` .. `make top-views` | the top's later stages, GDS and hand-off views (LEF, slow and fast Liberty); its detailed route ends with violations |
+| `make top-cts` .. `make top-views` | the top's later stages, its ECO stage for repairs on routed wires (`make top-eco`), GDS and the flow's views (LEF, slow and fast Liberty) |
+| `make handoff-views` | every hand-off view of both levels in `build/handoff`, with a SHA-256 manifest per level |
+| `make port-budgets` | the partition's port budgets from flat timing of both levels |
+| `make sim-release-bad` | the bench on a broken release queue, which must fail |
 | `make signoff` | both levels to their views, the sign-off command on each and the project's own checks |
 | `make check-scan-shift`, `make check-reset-x` | the project's scan shift and four-state reset simulations of the final netlists |
 | `make check-flat-timing` | flat timing of both levels' final netlists and SPEF in every mode at ss and ff, clock insertion and boundary skew |
