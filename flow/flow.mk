@@ -110,7 +110,7 @@ build/flow/%/2_floorplan.odb: build/flow/%/1_2_yosys.v build/flow/%/floorplan.st
 # -----------------------------------------------------------------------------
 
 build/flow/%/place.stamp: FORCE
-	$(input_hash) flow/common/place.tcl flow/common/scan_stitch.tcl $(wildcard flow/$*/place_regions.tcl) \
+	$(input_hash) flow/common/place.tcl flow/common/scan_stitch.tcl \
 	  $(FLOW_COMMON) flow/$*/config.mk constraints/$*_scan.sdc
 
 build/flow/%/3_place.odb: build/flow/%/2_floorplan.odb build/flow/%/place.stamp

@@ -15,11 +15,6 @@ global_placement {*}$timing_driven \
   -pad_left  $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
   -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
 
-# Placement regions of a level, made once the global placer has run
-if {[file exists flow/$level/place_regions.tcl]} {
-  source flow/$level/place_regions.tcl
-}
-
 # Scan chains, then their port constraints
 source flow/common/scan_stitch.tcl
 utl::teeStringBegin
