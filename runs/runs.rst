@@ -84,6 +84,9 @@ The runs are listed in the following table.
    tpg_top-grt-5, top, placement, -0.006, -0.006, -0.770, n/a, "2,722,206, 55%", "3,880 x 1,275 um, 100 um junctions, engines in 48 um bands"
    tpg_top-grt-5, top, clock tree, +0.041, 0.000, +0.043, n/a, "2,744,887, 56%", "insertion 5.674 ns, skew 0.394 ns at ss"
    tpg_top-grt-5, top, global rt., , , , , n/a, "failed: GRT-0232 in the incremental route after repair; the engine bands overflowed"
+   tpg_top-grt-6, top, placement, +0.042, 0.000, -0.761, n/a, "2,740,536, 56%", "engines placed by the placer, no junction capacity cut"
+   tpg_top-grt-6, top, clock tree, +0.081, 0.000, +0.040, n/a, , "insertion 5.557 ns, skew 0.252 ns, boundary skew 0.209 ns at ss"
+   tpg_top-grt-6, top, global rt., -0.219, -0.8, +0.050, 0, , "failed: GRT-0116 in the last incremental route, after 2,310 antenna diodes"
 
 The partition's detailed routes end with 0 router violations, and its
 sign-off DRC found 0 markers (``tpg_part-signoff-3``). The overflow of

@@ -16,11 +16,13 @@ at 54% utilization on a 610 x 345.44 um outline with its front end spread
 (run `tpg_part-signoff-7`). The top was replanned around that partition on
 a 3,880 x 1,275 um outline with 100 um junctions between the SRAM stacks and
 the partition row, a clock tree built from its slew budget and an ECO stage
-for repairs on routed wires. On that outline it has been taken through its
-clock tree (insertion 5.674 ns at ss against 6.0 ns, setup +0.041 ns,
-hold +0.043 ns, run `tpg_top-grt-5`), but its detailed route has not
-finished. The best routed top is still that of the first full pass on a
-3,520 um outline (runs `tpg_top-route-5`, `tpg_top-signoff-2`), whose
+for repairs on routed wires. On that outline its clock tree meets the
+insertion cap (5.557 ns at ss against 6.0 ns, setup +0.081 ns, hold +0.040
+ns) and its global route has no overflow and -0.219 ns of setup after repair,
+but the stage stops at its last incremental route, after 2,310 antenna
+diodes, so the top has not been routed on it (runs `tpg_top-grt-6`,
+`tpg_top-grt-5`). The best routed top is still that of the first full pass
+on a 3,520 um outline (runs `tpg_top-route-5`, `tpg_top-signoff-2`), whose
 picture is shown, with 551 router violations, setup -1.884 ns and hold
 -0.438 ns. The RTL is frozen (section "RTL freeze"). Every known miss stands
 in `signoff/pending` with its figure, and release 1.0 has not been made.
@@ -37,7 +39,8 @@ estimates.
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, routed partition (sign-off, ss) | 13.333 ns | setup +0.539 ns, hold +0.101 ns at ff | tpg_part-signoff-7 (e630a02) |
-| core clock, top after its clock tree (3,880 um outline) | 13.333 ns | setup +0.041 ns, hold +0.043 ns at ff | tpg_top-grt-5 (890306e) |
+| core clock, top after its clock tree (3,880 um outline) | 13.333 ns | setup +0.081 ns, hold +0.040 ns at ff | tpg_top-grt-6 (472e3ca) |
+| core clock, top after global-route repair (3,880 um outline) | 13.333 ns | setup -0.219 ns (12 endpoints), hold +0.050 ns | tpg_top-grt-6 (472e3ca) |
 | core clock, routed top (sign-off, ss, 3,520 um outline) | 13.333 ns | setup -1.884 ns (130 endpoints), hold -0.438 ns at ss, -0.105 ns at ff | tpg_top-signoff-2 (c196b95) |
 | crossings | 2 core cycles each | 2.0000 cycles | bench run workload |
 | plain latency | 12 cycles | 9 cycles | bench run latency |
@@ -47,11 +50,12 @@ estimates.
 | placed cells, both levels | about 74,000 | 75,872 without antenna diodes, 81,497 with them | tpg_top-route-5, tpg_part-signoff-6 |
 | partition utilization | 54% | 54.4% on the final layout (110,939 um2 of cells before, 61.1%) | tpg_part-signoff-7 |
 | partition die area | 202,000 to 220,000 um2 | 210,718 um2 | tpg_part-signoff-7 |
-| top die area, aspect ratio | 5.0 mm2, 2.7 to 3.3 | 4.947 mm2, 3.04 (3,880 x 1,275 um) | tpg_top-grt-5 |
-| channels between partitions | 20 um | 20 um | tpg_top-grt-5, check-floorplan |
-| clock insertion | 6.0 ns (5.0 planned) | 5.674 ns at ss after the clock tree, 7.557 ns routed on the old outline | tpg_top-grt-5, tpg_top-signoff-2 |
-| boundary skew | 0.25 ns | up to 0.376 ns at ss after the clock tree | tpg_top-grt-5 |
+| top die area, aspect ratio | 5.0 mm2, 2.7 to 3.3 | 4.947 mm2, 3.04 (3,880 x 1,275 um) | tpg_top-grt-6 |
+| channels between partitions | 20 um | 20 um | tpg_top-grt-6, check-floorplan |
+| clock insertion | 6.0 ns (5.0 planned) | 5.557 ns at ss after the clock tree, 7.557 ns routed on the old outline | tpg_top-grt-6, tpg_top-signoff-2 |
+| boundary skew | 0.25 ns | up to 0.209 ns at ss after the clock tree | tpg_top-grt-6 |
 | test-clock port skew | 1.2 ns | 0.202 ns from the mean after the clock tree, 4.05 ns routed on the old outline | tpg_top-grt-5, tpg_top-signoff-2 |
+| clock pin slew at tt | 150 ps | 65 of 3,255 pins over, worst 0.251 ns, after the clock tree | tpg_top-grt-6 |
 | digital IR drop | 2% top, 1% partition | top 0.078%, partition 0.007% | tpg_top-signoff-2, tpg_part-signoff-7 |
 | PLL supply drop | 2% at 3 mA | 0.027% VDDA, 0.053% VSSA, no wire in the keep-out | check-pll-supply on the final top of tpg_top-route-5 |
 | DRC, LVS, antennas | clean | partition clean; top 43 DRC violations, 11 LVS shorts, 19 antenna nets, 551 router violations on the old outline | tpg_part-signoff-7, tpg_top-signoff-2 |
