@@ -86,7 +86,7 @@ The runs are listed in the following table.
    tpg_top-grt-5, top, global rt., , , , , n/a, "failed: GRT-0232 in the incremental route after repair; the engine bands overflowed"
    tpg_top-grt-6, top, placement, +0.042, 0.000, -0.761, n/a, "2,740,536, 56%", "engines placed by the placer, no junction capacity cut"
    tpg_top-grt-6, top, clock tree, +0.081, 0.000, +0.040, n/a, , "insertion 5.557 ns, skew 0.252 ns, boundary skew 0.209 ns at ss"
-   tpg_top-grt-6, top, global rt., -0.219, -0.8, +0.050, 0, , "failed: GRT-0116 in the last incremental route, after 2,310 antenna diodes"
+   tpg_top-grt-6, top, global rt., -0.219, -0.8, +0.050, 0, , "failed: GRT-0116 in the last incremental route, cause not found"
 
 The partition's detailed routes end with 0 router violations, and its
 sign-off DRC found 0 markers (``tpg_part-signoff-3``). The overflow of

@@ -40,7 +40,7 @@ inserted 656 buffers in its electrical repair and reached -0.219 ns of
 setup at ss (12 endpoints, worst u_ring/u_tracker/decrement[30]) and +0.050
 ns of hold after its timing repair. The antenna repair then found 1,766
 nets over the ratio with its 50% margin and put in 2,310 diodes over five
-rounds, leaving 5. The last electrical repair added 76 buffers, and the
+rounds, leaving 5 (``tpg_top-route-5``: 2,052 nets). The last electrical repair added 76 buffers, and the
 incremental route after it stopped::
 
    [INFO GRT-0015] Inserted 1552 diodes.
@@ -50,15 +50,21 @@ incremental route after it stopped::
 Cause
 -----
 
-The partition's abstract now carries the gate areas of its input pins, so
-the top's antenna check sees the long top nets into the 448 front-end pins
-and the other partition inputs for the first time, and most of the 2,310
-diodes stand at those pins (``tpg_top-route-5`` needed no such diodes, since
-its abstract hid the gates). The diodes crowd the input strip and the
-channels at the partition pins, and the incremental route after the last
-repair cannot clear its overflow there. A diode inside the partition beside
-each input, or input buffers at its edge, would protect those gates without
-the top's diodes. The stage was not run again in this session.
+The cause is not found yet. The stage was run again in a scratch folder
+from the same clock-tree database, with a database written before the last
+repair and congestion allowed in the last incremental route. There the
+same route ended with a warning (GRT-0115) instead of the error, and its
+congestion report was not written, so the overflowing GCells are not known.
+The antenna diodes are not the likely cause: of the 2,310, 1,663 sit on
+ordinary top nets, 310 on clock nets, 174 on SRAM nets and 163 on nets into
+partition pins (172 of the partition pins behind them are cfg_addr), and
+``tpg_top-route-5`` passed the same stage with about 3,400 diodes.
+
+The congestion map of the west junction from the scratch run's global route
+before the last repair is ``tpg_top-junction-after.png``, beside
+``tpg_top-junction-before.png`` from ``tpg_top-route-5``. The 100 um
+junction beside u_part0 is no longer congested; the channel inside the west
+stack, which lost its soft blockage, and its mouth are.
 
 The figures of the stages are given in the following table.
 

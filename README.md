@@ -19,8 +19,8 @@ the partition row, a clock tree built from its slew budget and an ECO stage
 for repairs on routed wires. On that outline its clock tree meets the
 insertion cap (5.557 ns at ss against 6.0 ns, setup +0.081 ns, hold +0.040
 ns) and its global route has no overflow and -0.219 ns of setup after repair,
-but the stage stops at its last incremental route, after 2,310 antenna
-diodes, so the top has not been routed on it (runs `tpg_top-grt-6`,
+but the stage stops at its last incremental route, for a cause not yet
+found, so the top has not been routed on it (runs `tpg_top-grt-6`,
 `tpg_top-grt-5`). The best routed top is still that of the first full pass
 on a 3,520 um outline (runs `tpg_top-route-5`, `tpg_top-signoff-2`), whose
 picture is shown, with 551 router violations, setup -1.884 ns and hold
