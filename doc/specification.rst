@@ -699,7 +699,7 @@ drives a ``buf_16`` beside it, which roots a tree of its own.
 
 Every branch is then padded with delay cells until the mean arrival at its
 registers matches the latest branch at the slow corner. A partition branch
-counts the 1.851 ns of insertion delay of the partition's slow timing view
+counts the 1.911 ns of insertion delay of the partition's slow timing view
 on top of its pin arrival. The tree builder's own latency balancing is not
 used, because the stage balances the macro and partition branches itself.
 ``clk_ref`` and ``clk_sc`` have their own trees behind a buffer at their
@@ -708,10 +708,13 @@ delay cells on the ``scan_clk`` inputs of ``u_ref_clock_mux`` and
 ``u_sc_clock_mux`` bring those two trees level with the ``clk_core`` tree
 there, while the functional clocks never pass them.
 
-On the placement of run ``tpg_top-route-5`` the tree reaches 5.49 ns at
-most (5.29 ns mean) at the slow corner, with 0.37 ns of skew, and the
-``clk_scan`` port registers lie within 0.19 ns of their mean in the shift
-mode.
+After the clock tree stage of run ``tpg_top-grt-6`` the tree reaches 5.557
+ns at most (5.413 ns mean) at the slow corner, with 0.252 ns of skew, the
+boundary skew of each partition lies within 0.209 ns of the top's
+registers, and the port registers lie within 0.139 ns of their mean. The
+partition's insertion delay is the single figure of its slow timing view, so
+the boundary skew is judged again by flat timing. The limit on boundary skew
+is 0.25 ns, the 0.4 ns of setup uncertainty less 0.15 ns of PLL jitter.
 
 9. Verification
 ===============
