@@ -85,9 +85,10 @@ held. The findings are listed in the following table.
                   engines to the port-0 side, 521 to 737 um    says so; the half-cycle read has 2.25 ns     tpg_top-grt-5 (dout1 to captured)
                   from the dout1 pins, against the rule of     of slack at ss
                   100 um
- FR2    high      Boundary skew at ss is up to 0.376 ns at     None yet: the tree balances each partition   check-flat-timing (open, in
-                  u_part1 against 0.25 ns                      pin with the partition's largest internal    signoff/pending)
-                                                               delay, not its mean
+ FR2    high      Boundary skew at ss is up to 0.376 ns at     With the engines placed by the placer the    clock report of tpg_top-grt-6;
+                  u_part1 against 0.25 ns                      tree gives 0.209 ns at most; the partition   check-flat-timing on a routed top
+                                                               counts at its view's single insertion        (open, in signoff/pending)
+                                                               figure, so flat timing judges it again
  FR3    medium    The clock-tree figures of the               The section gives the figures of the new     4_cts log of the top run
                   specification came from the old outline      outline's run
  FR4    medium    Branches end up to 0.307 ns past the         None yet                                     clock report of the clock tree
