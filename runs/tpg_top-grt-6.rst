@@ -64,7 +64,12 @@ The congestion map of the west junction from the scratch run's global route
 before the last repair is ``tpg_top-junction-after.png``, beside
 ``tpg_top-junction-before.png`` from ``tpg_top-route-5``. The 100 um
 junction beside u_part0 is no longer congested; the channel inside the west
-stack, which lost its soft blockage, and its mouth are.
+stack, which lost its soft blockage, and its mouth are. The whole die's map
+after the scratch run's last route, ``tpg_top-grt-6-congestion.png``, is
+hottest in the middle of the north band above the inner SRAM row, where the
+tracker, release and output FIFO gather under the ``trg_*`` pins, and along
+the channel above the partition row. Those are the first places to look for
+the overflow.
 
 The figures of the stages are given in the following table.
 
