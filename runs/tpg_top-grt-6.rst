@@ -25,7 +25,9 @@ top-views`` ran from synthesis at 8 threads.
 Results
 -------
 
-Placement: setup +0.042 ns with ideal clocks, 2,740,536 um2 (56%). The clock
+Placement: setup +0.042 ns with ideal clocks, 2,740,536 um2 (56%). Its
+density map, drawn with ``scripts/placement_png.tcl``, is
+``tpg_top-grt-6-placed.png``. The clock
 tree stage printed::
 
    clock tree slow func: clk_core insertion max 5.557 mean 5.413 min 5.305 ns, skew 0.252 ns over 3132 sinks
