@@ -42,6 +42,7 @@ estimates.
 | core clock, top after its clock tree (3,880 um outline) | 13.333 ns | setup +0.081 ns, hold +0.040 ns at ff | tpg_top-grt-6 (472e3ca) |
 | core clock, top after global-route repair (3,880 um outline) | 13.333 ns | setup -0.219 ns (12 endpoints), hold +0.050 ns | tpg_top-grt-6 (472e3ca) |
 | core clock, routed top (sign-off, ss, 3,520 um outline) | 13.333 ns | setup -1.884 ns (130 endpoints), hold -0.438 ns at ss, -0.105 ns at ff | tpg_top-signoff-2 (c196b95) |
+| flat timing of both levels (check-flat-timing, old outline) | 13.333 ns; PLL EN and TRIM 1.5 ns setup, 0.8 ns hold to REF | setup -1.880 ns func ss, hold -0.439 ns ss and -0.105 ns ff in every mode; EN/TRIM +20.352/+2.744 ns at ss | make check-flat-timing on the tpg_top-route-5 files (b7837ac) |
 | crossings | 2 core cycles each | 2.0000 cycles | bench run workload |
 | plain latency | 12 cycles | 9 cycles | bench run latency |
 | ToT latency | 16 cycles | 13 cycles | bench run latency |
