@@ -145,10 +145,11 @@ build/flow/%/5_1_grt.odb: build/flow/%/4_cts.odb build/flow/%/grt.stamp
 # Detailed route
 # -----------------------------------------------------------------------------
 
-# A level may bound the router's iterations and antenna rounds in its own
-# route.mk (ROUTE_LIMITS_level, passed to the route and fill stages), which
-# only those stages' stamps list, and the fill stage's in fill.mk
-# (FILL_ROUTE_LIMITS_level), which only the fill stamp lists.
+# A level may set a time-out for the router's calls (iterations and antenna
+# rounds) in its own route.mk (ROUTE_LIMITS_level, passed to the route and
+# fill stages), which only those stages' stamps list, and the fill stage's in
+# fill.mk (FILL_ROUTE_LIMITS_level). A call that ends with violations fails
+# its stage either way. Neither level sets one now.
 include $(wildcard flow/*/route.mk flow/*/fill.mk)
 
 build/flow/%/route.stamp: FORCE
@@ -179,8 +180,8 @@ build/flow/tpg_top/5_3_fill.odb: build/flow/tpg_top/5_2_eco.odb
 # intermediate file.
 .NOTINTERMEDIATE: build/flow/%/5_3_fill.odb
 
-# A level may bring its own fill stage, as the top does for its timing repair
-# on the routed wires.
+# A level may bring its own fill stage, as the top does: its repairs on routed
+# wires are made by the ECO stage before it, so it only places fillers.
 fill_script = $(firstword $(wildcard flow/$(1)/fill.tcl) flow/common/fill.tcl)
 
 build/flow/%/fill.stamp: FORCE
