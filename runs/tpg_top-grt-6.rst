@@ -73,6 +73,18 @@ tracker, release and output FIFO gather under the ``trg_*`` pins, and along
 the channel above the partition row. Those are the first places to look for
 the overflow.
 
+A second scratch run of the stage from the same clock-tree database left out
+the last electrical repair and its incremental route, since the ECO stage
+now repairs slew and capacitance on the routed wires. It ended clean::
+
+   5_1_grt: slow setup worst slack -0.237 ns, total negative slack -0.887 ns
+   5_1_grt: fast hold  worst slack 0.000 ns, total negative slack 0.000 ns
+   checks: constraints, macros and supplies clean
+
+The flow's stage still runs that repair, because the same script serves the
+partition, which keeps it; leaving it out at the top needs a setting of the
+top's own and a new run from synthesis, which was not started.
+
 The figures of the stages are given in the following table.
 
 ========================================  ==================  ==================
