@@ -134,12 +134,16 @@ build/flow/%/4_cts.odb: build/flow/%/3_place.odb build/flow/%/cts.stamp
 # Global route, repair and antennas
 # -----------------------------------------------------------------------------
 
+# A level may bring its own global route stage, as the top does to leave out
+# the last electrical repair; the stamp lists it only where it exists.
+grt_script = $(firstword $(wildcard flow/$(1)/grt.tcl) flow/common/grt.tcl)
+
 build/flow/%/grt.stamp: FORCE
 	$(input_hash) flow/common/grt.tcl flow/common/report.tcl $(FLOW_COMMON) flow/$*/config.mk \
-	  $(wildcard flow/$*/pre_grt.tcl) $(TIMING_INPUTS_$*)
+	  $(wildcard flow/$*/pre_grt.tcl) $(TIMING_INPUTS_$*) $(wildcard flow/$*/grt.tcl)
 
 build/flow/%/5_1_grt.odb: build/flow/%/4_cts.odb build/flow/%/grt.stamp
-	$(call flow_stage,$*,grt,5_1_grt)
+	$(call flow_orfs,$*) run RUN_SCRIPT=$(call grt_script,$*) RUN_LOG_NAME_STEM=5_1_grt
 
 # -----------------------------------------------------------------------------
 # Detailed route
