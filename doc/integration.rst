@@ -20,11 +20,12 @@ three resets, the test pins and two supply pairs, and takes the trigger output
 and the register port. The block makes its own 75 MHz core clock, so no core
 clock crosses its boundary.
 
-These notes give what the chip needs from the views alone. Layout figures are
-those of the top's last routed run, ``tpg_top-route-5``, with the partition of
-``tpg_part-signoff-6``. The top is not signed off (run ``tpg_top-signoff-2``
-fails), and it is being rebuilt on a wider outline, so every top figure below
-holds as of that run. Top timing figures rest on the PLL abstract and on the
+These notes give what the chip needs from the views alone. The top's last
+routed run is ``tpg_top-route-6`` on a 3,880 x 1,275 um outline, with the
+partition of ``tpg_part-signoff-7``, and its sign-off is
+``tpg_top-signoff-3``, which fails on timing and electrical limits. Figures
+that name the first routed run, ``tpg_top-route-5`` on the 3,520 um outline,
+have not been taken again on the new outline and hold only as of that run. Top timing figures rest on the PLL abstract and on the
 SRAM's typical-only Liberty, so they are estimates.
 
 2. Supplies
@@ -57,12 +58,12 @@ and 2% at 3 mA for the PLL supply.
 ==========  ======  =================  =========================================  ====================
  level       net     drop               load                                       run
 ==========  ======  =================  =========================================  ====================
- tpg_top     VDD     0.078%, 1.41 mV    120.2 mW (about 67 mA), the whole          tpg_top-signoff-2
+ tpg_top     VDD     0.10%, 1.79 mV     159.2 mW (about 88 mA), the whole          tpg_top-signoff-3
                                         block's workload power, with 3 mA taken
                                         for each SRAM
- tpg_top     VSS     0.041%, 0.73 mV    as VDD                                     tpg_top-signoff-2
- tpg_top     VDDA    0.027%, 0.49 mV    5.4 mW, 3 mA                               tpg_top-signoff-2
- tpg_top     VSSA    0.053%, 0.96 mV    5.4 mW, 3 mA                               tpg_top-signoff-2
+ tpg_top     VSS     0.04%, 0.73 mV     as VDD                                     tpg_top-signoff-3
+ tpg_top     VDDA    0.03%, 0.48 mV     5.4 mW, 3 mA                               tpg_top-signoff-3
+ tpg_top     VSSA    0.05%, 0.96 mV     5.4 mW, 3 mA                               tpg_top-signoff-3
  tpg_part    VDD     0.008%, 0.14 mV    8.02 mW (about 4.5 mA)                     tpg_part-signoff-6
 ==========  ======  =================  =========================================  ====================
 
@@ -337,17 +338,17 @@ What was run on each view, and what was not, is listed in the following table.
 ===============  ======================================================  ==========================================
  view             run on it                                               not run
 ===============  ======================================================  ==========================================
- partition GDS    DRC and LVS clean (tpg_part-signoff-6)                  nothing
- top GDS          DRC with 43 violations and LVS with 11 shorts, both     a clean DRC or LVS, which the open route
-                  from the bounded route (tpg_top-signoff-2)              leaves
- netlists         bench on both final netlists, equivalence, scan         nothing on the rebuilt top yet
-                  shift and four-state reset simulations
-                  (tpg_top-signoff-2)
+ partition GDS    DRC and LVS clean (tpg_part-signoff-7)                  nothing
+ top GDS          DRC and LVS clean, antennas clean                       density in the DRC
+                  (tpg_top-signoff-3)
+ netlists         bench on both final netlists, equivalence and           see the project's checks below
+                  gate-level simulation (tpg_top-signoff-3); scan shift
+                  and four-state reset simulations
  SPEF             slow and fast read by flat timing, which fails at       the typical SPEF by any check of these
-                  the top (tpg_top-signoff-2), and by the port-budget     runs
+                  the top (tpg_top-route-6), and by the port-budget       runs
                   runs
  SDC              read in every mode without a warning by the sign-off    nothing
-                  (tpg_top-signoff-2) and by the port-budget runs
+                  (tpg_top-signoff-3) and by the port-budget runs
  Liberty, LEF     every Liberty view parsed by sta and yosys, every       a comparison of any Liberty view with
                   LEF by OpenROAD. The partition views time the top in    flat timing of its layout
                   its own sign-off
@@ -445,15 +446,18 @@ port gets half of its 40 ns period on each side. Every sign-off mode holds
 ``scan_en`` by case analysis, so only the flow times it, against ``clk_core``
 with the whole cycle, to build its distribution to every flop.
 
-9.2 Preliminary figures
------------------------
+9.2 Figures of the routed top
+-----------------------------
 
-The figures in this section are preliminary. They come from
-``make port-budgets`` (``scripts/port_budgets.tcl``) on the final netlists
-and SPEF of run ``tpg_top-route-5`` with the partition of
-``tpg_part-signoff-6``, stitched across the boundary as in flat timing, and
-will change with the rebuilt top. They rest on the PLL abstract and the
-SRAM's typical-only Liberty, so they are estimates.
+The figures in this section come from ``make port-budgets``
+(``scripts/port_budgets.tcl``) on the final netlists and SPEF of run
+``tpg_top-route-6`` with the partition of ``tpg_part-signoff-7``, stitched
+across the boundary as in flat timing. That top misses setup and its
+boundary skew (``signoff/pending``), so the figures are those of a layout
+that is not closed. They rest on the PLL abstract and the SRAM's
+typical-only Liberty, so they are estimates. The budgets have not been
+written into the partition's constraints yet, and the partition has not been
+signed off against them.
 
 Each figure is the worst time of a port group, counted from the mean clock
 arrival at that partition copy's own registers. An input is read at the
@@ -465,23 +469,23 @@ before the mean, and an output must not have to hold beyond the 0.05 ns hold
 uncertainty. ``test_mode`` and ``scan_en`` are held by case analysis in every
 mode and carry no figure. Unused ``cfg_wdata`` bits are left out.
 
-The mean clock arrival at the partition registers at ss is 5.906, 5.604,
-5.559 and 5.606 ns on ``clk_core`` for ``u_part0`` to ``u_part3``, and about
-0.66 ns later on ``clk_scan``. The func figures at ss are given in the
-following table.
+The mean clock arrival at the partition registers at ss is 5.347, 5.477,
+5.605 and 5.242 ns on ``clk_core`` for ``u_part0`` to ``u_part3``, and
+5.895 to 6.153 ns on ``clk_scan``; at ff it is 1.950 to 2.042 ns on
+``clk_core``. The func figures at ss are given in the following table.
 
 ==============  =====  ================  =========  =========  =========  =========
  ports           dir    limit (ns)        u_part0    u_part1    u_part2    u_part3
 ==============  =====  ================  =========  =========  =========  =========
- fe_data         in     at most 6.667     6.362      6.678      6.711      6.677
- xing_*          in     at most 6.667     1.593      2.295      3.111      3.610
- cfg_* inputs    in     at most 6.667     2.684      3.769      4.281      4.666
- cfg_rdata       out    at least 6.267    5.625      5.605      5.236      4.848
- sum_*           out    at least 6.267    1.398      2.578      2.216      2.052
- cor_*           out    at least 6.267    4.363      4.884      5.434      5.319
- rst_n           in     at most 6.667     3.322      5.189      5.664      6.450
- scan_in         in     at most 6.667     7.640      8.291      8.889      9.235
- scan_out        out    at least 6.267    4.265      4.177      3.243      2.674
+ fe_data         in     at most 6.667     6.636      6.507      6.376      6.748
+ xing_*          in     at most 6.667     2.859      2.051      2.442      3.189
+ cfg_* inputs    in     at most 6.667     2.721      3.435      3.686      4.515
+ cfg_rdata       out    at least 6.267    6.549      7.266      6.122      6.704
+ sum_*           out    at least 6.267    2.026      2.607      1.201      1.142
+ cor_*           out    at least 6.267    5.143      4.264      5.186      5.842
+ rst_n           in     at most 6.667     3.232      3.939      4.681      5.897
+ scan_in         in     at most 6.667     7.991      8.259      8.813      9.447
+ scan_out        out    at least 6.267    4.592      3.737      3.040      2.621
 ==============  =====  ================  =========  =========  =========  =========
 
 The shift and capture figures at ss are the same, and are given in the
@@ -489,125 +493,143 @@ following table. In the test modes the tester times the top's pins against
 ``scan_clk`` at its port, so ``fe_data`` and ``scan_in`` arrive with the
 tester's 20 ns, and ``scan_out`` is required 20 ns before the pin is strobed.
 
-==============  =====  ===============  =========  =========  =========  =========
- ports           dir    limit (ns)       u_part0    u_part1    u_part2    u_part3
-==============  =====  ===============  =========  =========  =========  =========
- fe_data         in     at most 20.0     13.867     14.183     14.216     14.182
- xing_*          in     at most 20.0     1.626      2.328      3.144      3.643
- cfg_* inputs    in     at most 20.0     2.717      3.802      4.314      4.699
- cfg_rdata       out    at least 19.6    32.326     32.305     31.936     31.548
- sum_*           out    at least 19.6    28.098     29.278     28.864     28.752
- cor_*           out    at least 19.6    31.063     31.584     32.135     32.020
- rst_n           in     at most 20.0     16.996     18.862     19.338     20.124
- scan_in         in     at most 20.0     14.478     15.129     15.727     16.073
- scan_out        out    at least 19.6    11.103     11.016     10.082     9.513
-==============  =====  ===============  =========  =========  =========  =========
+==============  =====  ================  =========  =========  =========  =========
+ ports           dir    limit (ns)        u_part0    u_part1    u_part2    u_part3
+==============  =====  ================  =========  =========  =========  =========
+ fe_data         in     at most 20.0      20.661     20.532     20.401     20.772
+ xing_*          in     at most 20.0      2.886      2.078      2.469      3.216
+ cfg_* inputs    in     at most 20.0      2.748      3.463      3.713      4.543
+ cfg_rdata       out    at least 19.6     33.244     33.961     32.817     33.399
+ sum_*           out    at least 19.6     28.720     29.302     27.896     27.836
+ cor_*           out    at least 19.6     31.838     30.958     31.880     32.536
+ rst_n           in     at most 20.0      23.317     24.025     24.767     25.983
+ scan_in         in     at most 20.0      21.349     21.617     22.171     22.805
+ scan_out        out    at least 19.6     17.951     17.096     16.399     15.980
+==============  =====  ================  =========  =========  =========  =========
 
 The hold figures at ff in func are given in the following table.
 
-==============  =====  ==============  =========  =========  =========  =========
- ports           dir    limit (ns)      u_part0    u_part1    u_part2    u_part3
-==============  =====  ==============  =========  =========  =========  =========
- fe_data         in     at least 0      -0.128     -0.006     0.006      -0.030
- xing_*          in     at least 0      0.180      0.307      0.579      0.752
- cfg_* inputs    in     at least 0      0.142      0.467      0.656      0.628
- cfg_rdata       out    at most 0.05    -0.677     -0.794     -0.971     -1.350
- sum_*           out    at most 0.05    -0.205     -0.307     -0.204     -0.234
- cor_*           out    at most 0.05    -0.067     0.154      -0.011     -0.134
- rst_n           in     at least 0      0.808      1.336      1.480      1.680
- scan_in         in     at least 0      0.104      0.337      0.561      0.670
- scan_out        out    at most 0.05    -0.748     -0.737     -1.054     -1.167
-==============  =====  ==============  =========  =========  =========  =========
+==============  =====  ================  =========  =========  =========  =========
+ ports           dir    limit (ns)        u_part0    u_part1    u_part2    u_part3
+==============  =====  ================  =========  =========  =========  =========
+ fe_data         in     at least 0        -0.027     -0.050     -0.084     0.008
+ xing_*          in     at least 0        0.297      0.123      0.375      0.661
+ cfg_* inputs    in     at least 0        0.471      0.480      0.642      0.749
+ cfg_rdata       out    at most 0.05      -0.633     -0.938     -0.978     -1.119
+ sum_*           out    at most 0.05      -0.093     -0.289     -0.279     -0.239
+ cor_*           out    at most 0.05      0.023      -0.164     -0.167     -0.104
+ rst_n           in     at least 0        0.837      1.076      1.320      1.672
+ scan_in         in     at least 0        0.178      0.332      0.471      0.707
+ scan_out        out    at most 0.05      -0.604     -0.900     -1.070     -1.219
+==============  =====  ================  =========  =========  =========  =========
 
 The hold figures at ff in shift and capture are the same, and are given in
 the following table.
 
-==============  =====  ==============  =========  =========  =========  =========
- ports           dir    limit (ns)      u_part0    u_part1    u_part2    u_part3
-==============  =====  ==============  =========  =========  =========  =========
- fe_data         in     at least 0      7.724      7.846      7.858      7.822
- xing_*          in     at least 0      0.169      0.296      0.568      0.741
- cfg_* inputs    in     at least 0      0.131      0.456      0.645      0.617
- cfg_rdata       out    at most 0.05    -0.688     -0.806     -0.982     -1.361
- sum_*           out    at most 0.05    -0.216     -0.318     -0.215     -0.245
- cor_*           out    at most 0.05    -0.079     0.143      -0.022     -0.145
- rst_n           in     at least 0      8.671      9.199      9.343      9.543
- scan_in         in     at least 0      7.956      8.190      8.414      8.522
- scan_out        out    at most 0.05    -2.895     -2.884     -3.202     -3.314
-==============  =====  ==============  =========  =========  =========  =========
+==============  =====  ================  =========  =========  =========  =========
+ ports           dir    limit (ns)        u_part0    u_part1    u_part2    u_part3
+==============  =====  ================  =========  =========  =========  =========
+ fe_data         in     at least 0        -0.038     -0.061     -0.095     -0.003
+ xing_*          in     at least 0        0.287      0.112      0.365      0.651
+ cfg_* inputs    in     at least 0        0.460      0.470      0.632      0.738
+ cfg_rdata       out    at most 0.05      -0.643     -0.949     -0.977     -1.129
+ sum_*           out    at most 0.05      -0.104     -0.299     -0.289     -0.249
+ cor_*           out    at most 0.05      0.013      -0.174     -0.177     -0.115
+ rst_n           in     at least 0        0.749      0.985      1.218      1.570
+ scan_in         in     at least 0        0.167      0.321      0.460      0.696
+ scan_out        out    at most 0.05      -0.615     -0.910     -1.081     -1.230
+==============  =====  ================  =========  =========  =========  =========
 
-The front-end bus uses its whole half cycle at ss, with 10 to 45 ps over it
-in ``u_part1`` to ``u_part3``, and arrives up to 0.128 ns before the mean at
-ff. The outputs leave most of their half cycle unused inside the partition,
-because each comes straight from a flop, and the top uses the rest.
-``sum_*`` is required only 1.4 to 2.6 ns after the mean, because
-``sum_starts`` reaches the ready flags of the 256 ring rows in the same cycle
-(the tightest paths below). In func the scan ports exceed the partition's
-share, because the top gives them half a cycle at its own pins, but none of
-them is among the tightest paths. ``cor_*`` of ``u_part1`` must hold 0.15 ns
-after the mean against the 0.05 ns share, and the tightest hold paths of the
-block run through it, still at +0.054 ns.
+In func at ss the front-end bus uses 6.376 to 6.748 ns of its 6.667 ns,
+0.081 ns over it in ``u_part3``. ``sum_*`` is required only 1.1 to 2.6 ns
+after the mean, because ``sum_starts`` reaches the ready flags of the 256
+ring rows in the same cycle; those are the tightest paths below, down to
+-0.254 ns. ``cfg_rdata`` of ``u_part2`` is required 0.145 ns before its
+share. The scan ports exceed the partition's share in func, because the top
+gives them half a cycle at its own pins. In shift and capture at ss
+``fe_data``, ``rst_n`` and ``scan_in`` arrive after the 20 ns share (by up
+to 0.772, 5.983 and 2.805 ns) and ``scan_out`` is required 1.6 to 3.6 ns
+before it, while the tightest boundary paths of those modes keep 8.5 ns of
+slack. At ff the front-end bus arrives up to 0.095 ns before the mean and
+every output holds within its 0.05 ns share.
 
 The five tightest boundary paths in func at ss are given in the following
 table.
 
-============  ===========================================  ==========================================
- slack (ns)    startpoint                                   endpoint
-============  ===========================================  ==========================================
- -0.242        u_part0/u_sums/sum_starts[2]$_DFF_PN0_/Q    u_ring/u_release/ready[207]$_DFF_PN0_/D
- -0.222        u_part0/u_sums/sum_starts[2]$_DFF_PN0_/Q    u_ring/u_release/ready[213]$_DFF_PN0_/D
- -0.177        u_part0/u_sums/sum_starts[2]$_DFF_PN0_/Q    u_ring/u_release/ready[79]$_DFF_PN0_/D
- -0.143        u_part0/u_sums/sum_starts[2]$_DFF_PN0_/Q    u_ring/u_release/ready[203]$_DFF_PN0_/D
- -0.133        u_part0/u_sums/sum_starts[2]$_DFF_PN0_/Q    u_ring/u_release/ready[11]$_DFF_PN0_/D
-============  ===========================================  ==========================================
+============  ==========================================  =======================================
+ slack (ns)    startpoint                                  endpoint
+============  ==========================================  =======================================
+ -0.254        u_part3/u_sums/sum_starts[2]$_DFF_PN0_/Q    u_ring/u_release/ready[243]$_DFF_PN0_/D
+ -0.242        u_part3/u_sums/sum_starts[2]$_DFF_PN0_/Q    u_ring/u_release/ready[207]$_DFF_PN0_/D
+ -0.105        u_part3/u_sums/sum_starts[2]$_DFF_PN0_/Q    u_ring/u_release/ready[15]$_DFF_PN0_/D
+ -0.008        u_part3/u_sums/sum_starts[2]$_DFF_PN0_/Q    u_ring/u_release/ready[143]$_DFF_PN0_/D
+ 0.058         u_part3/u_sums/sum_starts[2]$_DFF_PN0_/Q    u_ring/u_release/ready[79]$_DFF_PN0_/D
+============  ==========================================  =======================================
 
 The five tightest boundary paths in shift and capture at ss are given in the
 following table.
 
-============  ==============================================================  =============
- slack (ns)    startpoint                                                      endpoint
-============  ==============================================================  =============
- 7.079         u_part3/u_regs/g_channel[15].threshold_value[2]$_DFF_PN0_/Q    scan_out[6]
- 7.671         u_part2/u_regs/g_channel[15].threshold_value[2]$_DFF_PN0_/Q    scan_out[4]
- 7.741         u_part3/u_regs/access_write$_DFF_PN0_/Q                        scan_out[7]
- 8.421         u_part2/u_regs/access_write$_DFF_PN0_/Q                        scan_out[5]
- 8.565         u_part1/u_regs/g_channel[15].threshold_value[2]$_DFF_PN0_/Q    scan_out[2]
-============  ==============================================================  =============
+============  ============  =====================================================
+ slack (ns)    startpoint    endpoint
+============  ============  =====================================================
+ 8.540         core_rst_n    u_part3/u_regs/g_channel[7].u_gate_chan_b/u_cell/GATE
+ 8.572         core_rst_n    u_part3/u_regs/g_channel[6].u_gate_chan_b/u_cell/GATE
+ 8.600         core_rst_n    u_part3/u_regs/g_channel[7].u_gate_chan_a/u_cell/GATE
+ 8.612         core_rst_n    u_part3/u_regs/g_channel[6].u_gate_chan_a/u_cell/GATE
+ 8.613         core_rst_n    u_part3/u_regs/g_channel[5].u_gate_chan_a/u_cell/GATE
+============  ============  =====================================================
 
-The five tightest hold paths across the boundary at ff are the same in all
-three modes, and are given in the following table.
+The five tightest hold paths across the boundary at ff in func are given in
+the following table.
 
-============  ============================================================  ====================================================
- slack (ns)    startpoint                                                    endpoint
-============  ============================================================  ====================================================
- 0.054         u_part1/g_lin[0].u_linearizer/cor_energy[2]$_SDFF_PP1_/Q     u_ring/g_sram[2].u_rmw/stage_energy[2]$_DFF_P_/D
- 0.056         u_part1/g_lin[0].u_linearizer/cor_energy[14]$_SDFF_PP1_/Q    u_ring/g_sram[2].u_rmw/stage_energy[14]$_DFF_P_/D
- 0.058         u_part1/g_lin[0].u_linearizer/cor_energy[9]$_SDFF_PP1_/Q     u_ring/g_sram[2].u_rmw/stage_energy[9]$_DFF_P_/D
- 0.062         u_part1/g_lin[0].u_linearizer/cor_tag[5]$_DFF_P_/Q           u_ring/g_sram[2].u_rmw/writeback_row[5]$_DFF_P_/D
- 0.072         u_part1/g_lin[0].u_linearizer/cor_energy[11]$_SDFF_PP1_/Q    u_ring/g_sram[2].u_rmw/stage_energy[11]$_DFF_P_/D
-============  ============================================================  ====================================================
+============  ==============  =====================================
+ slack (ns)    startpoint      endpoint
+============  ==============  =====================================
+ 0.203         fe_data[259]    u_part2/u_input/data_e0[35]$_DFF_P_/D
+ 0.207         fe_data[224]    u_part2/u_input/data_e0[0]$_DFF_P_/D
+ 0.207         fe_data[292]    u_part2/u_input/data_e0[68]$_DFF_P_/D
+ 0.207         fe_data[285]    u_part2/u_input/data_e0[61]$_DFF_P_/D
+ 0.210         fe_data[242]    u_part2/u_input/data_e0[18]$_DFF_P_/D
+============  ==============  =====================================
+
+The five tightest hold paths across the boundary at ff in shift and capture
+are given in the following table.
+
+============  ==============  =====================================
+ slack (ns)    startpoint      endpoint
+============  ==============  =====================================
+ 0.182         fe_data[259]    u_part2/u_input/data_e0[35]$_DFF_P_/D
+ 0.185         fe_data[224]    u_part2/u_input/data_e0[0]$_DFF_P_/D
+ 0.185         fe_data[292]    u_part2/u_input/data_e0[68]$_DFF_P_/D
+ 0.186         fe_data[285]    u_part2/u_input/data_e0[61]$_DFF_P_/D
+ 0.189         fe_data[242]    u_part2/u_input/data_e0[18]$_DFF_P_/D
+============  ==============  =====================================
 
 10. Partition pins
 ==================
 
-In run ``tpg_part-signoff-6`` the partition is 540 x 345.44 um. Its height
-follows from the cell area after scan replacement, with the well taps, at 54%
-utilization. Signal pins are on met2 at the north and south edges, and the supply
-pins are the met4 straps, 1.6 um wide at a 27.14 um pitch. The pins are placed
-as in the following table, with x measured from the partition's west edge in
-orientation N. The mirrored partitions (FN) see the same pins from the east.
+In run ``tpg_part-signoff-7`` the partition is 610 x 345.44 um. Its height
+follows from the cell area after scan replacement, with the well taps, and
+its width from 54% utilization of its final layout (the specification's
+section on outline and area). Signal pins are on met2 at the north and south edges, and the
+supply pins are the met4 straps, 1.6 um wide at a 27.14 um pitch. The pins
+are placed as in the following table, read from the partition's abstract,
+with x measured from the partition's west edge in orientation N. The
+mirrored partitions (FN) see the same pins from the east.
 
 ==================================  ======  ===========  =================================================
  pins                                edge    x (um)       reason
 ==================================  ======  ===========  =================================================
- fe_data[111:0]                      south   0.7..178.3   own quarter of the die edge, 1.6 um pitch, each
-                                                          bit straight above its die pin
- xing_run, xing_phase, xing_tag      south   183..198     beside the front end, which they qualify at the
+ fe_data[111:0]                      south   0.7..209.1   spread evenly in bit order over the 210 um that
+                                                          the partition's quarter of the die edge leaves
+                                                          u_part0, 1.88 um pitch
+ xing_phase, xing_run, xing_tag      south   213..228     beside the front end, which they qualify at the
                                                           same edge, fed along the input strip
  cor_*, sum_*                        north   0.7..134     the west end faces the SRAM stack for u_part0 and
                                                           u_part3, and the gap between two inner-row SRAMs
                                                           for u_part1 and u_part2
- rst_n, scan_*, test_mode            north   254..264     beside the clock, towards the top's control
- clk                                 north   270          centre, where the top's clock branch drops
- cfg_*                               north   286..402     towards the top's register slave in the north band
+ rst_n, scan_*, test_mode            north   289..299     beside the clock, towards the top's control
+ clk                                 north   305          centre, where the top's clock branch drops
+ cfg_*                               north   492..608     east end of the north edge, towards the top's
+                                                          register slave
 ==================================  ======  ===========  =================================================

@@ -716,6 +716,19 @@ partition's insertion delay is the single figure of its slow timing view, so
 the boundary skew is judged again by flat timing. The limit on boundary skew
 is 0.25 ns, the 0.4 ns of setup uncertainty less 0.15 ns of PLL jitter.
 
+Routed and extracted (run ``tpg_top-route-6``, flat timing of both final
+netlists), the same tree reaches its sinks from 5.079 to 5.983 ns at the
+slow corner, within the 6.0 ns cap, but the boundary skew grows to 0.461 to
+0.818 ns and the worst setup path's capture clock arrives 0.67 ns before
+its launch clock. The stage balances on placement estimates of the clock
+wires, and the long branches, routed on met3 to met5, came out faster than
+those estimates. The balance therefore does not yet meet the boundary-skew
+limit; balancing on routed clock wires is the open step. Clock pins also
+exceed 150 ps at tt on 65 pins; in flat timing 63 of them are registers on
+leaves of the gated trees of RMW engines 3 and 4 and of the output FIFO's
+first word, whose registers spread over up to 1,219 x 457 um, where the
+tree builder stops dividing at 15 sinks whatever their spread.
+
 9. Verification
 ===============
 

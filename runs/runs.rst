@@ -64,7 +64,7 @@ The runs are listed in the following table.
    tpg_top-route-1, top, det. route, , , , , "2,663,808, 65%", "stopped at 88,133 router violations after 2 iterations"
    tpg_top-signoff-1, top, sign-off, , , , , n/a, no final database; gatesim registers run failed
    tpg_top-place-17, top, placement, +0.035, 0.000, -0.714, n/a, "2,631,444, 64%",
-   tpg_top-grt-6, top, global rt., , , , 326, n/a, failed with congestion
+   tpg_top-route-2, top, global rt., , , , 326, n/a, "failed with congestion: first try, with a quarter of met1 and a tenth of met2 kept"
    tpg_top-route-2, top, clock tree, -0.264, -0.525, +0.046, n/a, "2,654,279, 65%",
    tpg_top-route-2, top, global rt., -0.469, -4.189, -0.173, 0, "2,683,062, 65%",
    tpg_top-route-2, top, det. route, , , , , "2,683,062, 65%", "stopped at 1,315 router violations, 12 iterations"
@@ -87,17 +87,25 @@ The runs are listed in the following table.
    tpg_top-grt-6, top, placement, +0.042, 0.000, -0.761, n/a, "2,740,536, 56%", "engines placed by the placer, no junction capacity cut"
    tpg_top-grt-6, top, clock tree, +0.081, 0.000, +0.040, n/a, , "insertion 5.557 ns, skew 0.252 ns, boundary skew 0.209 ns at ss"
    tpg_top-grt-6, top, global rt., -0.219, -0.8, +0.050, 0, , "failed: GRT-0116 in the last incremental route, cause not found"
+   tpg_top-route-6, top, global rt., -0.237, -0.887, 0.000, 0, , "top stage without its last electrical repair, 2,310 diodes"
+   tpg_top-route-6, top, det. route, -1.051, -24.422, -0.025, , , "0 router violations after 11 iterations and three antenna rounds, no net over the antenna ratio"
+   tpg_top-route-6, top, ECO, -1.031, -44.466, +0.041, , , "estimate after repair -0.252 ns; 975 nets routed again, converged"
+   tpg_top-route-6, top, final, -1.031, -44.466, +0.041, , "2,789,035, 57%", "GDS and views written"
+   tpg_top-signoff-3, top, sign-off, -1.038, -45.5, -0.110, , "353,260 (cells), 57%", "SIGNOFF FAIL: slack, electrical, clocks, goals and record open; routing, antenna, DRC and LVS clean"
 
 The partition's detailed routes end with 0 router violations, and its
 sign-off DRC found 0 markers (``tpg_part-signoff-3``). The overflow of
 ``tpg_top-place-12`` to ``-15`` is that of a short global route of five
 iterations (``tpg_top-grt-3``, ``tpg_top-place-16``), and their hold figures
-use ideal clocks. ``tpg_top-grt-6`` is the first global route of
-placement 17, with a quarter of met1 and a tenth of met2 kept, and is
-recorded in ``tpg_top-route-2``. ``tpg_top-place-18`` is a scratch run on a
+use ideal clocks. The first global-route row of ``tpg_top-route-2`` is
+that run's first try on placement 17, with a quarter of met1 and a tenth of
+met2 kept; the row stood under the name ``tpg_top-grt-6`` until that name
+was given to the first global route of the 3,880 um outline. ``tpg_top-place-18`` is a scratch run on a
 taller outline, ``tpg_top-route-3`` the same settings in the flow, and
 ``tpg_top-route-4`` adds the PLL clearance and the antenna margins, and
 ``tpg_top-route-5`` bounds the router's calls and reaches the first routed
-top, whose sign-off is ``tpg_top-signoff-2``. ``signoff.csv`` is written by the sign-off
+top, whose sign-off is ``tpg_top-signoff-2``. ``tpg_top-route-6`` is the
+first route of the 3,880 um outline, and ``tpg_top-signoff-3`` its
+sign-off. ``signoff.csv`` is written by the sign-off
 command's ``--record`` option and holds the figures that later runs are
 compared with.

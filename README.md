@@ -9,23 +9,22 @@ with their crossing tag. The core runs at 75 MHz from an on-chip PLL. The top
 level `tpg_top` holds four hardened partitions `tpg_part`, eight 256 x 32
 OpenRAM SRAMs and the PLL macro.
 
-![Routed top level, met1 to met5, run tpg_top-route-5](runs/tpg_top-routed.png)
+![Routed top level, met1 to met5, run tpg_top-route-6](runs/tpg_top-routed.png)
 
 The design is not signed off. The partition `tpg_part` gives SIGNOFF PASS
 at 54% utilization on a 610 x 345.44 um outline with its front end spread
-(run `tpg_part-signoff-7`). The top was replanned around that partition on
-a 3,880 x 1,275 um outline with 100 um junctions between the SRAM stacks and
-the partition row, a clock tree built from its slew budget and an ECO stage
-for repairs on routed wires. On that outline its clock tree meets the
-insertion cap (5.557 ns at ss against 6.0 ns, setup +0.081 ns, hold +0.040
-ns) and its global route has no overflow and -0.219 ns of setup after repair,
-but the stage stops at its last incremental route, for a cause not yet
-found, so the top has not been routed on it (runs `tpg_top-grt-6`,
-`tpg_top-grt-5`). The best routed top is still that of the first full pass
-on a 3,520 um outline (runs `tpg_top-route-5`, `tpg_top-signoff-2`), whose
-picture is shown, with 551 router violations, setup -1.884 ns and hold
--0.438 ns. The RTL is frozen (section "RTL freeze"). Every known miss stands
-in `signoff/pending` with its figure, and release 1.0 has not been made.
+(run `tpg_part-signoff-7`). The top is routed on its 3,880 x 1,275 um
+outline with 100 um junctions between the SRAM stacks and the partition
+row: the router converged with no violation and no net over the antenna
+ratio, and the sign-off finds its routing, antennas and LVS clean (runs
+`tpg_top-route-6`, `tpg_top-signoff-3`). It fails on timing and electrical
+limits: setup -1.038 ns at ss, removal and hold in the test modes down to
+-1.062 ns, 72 slew and 3 capacitance misses at ss, and clock pins up to 273
+ps against 150 ps at tt. The setup miss and the boundary skew of up to
+0.818 ns come from a clock tree balanced on placement estimates, whose long
+branches came out faster once routed. The RTL is frozen (section "RTL
+freeze"). Every known miss stands in `signoff/pending` with its figure, and
+release 1.0 has not been made.
 
 ## Targets and results
 
@@ -41,25 +40,25 @@ estimates.
 | core clock, routed partition (sign-off, ss) | 13.333 ns | setup +0.539 ns, hold +0.101 ns at ff | tpg_part-signoff-7 (e630a02) |
 | core clock, top after its clock tree (3,880 um outline) | 13.333 ns | setup +0.081 ns, hold +0.040 ns at ff | tpg_top-grt-6 (472e3ca) |
 | core clock, top after global-route repair (3,880 um outline) | 13.333 ns | setup -0.219 ns (12 endpoints), hold +0.050 ns | tpg_top-grt-6 (472e3ca) |
-| core clock, routed top (sign-off, ss, 3,520 um outline) | 13.333 ns | setup -1.884 ns (130 endpoints), hold -0.438 ns at ss, -0.105 ns at ff | tpg_top-signoff-2 (c196b95) |
-| flat timing of both levels (check-flat-timing, old outline) | 13.333 ns; PLL EN and TRIM 1.5 ns setup, 0.8 ns hold to REF | setup -1.880 ns func ss, hold -0.439 ns ss and -0.105 ns ff in every mode; EN/TRIM +20.352/+2.744 ns at ss | make check-flat-timing on the tpg_top-route-5 files (b7837ac) |
+| core clock, routed top (sign-off, 3,880 um outline) | 13.333 ns | func: setup -1.038 ns at ss (121 endpoints), hold passes; shift and capture: removal -1.062 ns at ss, -0.395 ns at ff, hold -0.085 ns at ss, -0.110 ns at ff | tpg_top-signoff-3 (139d4d4) |
+| flat timing of both levels (check-flat-timing) | 13.333 ns; PLL EN and TRIM 1.5 ns setup, 0.8 ns hold to REF | func: setup -1.031 ns at ss, hold +0.287 ns at ss, +0.050 ns at ff; shift and capture: removal -0.888 ns at ss, -0.342 ns at ff, hold -0.057 ns at ff; EN/TRIM setup +21.347 ns at ss, hold +0.135 ns at ff | make check-flat-timing on the tpg_top-route-6 files (139d4d4) |
 | crossings | 2 core cycles each | 2.0000 cycles | bench run workload |
 | plain latency | 12 cycles | 9 cycles | bench run latency |
 | ToT latency | 16 cycles | 13 cycles | bench run latency |
 | partition cells | about 15,000 | 9,625 synthesized, 13,676 placed with tree, buffers, diodes and taps | tpg_part-signoff-7 |
-| top cells | about 14,000 | 23,712 synthesized (the specification's outline section explains the difference) | tpg_top-signoff-2 |
-| placed cells, both levels | about 74,000 | 75,872 without antenna diodes, 81,497 with them | tpg_top-route-5, tpg_part-signoff-6 |
+| top cells | about 14,000 | 23,712 synthesized (the specification's outline section explains the difference) | tpg_top-signoff-3 |
+| cells in the final netlists, both levels | about 74,000 | 76,043 without antenna diodes, 80,423 with them (top 36,639, each partition 10,946; taps and fillers aside) | tpg_top-route-6, tpg_part-signoff-7 |
 | partition utilization | 54% | 54.4% on the final layout (110,939 um2 of cells before, 61.1%) | tpg_part-signoff-7 |
 | partition die area | 202,000 to 220,000 um2 | 210,718 um2 | tpg_part-signoff-7 |
-| top die area, aspect ratio | 5.0 mm2, 2.7 to 3.3 | 4.947 mm2, 3.04 (3,880 x 1,275 um) | tpg_top-grt-6 |
+| top die area, aspect ratio | 5.0 mm2, 2.7 to 3.3 | 4.947 mm2, 3.04 (3,880 x 1,275 um); 2,789,035 um2 of cells and macros, 57% | tpg_top-route-6 |
 | channels between partitions | 20 um | 20 um | tpg_top-grt-6, check-floorplan |
-| clock insertion | 6.0 ns (5.0 planned) | 5.557 ns at ss after the clock tree, 7.557 ns routed on the old outline | tpg_top-grt-6, tpg_top-signoff-2 |
-| boundary skew | 0.25 ns | up to 0.209 ns at ss after the clock tree | tpg_top-grt-6 |
-| test-clock port skew | 1.2 ns | 0.202 ns from the mean after the clock tree, 4.05 ns routed on the old outline | tpg_top-grt-5, tpg_top-signoff-2 |
-| clock pin slew at tt | 150 ps | 65 of 3,255 pins over, worst 0.251 ns, after the clock tree | tpg_top-grt-6 |
-| digital IR drop | 2% top, 1% partition | top 0.078%, partition 0.007% | tpg_top-signoff-2, tpg_part-signoff-7 |
-| PLL supply drop | 2% at 3 mA | 0.027% VDDA, 0.053% VSSA, no wire in the keep-out | check-pll-supply on the final top of tpg_top-route-5 |
-| DRC, LVS, antennas | clean | partition clean; top 43 DRC violations, 11 LVS shorts, 19 antenna nets, 551 router violations on the old outline | tpg_part-signoff-7, tpg_top-signoff-2 |
+| clock insertion | 6.0 ns (5.0 planned) | 5.079 to 5.983 ns at ss routed (flat); 5.557 ns at most after the clock tree | tpg_top-route-6, tpg_top-grt-6 |
+| boundary skew | 0.25 ns | up to 0.818 ns at ss routed (u_part2; flat), 0.209 ns after the clock tree | tpg_top-route-6, tpg_top-grt-6 |
+| test-clock port skew | 1.2 ns | within the sign-off's port-register rule in every mode and corner, routed | tpg_top-signoff-3 |
+| clock pin slew at tt | 150 ps | 65 of 3,110 pins over, worst 273 ps, routed | tpg_top-signoff-3 |
+| digital IR drop | 2% top, 1% partition | top 0.10% (VDD), partition 0.007% | tpg_top-signoff-3, tpg_part-signoff-7 |
+| PLL supply drop | 2% at 3 mA | 0.027% VDDA, 0.053% VSSA, no met1 to met4 shape in the keep-out | check-pll-supply on the final top of tpg_top-route-6 |
+| DRC, LVS, antennas | clean | both levels clean; the top's router ended with 0 violations (DRC density not checked) | tpg_part-signoff-7, tpg_top-signoff-3 |
 
 ## RTL freeze
 
