@@ -619,8 +619,10 @@ edge faces, they still left 20,694 units of overflow in a first global route
 without extra iterations, against 14,186 with the placer's own placement, and
 0.15 ns less setup slack after the clock tree. The engines of run
 ``tpg_top-route-5`` spread up to 1.4 mm from their SRAMs, and the write data
-into u_ram4 set its worst setup slack, which the ECO stage on routed wires
-repairs.
+into u_ram4 set its worst setup slack. In run ``tpg_top-route-6`` the worst
+path runs from the tracker to RMW engine 0 against a capture clock 0.67 ns
+early, and the ECO stage's repair on routed wires (-0.252 ns on its estimate)
+was lost once its nets were routed again (-1.031 ns).
 
 7.3 SRAM orientation and channels
 ---------------------------------

@@ -69,7 +69,12 @@ Results
   -1.062 ns at ss, -0.592 ns at tt and -0.395 ns at ff (ref_rst_n and
   sc_rst_n to the first stage of their reset synchronizers) and hold
   -0.085 ns at ss, -0.120 ns at tt and -0.110 ns at ff (reg_addr[0] to
-  u_reg_port/request_addr[0]). Func hold passes.
+  u_reg_port/request_addr[0]). Func hold passes. In the removal path at
+  ss, ref_rst_n's input delay counts from its reference register's clock
+  (an output FIFO register on the clk_core tree, 5.41 ns), while
+  u_ref_reset_sync/stage1 takes clk_scan through the ref clock mux's delay
+  cells and the clk_ref tree at 6.07 ns, 0.65 ns later: the test-mode
+  balance of the clock tree stage did not hold on routed wires either.
 - electrical: 72 slew misses at ss, worst 0.592 ns against 0.5 ns at
   u_ring/g_sram[0].u_rmw/_0780_/A; 3 capacitance misses at ss, worst
   u_ram3 dout1[11] 32.3 fF against 27.56 fF.
