@@ -149,7 +149,7 @@ the flops directly. The tester changes an input 10 to 20 ns after the rising
 edge of ``scan_clk`` and strobes an output 20 ns after it, at the pins.
 
 Every flop is on one of ten chains, which are listed in the following table
-with their lengths in run ``tpg_top-route-5``.
+with their lengths in run ``tpg_top-route-6``.
 
 =======  ==================  ==================  ==========  =============================
  chain    ports               domain              flops       lockup latches
@@ -166,13 +166,14 @@ with their lengths in run ``tpg_top-route-5``.
 The longest chain, 8, sets the shift length at 2,989 cycles. Every chain ends
 on a flop with an asynchronous reset or set, so ``scan_out`` is known once the
 resets have acted. The scan shift simulation of the final netlist shifted
-every chain (3,245 cycles, no wrong or unknown bit) in run
-``tpg_top-signoff-2``.
+every chain (3,245 cycles, no wrong or unknown bit) on the final files of
+run ``tpg_top-route-6`` (``make check-scan-shift``), and the four-state
+reset simulation (``make check-reset-x``) passed on the same files.
 
 5. Outline, pins and keep-outs
 ==============================
 
-The block's outline in run ``tpg_top-route-5`` is 3,520 x 1,275 um, with the
+The block's outline in run ``tpg_top-route-6`` is 3,880 x 1,275 um, with the
 long side south. Its signal pins are placed as in the following table.
 
 =======  =======  ===============================================================
@@ -341,9 +342,9 @@ What was run on each view, and what was not, is listed in the following table.
  partition GDS    DRC and LVS clean (tpg_part-signoff-7)                  nothing
  top GDS          DRC and LVS clean, antennas clean                       density in the DRC
                   (tpg_top-signoff-3)
- netlists         bench on both final netlists, equivalence and           see the project's checks below
+ netlists         bench on both final netlists, equivalence and           nothing
                   gate-level simulation (tpg_top-signoff-3); scan shift
-                  and four-state reset simulations
+                  and four-state reset simulations (tpg_top-route-6)
  SPEF             slow and fast read by flat timing, which fails at       the typical SPEF by any check of these
                   the top (tpg_top-route-6), and by the port-budget       runs
                   runs
