@@ -16,8 +16,8 @@ at 54% utilization on a 610 x 345.44 um outline with its front end spread
 (run `tpg_part-signoff-7`). The top is routed on its 3,880 x 1,275 um
 outline with 100 um junctions between the SRAM stacks and the partition
 row: the router converged with no violation and no net over the antenna
-ratio, and the sign-off finds its routing, antennas and LVS clean (runs
-`tpg_top-route-6`, `tpg_top-signoff-3`). It fails on timing and electrical
+ratio, and the sign-off finds its routing, antennas, DRC and LVS clean
+(runs `tpg_top-route-6`, `tpg_top-signoff-3`). It fails on timing and electrical
 limits: setup -1.038 ns at ss, removal and hold in the test modes down to
 -1.062 ns, 72 slew and 3 capacitance misses at ss, and clock pins up to 273
 ps against 150 ps at tt. The setup miss and the boundary skew of up to
@@ -57,6 +57,7 @@ estimates.
 | test-clock port skew | 1.2 ns | within the sign-off's port-register rule in every mode and corner, routed | tpg_top-signoff-3 |
 | clock pin slew at tt | 150 ps | 65 of 3,110 pins over, worst 273 ps, routed | tpg_top-signoff-3 |
 | digital IR drop | 2% top, 1% partition | top 0.10% (VDD), partition 0.007% | tpg_top-signoff-3, tpg_part-signoff-7 |
+| scan shift, four-state reset (final netlists) | every chain shifts, no unknown after reset | 10 chains, 3,245 shift cycles, 0 wrong or unknown bits; reset simulation passes | make check-scan-shift, make check-reset-x on the tpg_top-route-6 files |
 | PLL supply drop | 2% at 3 mA | 0.027% VDDA, 0.053% VSSA, no met1 to met4 shape in the keep-out | check-pll-supply on the final top of tpg_top-route-6 |
 | DRC, LVS, antennas | clean | both levels clean; the top's router ended with 0 violations (DRC density not checked) | tpg_part-signoff-7, tpg_top-signoff-3 |
 
