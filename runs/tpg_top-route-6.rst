@@ -99,6 +99,22 @@ them, so the tree has to be balanced on routed clock wires, or the ECO
 stage has to move the balance, before the setup and boundary-skew limits
 can be met.
 
+A scratch session on the final database measured the mean arrival at ss
+of each of the tree's 80 groups (40 clock gates' registers, 28 taps, 8
+SRAMs, 4 partitions with their 1.911 ns) twice: on the placement estimate
+with which the stage balanced, and on the extracted SPEF. The groups lay
+within 5.1 to 5.86 ns on the estimate; extracted, each arrived earlier by
+0.03 to 0.52 ns (one tap 0.07 ns later), and the shift grows towards the
+east end of the trunk: u_ram5 to u_ram7 and the engines and taps beside
+them by 0.38 to 0.52 ns, u_ram0, u_ram1 and u_part0 to u_part2 by 0.05 to
+0.20 ns. The clock nets were routed mostly on met3 (the trunk 9.8 of its
+11.1 mm, the branch nets 188 of 225 mm, read from the final DEF), the layer
+that the platform's estimate assumes for clock wires, so the layer does not
+explain the shift; whether it comes from the estimate's resistance and
+capacitance per unit length or from its wire shapes was not separated.
+Balancing after the clock nets are routed globally, or on extracted
+clock wires in the ECO stage, is the fix to try.
+
 Clock pin slew at tt: trials on the same placement
 --------------------------------------------------
 
