@@ -108,7 +108,7 @@ within 5.1 to 5.86 ns on the estimate; extracted, each arrived earlier by
 east end of the trunk: u_ram5 to u_ram7 and the engines and taps beside
 them by 0.38 to 0.52 ns, u_ram0, u_ram1 and u_part0 to u_part2 by 0.05 to
 0.20 ns. The clock nets were routed mostly on met3 (the trunk 9.8 of its
-11.1 mm, the branch nets 188 of 225 mm, read from the final DEF), the layer
+11.1 mm, the branch nets 188 of 226 mm, read from the final DEF), the layer
 that the platform's estimate assumes for clock wires, so the layer does not
 explain the shift; whether it comes from the estimate's resistance and
 capacitance per unit length or from its wire shapes was not separated.
