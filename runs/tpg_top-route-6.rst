@@ -110,10 +110,13 @@ them by 0.38 to 0.52 ns, u_ram0, u_ram1 and u_part0 to u_part2 by 0.05 to
 0.20 ns. The clock nets were routed mostly on met3 (the trunk 9.8 of its
 11.1 mm, the branch nets 188 of 226 mm, read from the final DEF), the layer
 that the platform's estimate assumes for clock wires, so the layer does not
-explain the shift; whether it comes from the estimate's resistance and
-capacitance per unit length or from its wire shapes was not separated.
-Balancing after the clock nets are routed globally, or on extracted
-clock wires in the ECO stage, is the fix to try.
+explain the shift. The four long trunk nets carry 218, 228, 242 and 239 fF
+on the estimate against 142, 178, 218 and 182 fF extracted, with 0.34 to
+0.38 ns of slew against 0.24 to 0.34 ns: the estimate's capacitance per
+unit length overstates the trunk's load, and so each trunk stage's delay,
+which adds up towards the east end. Balancing after the clock nets are
+routed globally, or on extracted clock wires in the ECO stage, is the fix
+to try.
 
 Clock pin slew at tt: trials on the same placement
 --------------------------------------------------
