@@ -723,8 +723,9 @@ netlists), the same tree reaches its sinks from 5.079 to 5.983 ns at the
 slow corner, within the 6.0 ns cap, but the boundary skew grows to 0.461 to
 0.818 ns and the worst setup path's capture clock arrives 0.67 ns before
 its launch clock. The stage balances on placement estimates of the clock
-wires, and the long branches, routed on met3 to met5, came out faster than
-those estimates. The balance therefore does not yet meet the boundary-skew
+wires, which give the long trunk nets 10 to 35% more capacitance than their
+extracted wires, so the branches that leave the trunk's later stages came
+out up to 0.52 ns earlier than balanced. The balance therefore does not yet meet the boundary-skew
 limit; balancing on routed clock wires is the open step. Clock pins also
 exceed 150 ps at tt on 65 pins; in flat timing 63 of them are registers on
 leaves of the gated trees of RMW engines 3 and 4 and of the output FIFO's
