@@ -57,8 +57,9 @@ proc centre {places} {
 
 # Tree pins are held to four fifths of the SDC's design-wide max transition
 # at ss, which leaves room for routing detours. Clock pins must meet
-# sign-off's 150 ps at tt, about 0.3 ns at ss, so every macro pin has its
-# own buffer beside it and the registers hang on the tree builder's leaves.
+# sign-off's 150 ps at tt, about 0.2 ns at ss, so every macro pin and clock
+# gate has its own buffer beside it, the registers hang on the tree
+# builder's leaves, and leaves over that limit are split after the tree.
 set channel [open $::env(SDC_FILE)]
 set found [regexp {set_max_transition\s+([0-9.]+)\s+\[current_design\]} [read $channel] -> max_slew]
 close $channel
@@ -68,35 +69,55 @@ if {!$found} {
 set clock_slew [expr {0.8 * $max_slew}]
 set clock_cell sky130_fd_sc_hd__clkbuf_16
 
+# Input capacitance and rise transition table of a cell in a Liberty view
+proc transition_table {lib cell} {
+  set channel [open $lib]
+  set text [read $channel]
+  close $channel
+  set start [string first "cell (\"$cell\")" $text]
+  if {$start < 0 ||
+      ![regexp -start $start {pin \("A"\) \{[^\}]*?\scapacitance : ([0-9.]+);} $text -> input_cap] ||
+      ![regexp -start $start {rise_transition \("[^"]*"\) \{\s*index_1\("[^"]*"\);\s*index_2\("([^"]*)"\);\s*values\("([^"]*)"} \
+         $text -> loads transitions]} {
+    error "cts: no input capacitance or rise transition of $cell in $lib"
+  }
+  return [list $input_cap [split [string map {" " ""} $loads] ,] [split [string map {" " ""} $transitions] ,]]
+}
+
+# Linear interpolation in the first row of a table: the load at which the
+# transition reaches a value, or the transition at a load
+proc table_lookup {from to value} {
+  for {set index 1} {$index < [llength $from]} {incr index} {
+    set low  [lindex $from [expr {$index - 1}]]
+    set high [lindex $from $index]
+    if {$high >= $value} {
+      set share [expr {($value - $low) / ($high - $low)}]
+      return [expr {[lindex $to [expr {$index - 1}]] + $share * ([lindex $to $index] - [lindex $to [expr {$index - 1}]])}]
+    }
+  }
+  return ""
+}
+
 # Input capacitance of the clock buffer, and the load at which its rise
 # transition at ss reaches the budget, from the kit's slow view
 set kit_lib [lsearch -inline $::env(SLOW_LIB_FILES) *sky130_fd_sc_hd__ss_*]
-set channel [open $kit_lib]
-set text [read $channel]
-close $channel
-set start [string first "cell (\"$clock_cell\")" $text]
-if {$start < 0 ||
-    ![regexp -start $start {pin \("A"\) \{[^\}]*?\scapacitance : ([0-9.]+);} $text -> input_cap] ||
-    ![regexp -start $start {rise_transition \("[^"]*"\) \{\s*index_1\("[^"]*"\);\s*index_2\("([^"]*)"\);\s*values\("([^"]*)"} \
-       $text -> loads transitions]} {
-  error "cts: no input capacitance or rise transition of $clock_cell in $kit_lib"
-}
-unset text
-set loads       [split [string map {" " ""} $loads] ,]
-set transitions [split [string map {" " ""} $transitions] ,]
-set load_limit  ""
-for {set index 1} {$index < [llength $loads]} {incr index} {
-  set low_load  [lindex $loads [expr {$index - 1}]]
-  set high_load [lindex $loads $index]
-  set low_slew  [lindex $transitions [expr {$index - 1}]]
-  set high_slew [lindex $transitions $index]
-  if {$high_slew >= $clock_slew} {
-    set load_limit [expr {$low_load + ($clock_slew - $low_slew) / ($high_slew - $low_slew) * ($high_load - $low_load)}]
-    break
-  }
-}
+lassign [transition_table $kit_lib $clock_cell] input_cap loads transitions
+set load_limit [table_lookup $transitions $loads $clock_slew]
 if {$load_limit eq ""} {
   error "cts: $clock_cell never reaches $clock_slew ns in $kit_lib"
+}
+
+# Clock pins of registers, SRAMs and clock gates are held to sign-off's
+# 150 ps at tt, with a tenth kept for routing. The tree is built at ss, so
+# the leaf limit is the ss transition of the clock buffer at the load where
+# its tt transition reaches that figure.
+set pin_slew_tt  [expr {0.9 * 0.150}]
+set typical_lib  [string map {ss_100C_1v60 tt_025C_1v80} $kit_lib]
+lassign [transition_table $typical_lib $clock_cell] -> typical_loads typical_transitions
+set pin_load     [table_lookup $typical_transitions $typical_loads $pin_slew_tt]
+set pin_slew     [table_lookup $loads $transitions $pin_load]
+if {$pin_load eq "" || $pin_slew eq ""} {
+  error "cts: no leaf slew limit from $clock_cell in $typical_lib and $kit_lib"
 }
 
 # A trunk stage drives its wire and up to three clock buffers: the next
@@ -107,6 +128,9 @@ set pitch      [expr {($load_limit - 3 * $input_cap) / $wire_cap}]
 set hub_fanout [expr {int(floor($load_limit / ($input_cap + 20 * $wire_cap)))}]
 puts [format "clock slew budget %.2f ns at ss: %s drives %.1f fF, stage pitch %.0f um, hub fanout %d" \
   $clock_slew $clock_cell [expr {$load_limit * 1e3}] $pitch $hub_fanout]
+set gate_reach [expr {($pin_load - $input_cap) / $wire_cap}]
+puts [format "clock pin slew limit %.3f ns at ss (%.3f ns at tt), %.1f fF, gate reach %.0f um" \
+  $pin_slew $pin_slew_tt [expr {$pin_load * 1e3}] $gate_reach]
 
 # -----------------------------------------------------------------------------
 # Clock inputs
@@ -162,6 +186,16 @@ foreach port {ref_clk sc_clk scan_clk} {
     -buffer_name ${port}_input -net_name ${port}_input_net
 }
 
+# The PLL's REF pin gets a buffer of its own just outside the PLL's halo and
+# clearance, level with the pin: fed over about 770 um from the ref_clk
+# buffer it reached 0.171 ns at tt (run tpg_top-grt-6).
+set ref_pin  [sta::sta_to_db_pin [get_pins u_pll/REF]]
+set pll_edge [microns [[[$ref_pin getInst] getBBox] xMax]]
+lassign [location $ref_pin] ref_x ref_y
+insert_buffer -buffer_cell $clock_cell -load_pins [get_pins u_pll/REF] \
+  -location [list [expr {$pll_edge + $::env(PLL_HALO) + $::env(PLL_CLEARANCE) + 2}] $ref_y] \
+  -buffer_name pll_ref -net_name pll_ref_net
+
 # -----------------------------------------------------------------------------
 # Clock gates
 # -----------------------------------------------------------------------------
@@ -177,6 +211,53 @@ set gate_registers [dict create]
 set gate_drivers   [dict create]
 set tree_nets      {}
 set gates [lmap gate [get_cells -hier * -filter "ref_name =~ *dlclkp*"] {sta::sta_to_db_inst $gate}]
+
+# A gate whose registers spread over more than one square of a quarter
+# pitch is split: a copy of the gate, on the same clock, enable and test
+# enable, serves each further square. The tree builder stops dividing a net
+# at 15 sinks whatever their spread, and one engine's gate held 25 registers
+# over 1,219 x 457 um, whose leaves of 16 registers over 647 um reached
+# 0.25 ns at tt (run tpg_top-grt-6). Each copy is a branch of its own.
+set gate_square [expr {$pitch / 4}]
+set gate_copies {}
+foreach inst $gates {
+  set iterms [input_iterms [[$inst findITerm GCLK] getNet]]
+  set places [lmap iterm $iterms {location $iterm}]
+  set xs [lmap place $places {lindex $place 0}]
+  set ys [lmap place $places {lindex $place 1}]
+  set low_x [tcl::mathfunc::min {*}$xs]
+  set low_y [tcl::mathfunc::min {*}$ys]
+  set columns [expr {max(1, int(ceil(([tcl::mathfunc::max {*}$xs] - $low_x) / $gate_square)))}]
+  set rows    [expr {max(1, int(ceil(([tcl::mathfunc::max {*}$ys] - $low_y) / $gate_square)))}]
+  set width   [expr {max(1e-3, ([tcl::mathfunc::max {*}$xs] - $low_x) / $columns)}]
+  set height  [expr {max(1e-3, ([tcl::mathfunc::max {*}$ys] - $low_y) / $rows)}]
+  set squares [dict create]
+  foreach iterm $iterms place $places {
+    lassign $place x y
+    set column [expr {min($columns - 1, int(($x - $low_x) / $width))}]
+    set row    [expr {min($rows - 1, int(($y - $low_y) / $height))}]
+    dict lappend squares $column,$row $iterm
+  }
+  foreach iterms [lrange [dict values $squares] 1 end] {
+    set number [expr {[llength $gate_copies] + 1}]
+    set copy [odb::dbInst_create $block [$inst getMaster] clock_gate_copy$number]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set net [odb::dbNet_create $block clock_gate_copy${number}_net]
+    [$copy findITerm GCLK] connect $net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend gate_copies $copy
+  }
+}
+puts "clock gates: [llength $gates], [llength $gate_copies] copies for squares of [format %.0f $gate_square] um"
+set gates [concat $gates $gate_copies]
+
 foreach inst $gates {
   set loads [input_iterms [[$inst findITerm GCLK] getNet]]
   lassign [centre [lmap iterm $loads {location $iterm}]] x y
@@ -381,11 +462,15 @@ foreach entry $branches {
 # then straight to the end, with a buffer at the stage and at least one every
 # pitch. Partition and SRAM pins get a buffer of their own beside them, and
 # a tap is a buf_16 at the centre of its registers for the same reason as a
-# gate's driver. Buffers go in from the end back to the stage, so each new
+# gate's driver. A clock gate gets one beside it only where its last segment
+# is longer than a clock buffer can drive within the clock pin limit, since
+# each buffer there raises the latest branch, to which every other is
+# balanced (gate pins up to 700 um from their buffer reached 0.25 ns at tt
+# in run tpg_top-grt-6). Buffers go in from the end back to the stage, so each new
 # one drives the last.
 set groups   [dict create]
 proc add_branch {entry from} {
-  global pitch clock_cell groups tree_nets
+  global pitch clock_cell groups tree_nets gate_reach
   lassign $entry kind name place offset clocked
   lassign $place end_x end_y
   lassign $from from_x from_y
@@ -404,6 +489,11 @@ proc add_branch {entry from} {
     }
     gate {
       set load $name
+      if {$length / $segments > $gate_reach} {
+        set buffer [get_full_name [insert_buffer -buffer_cell $clock_cell -load_pins [get_pins $name] \
+          -location $place -buffer_name clk_core_branch -net_name clk_core_branch_net]]
+        set load $buffer/A
+      }
     }
     default {
       set buffer [get_full_name [insert_buffer -buffer_cell $clock_cell -load_pins [get_pins $name] \
@@ -537,14 +627,14 @@ puts "delay cells at ss: [join [dict values [dict map {cell value} $cell_delay {
 # target: coarse cells while they fit, and in the last pass the finest cell
 # while the gap exceeds half its delay. Parasitics are estimated afresh
 # before each pass, since inserted cells leave them stale.
-proc pad_pass {groups target name last} {
+proc pad_pass {groups target name last {reserve 0.0}} {
   global cell_delay delay_cells
   detailed_placement
   estimate_parasitics -placement
   set cells 0
   dict for {key group} $groups {
     lassign $group head pins offset
-    set gap [expr {$target - [mean_arrival $pins] - $offset}]
+    set gap [expr {$target - [mean_arrival $pins] - $offset - $reserve}]
     foreach cell $delay_cells {
       set delay [dict get $cell_delay $cell]
       set share [expr {$last && $cell eq [lindex $delay_cells end] ? 0.5 : 1.0}]
@@ -576,8 +666,17 @@ dict for {name group} $groups {
 set natural [lsort -real -decreasing -index 1 $natural]
 set target  [lindex $natural 0 1]
 puts "latest branches at ss: [join [lmap entry [lrange $natural 0 2] {format {%s %.3f ns} {*}$entry}] {, }]"
-set cells [pad_pass $groups $target clk_core 0]
+set cells [pad_pass $groups $target clk_core 0 0.4]
+incr cells [pad_pass $groups $target clk_core 0 0.1]
 incr cells [pad_pass $groups $target clk_core 1]
+estimate_parasitics -placement
+dict for {name group} $groups {
+  lassign $group head pins offset
+  set late [expr {[mean_arrival $pins] + $offset - $target}]
+  if {$late > 0.1} {
+    puts [format "late group %s: %.3f ns past the target, head %s" $name $late $head]
+  }
+}
 estimate_parasitics -placement
 puts [format "clk_core: %d delay cells, branches at %.3f .. %.3f ns" $cells {*}[group_spread $groups]]
 
@@ -627,6 +726,24 @@ puts [format "clk_scan: clk_ref and clk_sc from %.3f .. %.3f to %.3f .. %.3f ns 
 unset_case_analysis [get_ports test_mode]
 detailed_placement
 report_cts
+
+# Groups for the balance on extracted wires
+# The ECO stage delays each group again on the routed tree, so the groups go
+# to a file beside the database: domain, name, head pin, offset and pins.
+set channel [open $results/4_cts_clock_groups.txt w]
+dict for {name group} $groups {
+  puts $channel [list clk_core $name {*}$group]
+}
+dict for {mux domain_groups} $domains {
+  set domain [dict get {u_ref_clock_mux clk_ref u_sc_clock_mux clk_sc} $mux]
+  dict for {name group} $domain_groups {
+    puts $channel [list $domain $name {*}$group]
+  }
+}
+dict for {mux group} $test_pads {
+  puts $channel [list clk_scan $mux {*}$group]
+}
+close $channel
 
 
 # -----------------------------------------------------------------------------
