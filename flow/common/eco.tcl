@@ -154,6 +154,14 @@ if {$step eq "repair"} {
   set named_odb $results/5_2_eco_named.odb
   write_db $named_odb
   read_extracted $named_odb 5_2_eco_routed
+
+  # A level may balance its clock groups again on the extracted wires
+  # before the repairs, which then time the balanced tree.
+  set clock_balance flow/$level/clock_balance.tcl
+  if {[file exists $clock_balance]} {
+    source $clock_balance
+    set clock_delays [clock_insertion_delays $named_odb]
+  }
   file delete $named_odb
   eco_summary 5_2_eco_before
 
@@ -176,9 +184,16 @@ if {$step eq "repair"} {
   # that change new guides when it ends.
   global_route -start_incremental
 
+  if {[file exists $clock_balance]} {
+    balance_clock_groups $clock_delays
+  }
+
   # Removing a buffer merges two routed nets, and the global router then stops
-  # on the merged net (GRT-0703), so timing repair keeps every buffer.
-  repair_design -slew_margin 10 -cap_margin 10
+  # on the merged net (GRT-0703), so timing repair keeps every buffer. The
+  # nets routed again came out longer than their estimate here, which left 72
+  # slew misses where the repair had left 42 (run tpg_top-route-6), so the
+  # margins are those of the global route stage.
+  repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal
   eco_summary 5_2_eco_repaired
@@ -398,6 +413,11 @@ if {$step eq "repair"} {
 
   read_extracted $results/5_2_eco.odb 5_2_eco
   eco_summary 5_2_eco_after
+  set clock_balance flow/$level/clock_balance.tcl
+  if {[file exists $clock_balance]} {
+    source $clock_balance
+    report_clock_groups 5_2_eco_after
+  }
   set report_stage 5_2_eco
   source flow/common/report.tcl
 }
