@@ -91,11 +91,13 @@ held. The findings are listed in the following table.
                                                                figure, so flat timing judges it again       at u_part2; open, in signoff/pending)
  FR3    medium    The clock-tree figures of the               The section gives the figures of the new     4_cts log of the top run
                   specification came from the old outline      outline's run
- FR4    medium    Branches end up to 0.307 ns past the         None yet                                     clock report of the clock tree
-                  padding target                                                                            stage (open)
- FR5    medium    u_pll/REF is the one clock pin over 150 ps   None yet: a buffer beside REF east of the    clock report at tt (open); 0.206 ns
-                  at tt (0.171 ns), fed over about 770 um      keep-out would remove it                     routed, check-flat-timing on
-                                                                                                            tpg_top-route-6
+ FR4    medium    Branches end up to 0.307 ns past the         Padding in three passes with a reserve       4_cts log of tpg_top-route-7: 4
+                  padding target                               leaves 0.11 to 0.16 ns; the ECO stage        groups 0.11 to 0.16 ns past (open
+                                                               balances the groups again on extracted       until a routed top is balanced)
+                                                               wires
+ FR5    medium    u_pll/REF is the one clock pin over 150 ps   A clkbuf_16 beside REF, east of the PLL's    clock report at tt of
+                  at tt (0.171 ns), fed over about 770 um      clearance                                    tpg_top-route-7: 0 of 3,237 pins
+                                                                                                            over 150 ps (not yet routed)
  FR6    low       The trunk runs at y 1,101.3 um, not midway   None: the trunk height does not bind         none
                   above the inner row (1,084 um)
  FR7    low       The core clock mux sits 310 um below         None yet                                     none

@@ -696,8 +696,18 @@ clock pins, the clock gates and the register taps hang on a hub buffer at
 that stage, with a buffer at least every pitch along each branch and a
 ``clkbuf_16`` beside every partition and SRAM clock pin. The free registers
 are gathered on taps a quarter of a pitch square, and the tree builder grows
-a tree below each tap. Each clock gate is placed among its registers and
-drives a ``buf_16`` beside it, which roots a tree of its own.
+a tree below each tap. ``u_pll/REF`` has a buffer of its own beside the
+PLL's clearance.
+
+Clock pins are held to 150 ps at tt. A ``clkbuf_16`` reaches that figure at
+the load that gives 0.206 ns at ss, about 514 um of wire, so a clock gate
+whose last branch segment is longer gets a buffer beside it. A clock gate
+whose registers spread over more than a quarter of a pitch is copied, on the
+same clock, enable and test enable, once for each further quarter-pitch
+square that holds its registers, because the tree builder stops dividing a
+net at 15 sinks whatever their spread. Each gate, copies included, is placed
+among its registers and drives a ``buf_16`` beside it, which roots a tree of
+its own.
 
 Every branch is then padded with delay cells until the mean arrival at its
 registers matches the latest branch at the slow corner. A partition branch
@@ -708,29 +718,29 @@ used, because the stage balances the macro and partition branches itself.
 pins. In the shift and capture modes all three trees run on ``clk_scan``, so
 delay cells on the ``scan_clk`` inputs of ``u_ref_clock_mux`` and
 ``u_sc_clock_mux`` bring those two trees level with the ``clk_core`` tree
-there, while the functional clocks never pass them.
+there, while the functional clocks never pass them. The limit on boundary
+skew is 0.25 ns, the 0.4 ns of setup uncertainty less 0.15 ns of PLL jitter.
 
-After the clock tree stage of run ``tpg_top-grt-6`` the tree reaches 5.557
-ns at most (5.413 ns mean) at the slow corner, with 0.252 ns of skew, the
-boundary skew of each partition lies within 0.209 ns of the top's
-registers, and the port registers lie within 0.139 ns of their mean. The
-partition's insertion delay is the single figure of its slow timing view, so
-the boundary skew is judged again by flat timing. The limit on boundary skew
-is 0.25 ns, the 0.4 ns of setup uncertainty less 0.15 ns of PLL jitter.
-
-Routed and extracted (run ``tpg_top-route-6``, flat timing of both final
-netlists), the same tree reaches its sinks from 5.079 to 5.983 ns at the
-slow corner, within the 6.0 ns cap, but the boundary skew grows to 0.461 to
-0.818 ns and the worst setup path's capture clock arrives 0.67 ns before
-its launch clock. The stage balances on placement estimates of the clock
-wires, which give the long trunk nets 10 to 35% more capacitance than their
-extracted wires, so the branches that leave the trunk's later stages came
-out up to 0.52 ns earlier than balanced. The balance therefore does not yet meet the boundary-skew
-limit; balancing on routed clock wires is the open step. Clock pins also
-exceed 150 ps at tt on 65 pins; in flat timing 63 of them are registers on
-leaves of the gated trees of RMW engines 3 and 4 and of the output FIFO's
-first word, whose registers spread over up to 1,219 x 457 um, where the
-tree builder stops dividing at 15 sinks whatever their spread.
+The clock tree stage balances on placement estimates of the clock wires. On
+the tree of run ``tpg_top-route-6``, routed and extracted, the 80 groups
+arrived 0.03 to 0.52 ns earlier than estimated, and the boundary skew grew to
+0.818 ns. Neither the global route's estimate nor a scaled wire capacitance
+tracked that shift: measured on the same tree against its extracted
+arrivals, both left a spread of 0.12 ns and a shift that grows eastwards.
+The ECO stage therefore balances the groups again on the extracted wires of
+the detailed route, before its timing repair. Each group that arrives early
+gets delay cells ahead of its head pin, and the target may rise up to 0.1 ns
+above the latest group where that brings the worst group closer. The delay
+that each cell adds ahead of a head pin is measured on the placement
+estimate in a session of its own on the same database. On the clock tree of
+run ``tpg_top-route-7`` a scratch session measured 0.81, 0.34 and 0.15 ns at
+ss for ``clkdlybuf4s50_1``, ``clkdlybuf4s18_1`` and ``clkbuf_1``, and mixes
+of the three added up within 0.02 ns, while a fourth cell (``clkbuf_2``)
+broke that sum. The test-mode legs of the ref and sc muxes are brought to
+the mean clk_core arrival in the same step. On that tree's placement
+estimate, standing in for the extracted wires, the step took the clk_core
+groups from 0.332 to 0.164 ns apart and the two legs to within 0.015 ns of
+the clk_core mean.
 
 9. Verification
 ===============

@@ -92,6 +92,9 @@ The runs are listed in the following table.
    tpg_top-route-6, top, ECO, -1.031, -44.466, +0.041, , , "estimate after repair -0.252 ns; 975 nets routed again, converged"
    tpg_top-route-6, top, final, -1.031, -44.466, +0.041, , "2,789,035, 57%", "GDS and views written"
    tpg_top-signoff-3, top, sign-off, -1.038, -45.5, -0.110, , "353,260 (cells), 57%", "SIGNOFF FAIL: slack, electrical, clocks, goals and record open; routing, antenna, DRC and LVS clean"
+   tpg_top-route-7, top, clock tree, +0.058, 0.000, +0.037, n/a, "2,770,481, 56%", "gate copies, REF buffer; insertion 5.789 ns, skew 0.363 ns, 0 clock pins over 150 ps at tt"
+   tpg_top-route-7, top, global rt., -0.224, -0.741, +0.017, 0, "2,793,792, 57%", "2,455 diodes"
+   tpg_top-route-7, top, det. route, , , , , , "27 router violations after 33 iterations, still running at this record"
 
 The partition's detailed routes end with 0 router violations, and its
 sign-off DRC found 0 markers (``tpg_part-signoff-3``). The overflow of
@@ -106,6 +109,7 @@ taller outline, ``tpg_top-route-3`` the same settings in the flow, and
 ``tpg_top-route-5`` bounds the router's calls and reaches the first routed
 top, whose sign-off is ``tpg_top-signoff-2``. ``tpg_top-route-6`` is the
 first route of the 3,880 um outline, and ``tpg_top-signoff-3`` its
-sign-off. ``signoff.csv`` is written by the sign-off
+sign-off. ``tpg_top-route-7`` rebuilds the top from its clock tree with
+gate copies and the ECO stage's balance on extracted wires. ``signoff.csv`` is written by the sign-off
 command's ``--record`` option and holds the figures that later runs are
 compared with.

@@ -1,0 +1,96 @@
+..
+   ---------------------------------------------------------------------------
+   tpg_top-route-7.rst
+   Top rebuilt from the clock tree, balanced on extracted wires
+   ---------------------------------------------------------------------------
+
+==================================================================
+tpg_top-route-7: clock tree rebuilt, balance on extracted wires
+==================================================================
+
+Settings
+--------
+
+Commits b493b76 (clock tree stage) and a343cba (ECO stage), on the
+synthesis, floorplan and placement of ``tpg_top-route-6``, whose stamps were
+unchanged, so the run started at the clock tree. The partition is that of
+``tpg_part-signoff-7``. ``make top-views`` at 8 threads, the router at 12.
+
+Two causes of the misses of ``tpg_top-route-6`` were taken on. The clock
+pins over 150 ps at tt sat on leaves of clock gates whose registers spread
+over up to 1,219 um, where the tree builder stops dividing a net at 15
+sinks. The boundary skew and the setup miss came from a tree balanced on
+placement estimates, whose groups arrived up to 0.52 ns earlier once
+routed and extracted.
+
+Before the change, the shift was measured on the final database of
+``tpg_top-route-6`` at each of its 3,170 clock pins, against the extracted
+arrival at ss, in scratch sessions. Neither the global route's estimate nor
+a clock wire capacitance scaled by 0.6 to 0.8 removed it, so the balance was
+moved to the extracted wires.
+
+==========================================  ==========  ========  ================================
+ estimate against extracted arrival          mean (ns)   sd (ns)   mean by 500 um of x, west to east
+==========================================  ==========  ========  ================================
+ placement estimate, as balanced             +0.251      0.132     +0.14 .. +0.46
+ global route estimate                       +0.228      0.119     +0.13 .. +0.37
+ placement, clock wire capacitance x 0.8     -0.081      0.125     -0.20 .. +0.05
+ placement, clock wire capacitance x 0.7     -0.248      0.141     -0.38 .. -0.07
+==========================================  ==========  ========  ================================
+
+Clock tree
+----------
+
+The stage made 38 copies of the 40 clock gates, one for each further 270 um
+square that a gate's registers reach, and put a buffer beside ``u_pll/REF``. At the
+stage's end, on placement estimates::
+
+   clock tree slow func: clk_core insertion max 5.789 mean 5.597 min 5.427 ns, skew 0.363 ns over 3112 sinks
+   clock tree slow func: boundary skew u_part0 +0.153, u_part1 -0.223, u_part2 +0.219, u_part3 -0.299 ns
+   clock tree typical func: ... clock pins 0.108 ns at ..., 0 of 3237 over 0.150 ns
+
+Four groups still ended 0.11 to 0.16 ns past the padding target (design
+review FR4), which the ECO stage's balance now covers.
+
+Global route
+------------
+
+No overflow after 12 extra iterations. The electrical repair resized 2,781
+cells and put in 696 buffers, the timing repair 44 buffers and 160 resized
+cells, and the antenna repair 2,455 diodes and 1,927 jumpers::
+
+   5_1_grt: slow setup worst slack -0.224 ns, total negative slack -0.741 ns
+   5_1_grt: fast hold  worst slack 0.017 ns, total negative slack 0.000 ns
+   checks: constraints, macros and supplies clean
+
+Detailed route
+--------------
+
+The route started at 06:22 and converged far more slowly than that of
+``tpg_top-route-6`` on the same placement. Violations after each iteration
+are given in the following table.
+
+=========  ===================  ===================
+ iteration  tpg_top-route-6      tpg_top-route-7
+=========  ===================  ===================
+ 0          42,814               44,154
+ 3          2,190                6,872
+ 8          289                  1,431
+ 11         0 (then antennas)    383
+ 16         n/a                  245
+ 22         n/a                  96
+ 29         n/a                  43
+ 33         n/a                  27
+=========  ===================  ===================
+
+From iteration 9 on each iteration ran close to one thread, 4 to 10 minutes
+each, since only the workers that hold violations run. A scratch route of the
+same global-route database to iteration 3 (8 threads) put 4,254 of its
+6,872 violations in a 300 x 300 um window at x 1,800 to 2,100 um and y 900
+to 1,200 um, in the north band above the channel between ``u_ram3`` and
+``u_ram4``, almost all met1 and met2 shorts and spacing between signal
+nets. The cells in the window's western 200 um fill about half of it, as in
+``tpg_top-route-6`` (3,020 cells against 2,922). The two runs differ only
+from the clock tree stage on (38 gate copies and their drivers, the leaf
+buffers and 474 delay cells), and no cause in that window was found that
+explains the slower convergence.

@@ -22,7 +22,14 @@ limits: setup -1.038 ns at ss, removal and hold in the test modes down to
 -1.062 ns, 72 slew and 3 capacitance misses at ss, and clock pins up to 273
 ps against 150 ps at tt. The setup miss and the boundary skew of up to
 0.818 ns come from a clock tree balanced on placement estimates, whose long
-branches came out faster once routed. The RTL is frozen (section "RTL
+branches came out faster once routed. The clock tree stage has since been
+rebuilt with a copy of each clock gate for every further group of its
+registers and a buffer beside the PLL's REF pin, and the ECO stage now
+balances the clock groups again on the extracted wires of the detailed
+route. The top rebuilt with both (run `tpg_top-route-7`) reached global
+route with no overflow and setup -0.224 ns, and its detailed route had not
+converged when it was last recorded (27 violations after 33 iterations),
+so the routed figures below are still those of `tpg_top-route-6`. The RTL is frozen (section "RTL
 freeze"). Every known miss stands in `signoff/pending` with its figure, and
 release 1.0 has not been made.
 
@@ -55,7 +62,7 @@ estimates.
 | clock insertion | 6.0 ns (5.0 planned) | 5.079 to 5.983 ns at ss routed (flat); 5.557 ns at most after the clock tree | tpg_top-route-6, tpg_top-grt-6 |
 | boundary skew | 0.25 ns | up to 0.818 ns at ss routed (u_part2; flat), 0.209 ns after the clock tree | tpg_top-route-6, tpg_top-grt-6 |
 | test-clock port skew | 1.2 ns | within the sign-off's port-register rule in every mode and corner, routed | tpg_top-signoff-3 |
-| clock pin slew at tt | 150 ps | 65 of 3,110 pins over, worst 273 ps, routed | tpg_top-signoff-3 |
+| clock pin slew at tt | 150 ps | 65 of 3,110 pins over, worst 273 ps, routed; 0 of 3,237 over after the rebuilt clock tree stage (placement estimate) | tpg_top-signoff-3, tpg_top-route-7 (b493b76) |
 | digital IR drop | 2% top, 1% partition | top 0.10% (VDD), partition 0.007% | tpg_top-signoff-3, tpg_part-signoff-7 |
 | scan shift, four-state reset (final netlists) | every chain shifts, no unknown after reset | 10 chains, 3,245 shift cycles, 0 wrong or unknown bits; reset simulation passes | make check-scan-shift, make check-reset-x on the tpg_top-route-6 files |
 | PLL supply drop | 2% at 3 mA | 0.027% VDDA, 0.053% VSSA, no met1 to met4 shape in the keep-out | check-pll-supply on the final top of tpg_top-route-6 |
