@@ -88,7 +88,7 @@ The runs are listed in the following table.
    tpg_top-grt-6, top, clock tree, +0.081, 0.000, +0.040, n/a, , "insertion 5.557 ns, skew 0.252 ns, boundary skew 0.209 ns at ss"
    tpg_top-grt-6, top, global rt., -0.219, -0.8, +0.050, 0, , "failed: GRT-0116 in the last incremental route, cause not found"
    tpg_top-route-6, top, global rt., -0.237, -0.887, 0.000, 0, , "top stage without its last electrical repair, 2,310 diodes"
-   tpg_top-route-6, top, det. route, -1.051, -24.422, -0.025, , , "0 router violations after 11 iterations and three antenna rounds, no net over the antenna ratio"
+   tpg_top-route-6, top, det. route, -1.051, -24.422, -0.025, , , "0 router violations after 16 iterations and three antenna rounds, no net over the antenna ratio"
    tpg_top-route-6, top, ECO, -1.031, -44.466, +0.041, , , "estimate after repair -0.252 ns; 975 nets routed again, converged"
    tpg_top-route-6, top, final, -1.031, -44.466, +0.041, , "2,789,035, 57%", "GDS and views written"
    tpg_top-signoff-3, top, sign-off, -1.038, -45.5, -0.110, , "353,260 (cells), 57%", "SIGNOFF FAIL: slack, electrical, clocks, goals and record open; routing, antenna, DRC and LVS clean"

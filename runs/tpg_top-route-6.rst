@@ -38,10 +38,10 @@ Detailed route
 --------------
 
 The router converged on every call, without an iteration bound. The first
-call went from 42,814 violations after iteration 0 to 0 after iteration 11.
+call went from 42,814 violations after iteration 0 to 0 after iteration 16.
 The routed wires then broke the antenna ratio on 204 nets, and the three
 antenna rounds put in 326, 17 and 6 diodes, each followed by a router call
-that converged (after iterations 10, 3 and 2), which left no net over the
+that converged (after iterations 16, 9 and 4), which left no net over the
 ratio. The stage took 1 h 46 min: 3,300,291 um of wire and 290,785 vias.
 No violation gathered in the junctions, which held 543 of the 551 left by
 ``tpg_top-route-5``.

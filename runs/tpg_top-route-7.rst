@@ -66,7 +66,7 @@ cells, and the antenna repair 2,455 diodes and 1,927 jumpers::
 Detailed route
 --------------
 
-The route started at 06:22 and converged far more slowly than that of
+The router converged far more slowly than that of
 ``tpg_top-route-6`` on the same placement. Violations after each iteration
 are given in the following table.
 
@@ -74,13 +74,14 @@ are given in the following table.
  iteration  tpg_top-route-6      tpg_top-route-7
 =========  ===================  ===================
  0          42,814               44,154
- 3          2,190                6,872
- 8          289                  1,431
- 11         0 (then antennas)    383
- 16         n/a                  245
- 22         n/a                  96
- 29         n/a                  43
- 33         n/a                  27
+ 3          4,932                6,872
+ 8          424                  1,431
+ 12         51                   346
+ 16         0                    245
+ 17         (antenna rounds)     1,013
+ 22                              96
+ 28                              43
+ 32                              27
 =========  ===================  ===================
 
 From iteration 9 on each iteration ran close to one thread, 4 to 10 minutes
