@@ -66,7 +66,7 @@ cells, and the antenna repair 2,455 diodes and 1,927 jumpers::
 Detailed route
 --------------
 
-The router converged far more slowly than that of
+The router progressed far more slowly than that of
 ``tpg_top-route-6`` on the same placement. Violations after each iteration
 are given in the following table.
 
