@@ -710,7 +710,10 @@ among its registers and drives a ``buf_16`` beside it, which roots a tree of
 its own.
 
 Every branch is then padded with delay cells until the mean arrival at its
-registers matches the latest branch at the slow corner. A partition branch
+registers matches the latest branch at the slow corner. The cells go in ahead
+of the last buffer of the branch, beside its registers or macro pin, rather
+than at the branch's first buffer beside its trunk hub, where they gathered
+in the densest logic of the north band. A partition branch
 counts the 1.911 ns of insertion delay of the partition's slow timing view
 on top of its pin arrival. The tree builder's own latency balancing is not
 used, because the stage balances the macro and partition branches itself.
@@ -729,18 +732,25 @@ tracked that shift: measured on the same tree against its extracted
 arrivals, both left a spread of 0.12 ns and a shift that grows eastwards.
 The ECO stage therefore balances the groups again on the extracted wires of
 the detailed route, before its timing repair. Each group that arrives early
-gets delay cells ahead of its head pin, and the target may rise up to 0.1 ns
-above the latest group where that brings the worst group closer. The delay
-that each cell adds ahead of a head pin is measured on the placement
-estimate in a session of its own on the same database. On the clock tree of
-run ``tpg_top-route-7`` a scratch session measured 0.81, 0.34 and 0.15 ns at
-ss for ``clkdlybuf4s50_1``, ``clkdlybuf4s18_1`` and ``clkbuf_1``, and mixes
-of the three added up within 0.02 ns, while a fourth cell (``clkbuf_2``)
-broke that sum. The test-mode legs of the ref and sc muxes are brought to
-the mean clk_core arrival in the same step. On that tree's placement
-estimate, standing in for the extracted wires, the step took the clk_core
-groups from 0.332 to 0.164 ns apart and the two legs to within 0.015 ns of
-the clk_core mean.
+gets delay cells ahead of the last buffer of its branch, and the target may
+rise up to 0.1 ns above the latest group where that brings the worst group
+closer. The delay that each of the three cells (``clkdlybuf4s50_1``,
+``clkdlybuf4s18_1`` and ``clkbuf_1``) adds is measured at every group, on
+the placement estimate, in a session of its own for each cell on the same
+database, because at the branch ends it varies from group to group (0.14 to
+0.38 ns for ``clkbuf_1`` at ss). At one place mixes of the three add up
+within 0.02 ns, while a fourth cell (``clkbuf_2``) broke that sum. The
+test-mode legs of the ref and sc muxes are brought to the mean clk_core
+arrival in the same step.
+
+On the clock tree of run ``tpg_top-route-7``, with the placement estimate
+standing in for the extracted wires, scratch sessions of the step took the
+clk_core groups from 0.332 ns apart to 0.268 ns with the cells at the
+branch ends, and to 0.164 ns with the cells at the first buffers, where the
+added delay is more uniform. The two legs came within 0.015 ns of the
+clk_core mean either way. The branch ends are used, because the detailed
+route of that run gathered its violations around the trunk hub where the
+padding cells stood (run ``tpg_top-route-7``).
 
 9. Verification
 ===============

@@ -95,3 +95,35 @@ nets. The cells in the window's western 200 um fill about half of it, as in
 from the clock tree stage on (38 gate copies and their drivers, the leaf
 buffers and 474 delay cells), and no cause in that window was found that
 explains the slower convergence.
+
+Cause found in the window, and the change for the next run
+----------------------------------------------------------
+
+The same scratch route of the ``tpg_top-route-6`` global-route database
+to iteration 3 put 2,820 of its 4,932 violations in the same window, so the
+window is the floorplan's most crowded spot in both runs, full of the
+tracker (3,395 cells) and the release logic (1,234). What changed is the
+padding. The clock tree stage put its delay cells at each group's head pin,
+the first buffer of its branch, which stands beside the trunk hub, and the
+rebuilt stage, with more groups and three passes, put twice as many there.
+
+=================================================  ==============  ==============  ================
+ delay cells                                        tpg_top-        tpg_top-        cells at branch
+                                                    route-6         route-7         ends (scratch)
+=================================================  ==============  ==============  ================
+ in the 340 x 340 um window around the hotspot      66              132             79
+ in the 80 x 100 um spot beside the trunk hub        54              114             58
+ violations of the window at iteration 3             2,820           4,254           not routed
+=================================================  ==============  ==============  ================
+
+The padding cells of the clock tree stage and of the ECO stage's balance now
+go in ahead of the last buffer of each branch, beside the group's registers
+or macro pin. A scratch clock tree stage with that change, on the same
+placement (4 threads), gave insertion 5.711 ns at most and skew 0.275 ns
+at ss, boundary skew within 0.267 ns (u_part3) and no clock pin over
+150 ps at tt. The ECO stage's balance, tried on that clock tree's placement
+estimate in place of extracted wires, brought the clk_core groups from
+0.332 to 0.268 ns apart with the cells at the branch ends, against 0.164 ns
+with the cells at the heads, since a cell's added delay at a branch end
+varies more (0.14 to 0.38 ns for ``clkbuf_1``) and is now measured at every
+group. Neither change has been routed.

@@ -51,65 +51,125 @@ proc group_spread {groups} {
   return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
-# Delay cells ahead of the head pin, which each new one drives
+# The input of the last buffer of a branch, which alone drives the group.
+# Delay cells go in there rather than at the head pin, since the heads of
+# most groups stand beside a trunk hub in the north band, where 69 delay
+# cells in one 60 x 80 um spot beside the tracker left the router's
+# violations gathered (run tpg_top-route-7).
+proc branch_end {head} {
+  set iterm [sta::sta_to_db_pin [get_pins $head]]
+  while {1} {
+    set master [[$iterm getInst] getMaster]
+    if {![regexp {__(clkbuf|buf|clkdlybuf4s\d+)_\d+$} [$master getName]]} {
+      return $iterm
+    }
+    set output ""
+    foreach candidate [[$iterm getInst] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set output $candidate
+      }
+    }
+    set loads [lmap load [[$output getNet] getITerms] {if {![$load isInputSignal]} continue; set load}]
+    if {[llength $loads] != 1 || [llength [[$output getNet] getBTerms]] > 0} {
+      return $iterm
+    }
+    set next [lindex $loads 0]
+    if {![regexp {__(clkbuf|buf|clkdlybuf4s\d+)_\d+$} [[[$next getInst] getMaster] getName]]} {
+      return $iterm
+    }
+    set iterm $next
+  }
+}
+
+# Delay cells ahead of a pin, which each new one drives
 proc add_clock_delay {head cell} {
   global block
-  lassign [[sta::sta_to_db_pin [get_pins $head]] getAvgXY] found x y
+  set end  [branch_end $head]
+  set head [[$end getInst] getName]/[[$end getMTerm] getName]
+  lassign [$end getAvgXY] found x y
   set dbu [$block getDbUnitsPerMicron]
   return [get_full_name [insert_buffer -buffer_cell $cell -load_pins [get_pins $head] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name clock_balance_delay -net_name clock_balance_delay_net]]
 }
 
-# Delay that each cell adds when it goes in ahead of a head pin, at ss. A
-# cell's own delay there depends on the slew and load that it takes over,
-# and a mix of these three adds up within 0.02 ns (with clkbuf_2 as a fourth
-# it did not). Each cell goes in ahead of every
-# third group of clk_core, on the placement estimate, in a session of its
-# own on the routed database, which stays unchanged.
+# Delay that each cell adds where it goes in, for each group, at ss. A
+# cell's delay there depends on the slew and load that it takes over, which
+# differ from one branch end to the next by up to 0.4 ns for a mix, so each
+# cell is measured at every group, in a session of its own for each cell on
+# the placement estimate of the routed database, which stays unchanged. At
+# one place a mix of these three cells adds up within 0.02 ns (with clkbuf_2
+# as a fourth it did not). A leg of a clock mux is measured at its output.
 proc clock_insertion_delays {odb} {
-  set script "set ::clock_tree_built 1\nset stage_input $odb\nset scan_stitched 1\n"
-  append script "source flow/common/open.tcl\nsource flow/tpg_top/clock_balance.tcl\nmeasure_insertion_delays\n"
-  set log [exec openroad -no_init -no_splash -exit -threads 1 << $script 2>@ stderr]
-  set delays [dict create]
-  foreach line [split $log \n] {
-    if {[regexp {^insertion delay (\S+) ([0-9.]+)$} $line -> cell delay]} {
-      dict set delays $cell $delay
-    }
-  }
   global clock_delay_cells
-  set ordered [dict create]
+  set sessions {}
   foreach cell $clock_delay_cells {
-    if {![dict exists $delays $cell]} {
-      error "clock balance: no insertion delay of $cell from its session"
-    }
-    dict set ordered $cell [dict get $delays $cell]
+    set file $::env(RESULTS_DIR)/clock_delay_$cell.tcl
+    set channel [open $file w]
+    puts $channel "set ::clock_tree_built 1\nset stage_input $odb\nset scan_stitched 1"
+    puts $channel "source flow/common/open.tcl\nsource flow/tpg_top/clock_balance.tcl\nmeasure_insertion_delays $cell"
+    close $channel
+    lappend sessions $file [open "|openroad -no_init -no_splash -exit -threads 1 $file 2>@1" r]
   }
-  return $ordered
+  set delays [dict create]
+  foreach {file session} $sessions {
+    foreach line [split [read $session] \n] {
+      if {[string match "insertion_delay *" $line]} {
+        lassign $line -> domain name cell delay
+        dict set delays $domain $name $cell $delay
+      }
+    }
+    close $session
+    file delete $file
+  }
+  set groups [read_clock_groups]
+  dict for {domain domain_groups} $groups {
+    foreach name [dict keys $domain_groups] {
+      foreach cell $clock_delay_cells {
+        if {![dict exists $delays $domain $name $cell]} {
+          error "clock balance: no delay of $cell at group $name of $domain from its session"
+        }
+      }
+    }
+  }
+  return $delays
 }
 
-proc measure_insertion_delays {} {
-  global clock_delay_cells
-  set groups [dict get [read_clock_groups] clk_core]
+proc measure_insertion_delays {cell} {
+  set groups [read_clock_groups]
   sta::set_cmd_scene [sta::find_scene slow]
+  estimate_parasitics -placement
   set_case_analysis 0 [get_ports test_mode]
-  estimate_parasitics -placement
-  set before [dict map {name group} $groups {group_arrival $group}]
-  set index 0
-  dict for {name group} $groups {
-    set cell [lindex $clock_delay_cells [expr {$index % [llength $clock_delay_cells]}]]
-    add_clock_delay [lindex $group 0] $cell
-    dict set kinds $name $cell
-    incr index
+  foreach domain {clk_core clk_ref clk_sc} {
+    dict set before $domain [dict map {name group} [dict get $groups $domain] {group_arrival $group}]
+  }
+  unset_case_analysis [get_ports test_mode]
+  set_case_analysis 1 [get_ports test_mode]
+  dict for {mux group} [dict get $groups clk_scan] {
+    dict set before clk_scan $mux [get_property [get_pins ${mux}/u_mux/X] arrival_max_rise]
+  }
+  unset_case_analysis [get_ports test_mode]
+
+  dict for {domain domain_groups} $groups {
+    dict for {name group} $domain_groups {
+      add_clock_delay [lindex $group 0] $cell
+    }
   }
   estimate_parasitics -placement
-  dict for {name group} $groups {
-    dict lappend added [dict get $kinds $name] [expr {[group_arrival $group] - [dict get $before $name]}]
+
+  set_case_analysis 0 [get_ports test_mode]
+  foreach domain {clk_core clk_ref clk_sc} {
+    dict for {name group} [dict get $groups $domain] {
+      puts [list insertion_delay $domain $name $cell [expr {[group_arrival $group] - [dict get $before $domain $name]}]]
+    }
   }
-  foreach cell $clock_delay_cells {
-    set values [dict get $added $cell]
-    puts [format "insertion delay %s %.4f" $cell [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+  unset_case_analysis [get_ports test_mode]
+  set_case_analysis 1 [get_ports test_mode]
+  dict for {mux group} [dict get $groups clk_scan] {
+    set after [get_property [get_pins ${mux}/u_mux/X] arrival_max_rise]
+    puts [list insertion_delay clk_scan $mux $cell [expr {$after - [dict get $before clk_scan $mux]}]]
   }
+  unset_case_analysis [get_ports test_mode]
 }
 
 # Arrivals are taken once, before any cell goes in, since a net that a new
@@ -133,24 +193,33 @@ proc balance_clock_groups {delays} {
   set leg_arrivals  [dict map {name group} [dict get $groups clk_scan] {group_arrival $group}]
   unset_case_analysis [get_ports test_mode]
 
-  puts "clock balance: delay cells ahead of a head pin at ss [join [lmap {cell delay} $delays {format {%s %.3f ns} [string map {sky130_fd_sc_hd__ {}} $cell] $delay}] {, }]"
+  foreach cell $clock_delay_cells {
+    set values {}
+    dict for {domain domain_delays} $delays {
+      dict for {name cells} $domain_delays {
+        lappend values [dict get $cells $cell]
+      }
+    }
+    puts [format "clock balance: %s adds %.3f .. %.3f ns at ss" [string map {sky130_fd_sc_hd__ {}} $cell] \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  }
 
   # Functional balance
   # Each group gets the mix of cells whose delay comes closest to its gap.
   # The target may rise above the latest group by up to 0.1 ns where that
   # brings the worst group closer, since the cells come in coarse steps.
-  set mixes [delay_mixes $delays]
   set added [dict create]
   foreach domain {clk_core clk_ref clk_sc} {
     set domain_arrivals [dict get $arrivals $domain]
+    set mixes [dict map {name arrival} $domain_arrivals {delay_mixes [dict get $delays $domain $name]}]
     set latest [tcl::mathfunc::max {*}[dict values $domain_arrivals]]
     set best ""
     for {set step 0} {$step <= 20} {incr step} {
       set target [expr {$latest + 0.005 * $step}]
       set worst 0.0
-      foreach arrival [dict values $domain_arrivals] {
+      dict for {name arrival} $domain_arrivals {
         set gap [expr {$target - $arrival}]
-        set worst [expr {max($worst, abs($gap - [lindex [closest_mix $mixes $gap] 0]))}]
+        set worst [expr {max($worst, abs($gap - [lindex [closest_mix [dict get $mixes $name] $gap] 0]))}]
       }
       if {$best eq "" || $worst < $best - 1e-6} {
         set best $worst
@@ -159,7 +228,7 @@ proc balance_clock_groups {delays} {
     }
     set cells 0
     dict for {name arrival} $domain_arrivals {
-      lassign [closest_mix $mixes [expr {$best_target - $arrival}]] delay counts
+      lassign [closest_mix [dict get $mixes $name] [expr {$best_target - $arrival}]] delay counts
       incr cells [pad_head [lindex [dict get $groups $domain $name] 0] $counts]
       dict set added $domain $name $delay
     }
@@ -185,6 +254,7 @@ proc balance_clock_groups {delays} {
       incr count $pins
     }
     set arrival [expr {[dict get $leg_arrivals $mux] + $total / $count}]
+    set mixes [delay_mixes [dict get $delays clk_scan $mux]]
     lassign [closest_mix $mixes [expr {$target - $arrival}]] delay counts
     set cells [pad_head [lindex [dict get $groups clk_scan $mux] 0] $counts]
     puts [format "clock balance clk_scan: %s leg at %.3f ns against the clk_core mean of %.3f ns, %d delay cells" \

@@ -590,15 +590,20 @@ proc mean_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
-# Delay cells go ahead of a group's head pin, coarse ones first. Their
-# delays at ss are measured once, each in turn ahead of the earliest group,
-# where they stay.
+# Delay cells go ahead of the last buffer of a group's branch, coarse ones
+# first, so that they stand beside the group rather than at its trunk hub.
+# Their delays at ss are measured once, each in turn ahead of the earliest
+# group, where they stay.
 set delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkbuf_1}
 set cell_delay  [dict create]
 
+source flow/tpg_top/clock_balance.tcl
+
 proc add_delay {head cell name} {
-  set location [lmap value [lrange [[sta::sta_to_db_pin [get_pins $head]] getAvgXY] 1 2] {microns $value}]
-  return [get_full_name [insert_buffer -buffer_cell $cell -load_pins [get_pins $head] \
+  set end      [branch_end $head]
+  set pin      [pin_name $end]
+  set location [location $end]
+  return [get_full_name [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
     -location $location -buffer_name ${name}_delay -net_name ${name}_delay_net]]
 }
 

@@ -29,7 +29,10 @@ balances the clock groups again on the extracted wires of the detailed
 route. The top rebuilt with both (run `tpg_top-route-7`) reached global
 route with no overflow and setup -0.224 ns, and its detailed route had not
 converged when it was last recorded (27 violations after 33 iterations),
-so the routed figures below are still those of `tpg_top-route-6`. The RTL is frozen (section "RTL
+so the routed figures below are still those of `tpg_top-route-6`. Its
+violations gathered beside a trunk hub in the north band, where the padding
+cells stood, so both stages now put their delay cells at the ends of the
+branches. The RTL is frozen (section "RTL
 freeze"). Every known miss stands in `signoff/pending` with its figure, and
 release 1.0 has not been made.
 
