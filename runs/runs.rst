@@ -94,7 +94,7 @@ The runs are listed in the following table.
    tpg_top-signoff-3, top, sign-off, -1.038, -45.5, -0.110, , "353,260 (cells), 57%", "SIGNOFF FAIL: slack, electrical, clocks, goals and record open; routing, antenna, DRC and LVS clean"
    tpg_top-route-7, top, clock tree, +0.058, 0.000, +0.037, n/a, "2,770,481, 56%", "gate copies, REF buffer; insertion 5.789 ns, skew 0.363 ns, 0 clock pins over 150 ps at tt"
    tpg_top-route-7, top, global rt., -0.224, -0.741, +0.017, 0, "2,793,792, 57%", "2,455 diodes"
-   tpg_top-route-7, top, det. route, , , , , , "27 router violations after 33 iterations, still running at this record"
+   tpg_top-route-7, top, det. route, , , , , , "stopped unconverged: 20 router violations after 43 iterations, gathered beside a trunk hub"
 
 The partition's detailed routes end with 0 router violations, and its
 sign-off DRC found 0 markers (``tpg_part-signoff-3``). The overflow of

@@ -82,7 +82,11 @@ are given in the following table.
  22                              96
  28                              43
  32                              27
+ 42                              20
 =========  ===================  ===================
+
+The run was stopped in iteration 44, after iteration 43 had taken 38
+minutes and left 20 violations, so it wrote no routed database.
 
 From iteration 9 on each iteration ran close to one thread, 4 to 10 minutes
 each, since only the workers that hold violations run. A scratch route of the

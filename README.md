@@ -27,8 +27,8 @@ rebuilt with a copy of each clock gate for every further group of its
 registers and a buffer beside the PLL's REF pin, and the ECO stage now
 balances the clock groups again on the extracted wires of the detailed
 route. The top rebuilt with both (run `tpg_top-route-7`) reached global
-route with no overflow and setup -0.224 ns, and its detailed route had not
-converged when it was last recorded (27 violations after 33 iterations),
+route with no overflow and setup -0.224 ns, and its detailed route was
+stopped unconverged (20 violations after 43 iterations),
 so the routed figures below are still those of `tpg_top-route-6`. Its
 violations gathered beside a trunk hub in the north band, where the padding
 cells stood, so both stages now put their delay cells at the ends of the
