@@ -55,7 +55,10 @@ proc group_spread {groups} {
 # Delay cells go in there rather than at the head pin, since the heads of
 # most groups stand beside a trunk hub in the north band, where 69 delay
 # cells in one 60 x 80 um spot beside the tracker left the router's
-# violations gathered (run tpg_top-route-7).
+# violations gathered (run tpg_top-route-7). Where the branch's long net
+# ends there, the clock tree stage has put a receiver buffer ahead of that
+# last buffer, so the walk passes it and the delay cells sit between the two
+# on short nets rather than at the end of the long net.
 proc branch_end {head} {
   set iterm [sta::sta_to_db_pin [get_pins $head]]
   while {1} {

@@ -607,6 +607,68 @@ proc add_delay {head cell name} {
     -location $location -buffer_name ${name}_delay -net_name ${name}_delay_net]]
 }
 
+# Receivers at the branch ends
+# The first delay cell at a branch end would take the branch's long net, and
+# its input gate is a quarter of the clock buffer's (0.213 against 0.852
+# um2). With the delay cells there, global route put 1,146 antenna diodes on
+# 57 clock nets, up to 50 on one, and 3,696 in all against 2,310 in
+# tpg_top-route-6 (run tpg_top-route-8). Where the net into a branch end
+# runs further than receiver_reach from its driver, a buffer of the branch
+# end's own size goes in first beside it, so that the long net ends at the
+# same gate area as before and the delay cells that follow sit on short nets.
+# The ECO stage's delay cells then go in behind the same buffer. A receiver
+# on every such group raised the latest group's insertion from 5.711 to 5.959
+# ns at ss (scratch), so only a group that arrives receiver_gap or more
+# before its target gets one. With that, a scratch run of this stage and of
+# global route on the placement of tpg_top-route-8 gave 200 diodes on 19
+# clock nets and 2,817 in all.
+set receiver_reach 150.0
+set receiver_gap   0.35
+
+proc add_receivers {groups name target} {
+  estimate_parasitics -placement
+  set count 0
+  dict for {key group} $groups {
+    lassign $group head pins offset
+    if {$target - [mean_arrival $pins] - $offset < $::receiver_gap} {
+      continue
+    }
+    set end [branch_end $head]
+    set driver ""
+    foreach iterm [[$end getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [location $end] x y
+    lassign [location $driver] driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $::receiver_reach} {
+      continue
+    }
+    set master [[$end getInst] getMaster]
+    if {![regexp {__(clk)?buf_\d+$} [$master getName]]} {
+      set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+    }
+    insert_buffer -buffer_cell [$master getName] -load_pins [get_pins [pin_name $end]] \
+      -location [list $x $y] -buffer_name ${name}_receiver -net_name ${name}_receiver_net
+    incr count
+  }
+  return $count
+}
+
+estimate_parasitics -placement
+set receivers [add_receivers $groups clk_core [lindex [group_spread $groups] 1]]
+dict for {mux domain_groups} $domains {
+  set domain [dict get {u_ref_clock_mux clk_ref u_sc_clock_mux clk_sc} $mux]
+  incr receivers [add_receivers $domain_groups $domain [lindex [group_spread $domain_groups] 1]]
+}
+detailed_placement
+estimate_parasitics -placement
+puts "branch-end receivers: $receivers"
+
 set earliest ""
 dict for {name group} $groups {
   lassign $group head pins offset
@@ -722,6 +784,10 @@ set test_pads [dict create]
 foreach mux {u_ref_clock_mux u_sc_clock_mux} {
   dict set test_pads $mux [list $mux/u_mux/A1 [dict get $test_groups $mux] 0.0]
 }
+set receivers [add_receivers $test_pads clk_scan $scan_target]
+detailed_placement
+estimate_parasitics -placement
+puts "test-mode receivers: $receivers"
 set before [group_spread $test_pads]
 set cells [pad_pass $test_pads $scan_target clk_scan 0]
 incr cells [pad_pass $test_pads $scan_target clk_scan 1]
