@@ -713,7 +713,14 @@ Every branch is then padded with delay cells until the mean arrival at its
 registers matches the latest branch at the slow corner. The cells go in ahead
 of the last buffer of the branch, beside its registers or macro pin, rather
 than at the branch's first buffer beside its trunk hub, where they gathered
-in the densest logic of the north band. A partition branch
+in the densest logic of the north band. Where the net into that last buffer
+runs more than 150 um and the group needs 0.35 ns or more of delay, a
+receiver buffer of the last buffer's size goes in first beside it, so that
+the long net still ends at a clock buffer's input gate. Ending it at the
+first delay cell, whose gate is a quarter of that area, put 1,146 antenna
+diodes on 57 clock nets in global route (run ``tpg_top-route-8``); with
+the receivers a scratch run of the same placement gave 200 on 19. A
+partition branch
 counts the 1.911 ns of insertion delay of the partition's slow timing view
 on top of its pin arrival. The tree builder's own latency balancing is not
 used, because the stage balances the macro and partition branches itself.
@@ -751,6 +758,15 @@ added delay is more uniform. The two legs came within 0.015 ns of the
 clk_core mean either way. The branch ends are used, because the detailed
 route of that run gathered its violations around the trunk hub where the
 padding cells stood (run ``tpg_top-route-7``).
+
+The first run of the step on extracted wires (run ``tpg_top-route-8``)
+found the clk_core groups at 5.213 to 5.972 ns at ss, against 5.47 to 5.72
+ns on the clock tree stage's estimate. The groups at the middle trunk hub
+arrived latest and those at the east end earliest, so 276 delay cells were
+needed to bring the groups to a target of 5.977 ns, which leaves 0.023 ns
+of the 6.0 ns insertion limit for the spread within a group. That run's
+ECO route did not converge, so the balanced tree has not been extracted
+again.
 
 9. Verification
 ===============

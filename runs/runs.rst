@@ -95,6 +95,10 @@ The runs are listed in the following table.
    tpg_top-route-7, top, clock tree, +0.058, 0.000, +0.037, n/a, "2,770,481, 56%", "gate copies, REF buffer; insertion 5.789 ns, skew 0.363 ns, 0 clock pins over 150 ps at tt"
    tpg_top-route-7, top, global rt., -0.224, -0.741, +0.017, 0, "2,793,792, 57%", "2,455 diodes"
    tpg_top-route-7, top, det. route, , , , , , "stopped unconverged: 20 router violations after 43 iterations, gathered beside a trunk hub"
+   tpg_top-route-8, top, clock tree, +0.012, 0.000, +0.034, n/a, "2,769,977, 56%", "delay cells at the branch ends; insertion 5.711 ns, skew 0.275 ns, 0 clock pins over 150 ps at tt"
+   tpg_top-route-8, top, global rt., -0.073, -0.251, -0.031, 0, "2,796,092, 57%", "3,696 diodes, 1,146 of them on 57 clock nets"
+   tpg_top-route-8, top, det. route, -1.065, -45.877, -0.007, , "2,796,993, 57%", "0 router violations after 18 iterations and two antenna rounds, no net over the antenna ratio"
+   tpg_top-route-8, top, ECO, , , , , , "balance on extracted wires, 281 delay cells; estimate after repair -0.215 ns; route of 3,351 nets stopped at 1,582 violations after 9 iterations"
 
 The partition's detailed routes end with 0 router violations, and its
 sign-off DRC found 0 markers (``tpg_part-signoff-3``). The overflow of
@@ -110,6 +114,7 @@ taller outline, ``tpg_top-route-3`` the same settings in the flow, and
 top, whose sign-off is ``tpg_top-signoff-2``. ``tpg_top-route-6`` is the
 first route of the 3,880 um outline, and ``tpg_top-signoff-3`` its
 sign-off. ``tpg_top-route-7`` rebuilds the top from its clock tree with
-gate copies and the ECO stage's balance on extracted wires. ``signoff.csv`` is written by the sign-off
+gate copies and the ECO stage's balance on extracted wires, and
+``tpg_top-route-8`` with the padding at the branch ends. ``signoff.csv`` is written by the sign-off
 command's ``--record`` option and holds the figures that later runs are
 compared with.
