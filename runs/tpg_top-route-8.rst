@@ -176,8 +176,44 @@ A receiver on every group with a long net, in an earlier scratch run, raised
 the latest group to 5.959 ns, so receivers go only where there is padding
 to follow them.
 
-Still open for the next run: the ECO stage's reroute, which did not
-converge with 1,504 changed cells; the repeater nets to distant flops that
-carry most of the diodes and slew misses; and the depth of the tree, whose
+The balance alone, routed and extracted (scratch)
+-------------------------------------------------
+
+To see the balance apart from the repairs, the ECO stage was run again on
+the same routed database in a scratch folder with its three repair calls
+left out (4 threads, the router at 6). It put in the same 281 delay cells,
+changed 375 nets, and routed 452 nets again. That route converged after
+iteration 16 and three antenna rounds, leaving one net over the antenna
+ratio, and every untouched net kept its route. Extracted again::
+
+   5_2_eco_after: slow setup worst slack -1.486 ns, total negative slack -115.765 ns
+   5_2_eco_after: slow hold  worst slack -0.630 ns, total negative slack -4.406 ns
+   5_2_eco_after: fast hold  worst slack -0.272 ns, total negative slack -6.384 ns
+   5_2_eco_after: clk_core groups at 5.907 .. 6.999 ns
+
+The balance overshot: groups that it meant to raise to 5.977 ns rose by up
+to twice their gap. ``u_ram2/u_sram/clk1`` went from 5.494 to 6.610 ns
+with one ``clkdlybuf4s18_1`` and three ``clkbuf_1``, which took 0.411,
+0.231, 0.239 and 0.322 ns on the extracted wires, 1.20 ns against a gap of
+0.48 ns. The cells stand within 24 um of the next one for nine in ten of
+them, so their placement is not the cause. The cause is in the model: each
+cell's delay
+is measured alone at each group, where the first cell also takes load off
+the cell before it, and a stack of cells is taken as the sum of those
+single figures (``clkbuf_1`` from 0.046 ns), while every further cell adds
+its full delay. The balance has to measure the added delay of a second cell
+as well, or insert and measure in steps, before it can be trusted; the ECO
+stage of ``tpg_top-route-8`` would have carried the same error.
+
+The same path shows where the insertion goes: the SRAM branch reaches its
+hub at 1.77 ns and its clock tree stage padding adds 3.0 ns (two
+``clkdlybuf4s50_1``, two ``clkdlybuf4s18_1``, two ``clkbuf_1``) to meet the
+gated groups, whose hub, clock gate and three leaf levels set the latest
+arrival. Shortening the gated groups' own depth lowers the whole tree.
+
+Still open for the next run: the balance's model of stacked cells; the
+ECO stage's reroute, which did not converge with 1,504 changed cells; the
+repeater nets to distant flops that carry the largest diode clusters and
+slew misses; and the depth of the tree, whose
 latest group arrives within 0.03 ns of the insertion limit on extracted
 wires.
