@@ -767,11 +767,10 @@ needed to bring the groups to a target of 5.977 ns, which leaves 0.023 ns
 of the 6.0 ns insertion limit for the spread within a group. That run's
 ECO route did not converge. A scratch run of the balance alone on the same
 database, routed and extracted again, put the groups at 5.907 to 6.999 ns:
-a stack of cells at one branch end adds more than the sum of the cells'
-single figures, because the first cell also takes load off the cell before
-it and so measures short (``clkbuf_1`` from 0.046 ns), while each further
-cell adds its full delay. The step has to measure a second cell at each
-group as well before it is used again.
+at ``u_ram2/u_sram/clk1`` four cells chosen for a gap of 0.48 ns added 1.20
+ns. Whether the single-cell figures or their sum is at fault was not found,
+so the step has to log its figures per group and compare a stack of two
+with its sum before it is used again.
 
 9. Verification
 ===============

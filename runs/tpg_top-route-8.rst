@@ -196,14 +196,17 @@ to twice their gap. ``u_ram2/u_sram/clk1`` went from 5.494 to 6.610 ns
 with one ``clkdlybuf4s18_1`` and three ``clkbuf_1``, which took 0.411,
 0.231, 0.239 and 0.322 ns on the extracted wires, 1.20 ns against a gap of
 0.48 ns. The cells stand within 24 um of the next one for nine in ten of
-them, so their placement is not the cause. The cause is in the model: each
-cell's delay
-is measured alone at each group, where the first cell also takes load off
-the cell before it, and a stack of cells is taken as the sum of those
-single figures (``clkbuf_1`` from 0.046 ns), while every further cell adds
-its full delay. The balance has to measure the added delay of a second cell
-as well, or insert and measure in steps, before it can be trusted; the ECO
-stage of ``tpg_top-route-8`` would have carried the same error.
+them, so their placement is not the cause. The balance takes a stack of
+cells at a group as the sum of single-cell delays, each measured alone at
+that group on the placement estimate (``clkbuf_1`` 0.046 to 0.331 ns,
+``clkdlybuf4s18_1`` 0.243 to 0.500 ns across the groups). The cell before
+the stack (a ``clkbuf_1`` of the clock tree stage) lost only 0.03 ns when
+the stack took its load, so that relief does not explain the gap. Whether
+the single figures or their sum is wrong was not found: the per-group
+figures are not written to the log, and the next step is to write them and
+to measure a stack of two at each group against its sum. Until then the
+balance cannot be trusted; the ECO stage of ``tpg_top-route-8`` carried
+the same model.
 
 The same path shows where the insertion goes: the SRAM branch reaches its
 hub at 1.77 ns and its clock tree stage padding adds 3.0 ns (two
