@@ -138,41 +138,48 @@ proc clock_insertion_delays {odb} {
   return $delays
 }
 
+# A cell that goes in at a group's branch end changes the load of every
+# buffer above it, and with a cell at every group at once each group's figure
+# carried the others' relief: at u_ram2/u_sram/clk1, 0.067 ns for clkbuf_1
+# against 0.15 ns with the cell there alone, and the balance of run
+# tpg_top-route-8, built on the first kind, overshot by up to twice its gaps.
+# Each group is therefore measured with the cell at that group alone, and the
+# cell is taken out again before the next group, by the resizer, which keeps
+# its estimate of the nets in step. On the routed database of that run this
+# gave clkbuf_1 0.138 to 0.381 ns across the clk_core groups against 0.046 to
+# 0.331 ns, in 18 minutes for the 130 groups, and left the database's
+# arrivals as they were. A stack of one to four clkbuf_1 at one group added
+# 0.160, 0.149, 0.148 and 0.149 ns there, so the estimate sums.
+proc remove_clock_delay {name} {
+  remove_buffers [get_cells $name]
+}
+
 proc measure_insertion_delays {cell} {
   set groups [read_clock_groups]
   sta::set_cmd_scene [sta::find_scene slow]
   estimate_parasitics -placement
-  set_case_analysis 0 [get_ports test_mode]
-  foreach domain {clk_core clk_ref clk_sc} {
-    dict set before $domain [dict map {name group} [dict get $groups $domain] {group_arrival $group}]
-  }
-  unset_case_analysis [get_ports test_mode]
-  set_case_analysis 1 [get_ports test_mode]
-  dict for {mux group} [dict get $groups clk_scan] {
-    dict set before clk_scan $mux [get_property [get_pins ${mux}/u_mux/X] arrival_max_rise]
-  }
-  unset_case_analysis [get_ports test_mode]
-
-  dict for {domain domain_groups} $groups {
-    dict for {name group} $domain_groups {
-      add_clock_delay [lindex $group 0] $cell
-    }
-  }
-  estimate_parasitics -placement
-
-  set_case_analysis 0 [get_ports test_mode]
-  foreach domain {clk_core clk_ref clk_sc} {
+  foreach domain {clk_core clk_ref clk_sc clk_scan} {
+    set_case_analysis [expr {$domain eq "clk_scan" ? 1 : 0}] [get_ports test_mode]
     dict for {name group} [dict get $groups $domain] {
-      puts [list insertion_delay $domain $name $cell [expr {[group_arrival $group] - [dict get $before $domain $name]}]]
+      set head [lindex $group 0]
+      if {$domain eq "clk_scan"} {
+        set pin [get_pins ${name}/u_mux/X]
+        set before [get_property $pin arrival_max_rise]
+      } else {
+        set before [group_arrival $group]
+      }
+      set inst [add_clock_delay $head $cell]
+      estimate_parasitics -placement
+      if {$domain eq "clk_scan"} {
+        set after [get_property $pin arrival_max_rise]
+      } else {
+        set after [group_arrival $group]
+      }
+      puts [list insertion_delay $domain $name $cell [expr {$after - $before}]]
+      remove_clock_delay $inst
     }
+    unset_case_analysis [get_ports test_mode]
   }
-  unset_case_analysis [get_ports test_mode]
-  set_case_analysis 1 [get_ports test_mode]
-  dict for {mux group} [dict get $groups clk_scan] {
-    set after [get_property [get_pins ${mux}/u_mux/X] arrival_max_rise]
-    puts [list insertion_delay clk_scan $mux $cell [expr {$after - [dict get $before clk_scan $mux]}]]
-  }
-  unset_case_analysis [get_ports test_mode]
 }
 
 # Arrivals are taken once, before any cell goes in, since a net that a new
