@@ -742,9 +742,9 @@ the detailed route, before its timing repair. Each group that arrives early
 gets delay cells ahead of the last buffer of its branch, and the target may
 rise up to 0.1 ns above the latest group where that brings the worst group
 closer. The delay that each of the three cells (``clkdlybuf4s50_1``,
-``clkdlybuf4s18_1`` and ``clkbuf_1``) adds is measured at every group, on
-the placement estimate, in a session of its own for each cell on the same
-database, because at the branch ends it varies from group to group (0.14 to
+``clkdlybuf4s18_1`` and ``clkbuf_1``) adds is measured at every group, with
+the cell at that group alone, on the placement estimate, in a session of
+its own for each cell on the same database, because at the branch ends it varies from group to group (0.14 to
 0.38 ns for ``clkbuf_1`` at ss). At one place mixes of the three add up
 within 0.02 ns, while a fourth cell (``clkbuf_2``) broke that sum. The
 test-mode legs of the ref and sc muxes are brought to the mean clk_core
@@ -768,9 +768,13 @@ of the 6.0 ns insertion limit for the spread within a group. That run's
 ECO route did not converge. A scratch run of the balance alone on the same
 database, routed and extracted again, put the groups at 5.907 to 6.999 ns:
 at ``u_ram2/u_sram/clk1`` four cells chosen for a gap of 0.48 ns added 1.20
-ns. Whether the single-cell figures or their sum is at fault was not found,
-so the step has to log its figures per group and compare a stack of two
-with its sum before it is used again.
+ns. The single-cell figures were short: they were measured with a cell at
+every group at once, so each carried the other cells' effect on the buffers
+above it (0.067 ns for ``clkbuf_1`` there, against 0.160 ns with the cell
+there alone). Each group is now measured with the cell there alone, which
+is then taken out again. On extracted wires the stacked cells still took
+0.23 to 0.32 ns each against 0.15 to 0.16 ns on the estimate, which the
+step does not yet cover.
 
 9. Verification
 ===============

@@ -196,17 +196,29 @@ to twice their gap. ``u_ram2/u_sram/clk1`` went from 5.494 to 6.610 ns
 with one ``clkdlybuf4s18_1`` and three ``clkbuf_1``, which took 0.411,
 0.231, 0.239 and 0.322 ns on the extracted wires, 1.20 ns against a gap of
 0.48 ns. The cells stand within 24 um of the next one for nine in ten of
-them, so their placement is not the cause. The balance takes a stack of
-cells at a group as the sum of single-cell delays, each measured alone at
-that group on the placement estimate (``clkbuf_1`` 0.046 to 0.331 ns,
-``clkdlybuf4s18_1`` 0.243 to 0.500 ns across the groups). The cell before
-the stack (a ``clkbuf_1`` of the clock tree stage) lost only 0.03 ns when
-the stack took its load, so that relief does not explain the gap. Whether
-the single figures or their sum is wrong was not found: the per-group
-figures are not written to the log, and the next step is to write them and
-to measure a stack of two at each group against its sum. Until then the
-balance cannot be trusted; the ECO stage of ``tpg_top-route-8`` carried
-the same model.
+them, so their placement is not the cause. The cause was in the
+measurement of the single-cell figures, which put one cell at every group
+at once and read each group's change, so that each figure also carried
+the other cells' effect on the buffers above it. Scratch sessions on the
+routed database, on the placement estimate, gave these figures for
+``clkbuf_1`` at ``u_ram2/u_sram/clk1``:
+
+=====================================================  ==========
+ measurement                                            added (ns)
+=====================================================  ==========
+ one cell at every group at once (the ECO stage's)      0.067
+ one cell at this group alone                           0.160
+ second, third and fourth cell stacked there alone      0.149, 0.148, 0.149
+=====================================================  ==========
+
+The estimate sums when the cells stand at one group alone. Commit 9119812
+measures each group with the cell there alone and takes it out again with
+the resizer's ``remove_buffers`` (``clkbuf_1`` then reads 0.138 to 0.381 ns
+over the clk_core groups against 0.046 to 0.331 ns, 18 minutes for the 130
+groups, and the database's arrivals are unchanged afterwards). It has not
+run in the flow. A second error remains: on the extracted wires the stacked
+``clkbuf_1`` took 0.23 to 0.32 ns each, against 0.15 to 0.16 ns on the
+estimate, so the cells' own delays are still short on the estimate.
 
 The same path shows where the insertion goes: the SRAM branch reaches its
 hub at 1.77 ns and its clock tree stage padding adds 3.0 ns (two
@@ -214,7 +226,8 @@ hub at 1.77 ns and its clock tree stage padding adds 3.0 ns (two
 gated groups, whose hub, clock gate and three leaf levels set the latest
 arrival. Shortening the gated groups' own depth lowers the whole tree.
 
-Still open for the next run: the balance's model of stacked cells; the
+Still open for the next run: the delay cells' estimate against their
+extracted delay; the
 ECO stage's reroute, which did not converge with 1,504 changed cells; the
 repeater nets to distant flops that carry the largest diode clusters and
 slew misses; and the depth of the tree, whose

@@ -37,9 +37,9 @@ stage balanced the clock groups on extracted wires for the first time; its
 repairs changed 1,504 cells, and the route of the 3,351 nets that they
 touched did not converge and was stopped, so the routed figures below are
 still those of `tpg_top-route-6`. A scratch run of the balance alone,
-routed and extracted again, overshot (groups at 5.907 to 6.999 ns): a
-stack of delay cells added up to twice the delay that the balance had
-measured for it, for a cause not yet found. That run also showed antenna diodes
+routed and extracted again, overshot (groups at 5.907 to 6.999 ns),
+because each cell's delay had been measured with cells at all groups at
+once; the step now measures each group alone. That run also showed antenna diodes
 gathering on the clock nets into the padded branch ends, which a receiver
 buffer now avoids (200 diodes on clock nets against 1,146 in a scratch
 global route), and a tree whose latest group arrives at 5.97 ns on
