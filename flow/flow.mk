@@ -124,7 +124,7 @@ build/flow/%/3_place.odb: build/flow/%/2_floorplan.odb build/flow/%/place.stamp
 cts_script = $(firstword $(wildcard flow/$(1)/cts.tcl) flow/common/cts.tcl)
 
 build/flow/%/cts.stamp: FORCE
-	$(input_hash) $(call cts_script,$*) $(wildcard flow/$*/clock_report.tcl flow/$*/clock_balance.tcl) flow/common/report.tcl \
+	$(input_hash) $(call cts_script,$*) $(wildcard flow/$*/clock_report.tcl flow/$*/clock_groups.tcl) flow/common/report.tcl \
 	  $(FLOW_COMMON) flow/$*/config.mk $(TIMING_INPUTS_$*)
 
 build/flow/%/4_cts.odb: build/flow/%/3_place.odb build/flow/%/cts.stamp

@@ -597,7 +597,7 @@ proc mean_arrival {pins} {
 set delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkbuf_1}
 set cell_delay  [dict create]
 
-source flow/tpg_top/clock_balance.tcl
+source flow/tpg_top/clock_groups.tcl
 
 proc add_delay {head cell name} {
   set end      [branch_end $head]
