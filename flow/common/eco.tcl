@@ -160,7 +160,7 @@ if {$step eq "repair"} {
   set clock_balance flow/$level/clock_balance.tcl
   if {[file exists $clock_balance]} {
     source $clock_balance
-    set clock_delays [clock_insertion_delays $named_odb]
+    set clock_base [placed_clock_arrivals $named_odb]
   }
   file delete $named_odb
   eco_summary 5_2_eco_before
@@ -185,7 +185,7 @@ if {$step eq "repair"} {
   global_route -start_incremental
 
   if {[file exists $clock_balance]} {
-    balance_clock_groups $clock_delays
+    balance_clock_groups $clock_base
   }
 
   # Removing a buffer merges two routed nets, and the global router then stops

@@ -10,10 +10,23 @@
 # within 0.12 ns, so the groups are balanced again here, on the extracted
 # wires of the detailed route. A group is the set of clock pins behind one
 # head pin, as the clock tree stage wrote them, and only delay can be added.
+#
+# Figures below that name the routed database of run tpg_top-route-8 come
+# from scratch sessions on that database; the balance itself first ran there
+# in the form described under balance_clock_groups.
 
 source flow/tpg_top/clock_groups.tcl
 
 set clock_delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkbuf_1}
+
+# Delay that each cell adds at a branch end at ss, for the first plan. Each
+# inserted alone and unplaced at every group of the routed database of run
+# tpg_top-route-8, they added 0.81 to 1.03, 0.34 to 0.56 and 0.12 to 0.38 ns.
+# The rounds below scale them for each group by what its cells added. With
+# clkbuf_4 as a fourth, finer cell taken at 0.12 ns, the first round left 52
+# of the clk_core groups 0.05 ns or more past the target, up to 0.38 ns
+# (scratch), so it is not used.
+set clock_nominal_delays {0.90 0.42 0.22}
 
 proc read_clock_groups {} {
   set file $::env(RESULTS_DIR)/4_cts_clock_groups.txt
@@ -35,10 +48,61 @@ proc read_clock_groups {} {
   return $groups
 }
 
+# The input of the last buffer of a branch, as the clock tree stage's
+# branch_end, but passing over antenna diodes, which the routed database has
+# and the clock tree stage's did not: on a net with diodes branch_end stops,
+# and the cells went in at the far end of a 780 um net, ahead of the clock
+# tree's own padding (u_part0/clk). Where the last buffer drives a single
+# standard cell, such as a clock gate copy, the cells go beside that cell:
+# ahead of the buffer they stood at a trunk hub in the north band, where
+# legalization moved clkbuf_1 cells 37 to 69 um apart, and a stack of them
+# there took 0.79 ns against 0.30 ns planned (clock_gate_copy28).
+proc single_load {iterm} {
+  set output ""
+  foreach candidate [[$iterm getInst] getITerms] {
+    if {[$candidate isOutputSignal]} {
+      set output $candidate
+    }
+  }
+  if {$output eq "" || [$output getNet] eq "NULL" || [llength [[$output getNet] getBTerms]] > 0} {
+    return ""
+  }
+  set loads {}
+  foreach load [[$output getNet] getITerms] {
+    if {![$load isInputSignal]} continue
+    if {[string match *__diode_* [[[$load getInst] getMaster] getName]]} continue
+    lappend loads $load
+  }
+  return [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
+}
+
+proc is_buffer {iterm} {
+  return [regexp {__(clkbuf|buf|clkdlybuf4s\d+)_\d+$} [[[$iterm getInst] getMaster] getName]]
+}
+
+proc balance_end {head} {
+  set iterm [sta::sta_to_db_pin [get_pins $head]]
+  while {[is_buffer $iterm]} {
+    set load [single_load $iterm]
+    if {$load eq ""} {
+      break
+    }
+    if {[is_buffer $load]} {
+      set iterm $load
+      continue
+    }
+    if {[[[$load getInst] getMaster] getType] eq "CORE"} {
+      return $load
+    }
+    break
+  }
+  return $iterm
+}
+
 # Delay cells ahead of a pin, which each new one drives
 proc add_clock_delay {head cell} {
   global block
-  set end  [branch_end $head]
+  set end  [balance_end $head]
   set head [[$end getInst] getName]/[[$end getMTerm] getName]
   lassign [$end getAvgXY] found x y
   set dbu [$block getDbUnitsPerMicron]
@@ -47,100 +111,123 @@ proc add_clock_delay {head cell} {
     -buffer_name clock_balance_delay -net_name clock_balance_delay_net]]
 }
 
-# Delay that each cell adds where it goes in, for each group, at ss. A
-# cell's delay there depends on the slew and load that it takes over, which
-# differ from one branch end to the next by up to 0.4 ns for a mix, so each
-# cell is measured at every group, in a session of its own for each cell on
-# the placement estimate of the routed database, which stays unchanged. At
-# one place a mix of these three cells adds up within 0.02 ns (with clkbuf_2
-# as a fourth it did not). A leg of a clock mux is measured at its output.
-proc clock_insertion_delays {odb} {
-  global clock_delay_cells
-  set sessions {}
-  foreach cell $clock_delay_cells {
-    set file $::env(RESULTS_DIR)/clock_delay_$cell.tcl
-    set channel [open $file w]
-    puts $channel "set ::clock_tree_built 1\nset stage_input $odb\nset scan_stitched 1"
-    puts $channel "source flow/common/open.tcl\nsource flow/tpg_top/clock_balance.tcl\nmeasure_insertion_delays $cell"
-    close $channel
-    lappend sessions $file [open "|openroad -no_init -no_splash -exit -threads 1 $file 2>@1" r]
-  }
-  set delays [dict create]
-  foreach {file session} $sessions {
-    foreach line [split [read $session] \n] {
-      if {[string match "insertion_delay *" $line]} {
-        lassign $line -> domain name cell delay
-        dict set delays $domain $name $cell $delay
-      }
-    }
-    close $session
-    file delete $file
-  }
-  set groups [read_clock_groups]
-  dict for {domain domain_groups} $groups {
-    foreach name [dict keys $domain_groups] {
-      foreach cell $clock_delay_cells {
-        if {![dict exists $delays $domain $name $cell]} {
-          error "clock balance: no delay of $cell at group $name of $domain from its session"
-        }
-      }
-    }
-  }
-  return $delays
-}
-
-# A cell that goes in at a group's branch end changes the load of every
-# buffer above it, and with a cell at every group at once each group's figure
-# carried the others' relief: at u_ram2/u_sram/clk1, 0.067 ns for clkbuf_1
-# against 0.15 ns with the cell there alone, and the balance of run
-# tpg_top-route-8, built on the first kind, overshot by up to twice its gaps.
-# Each group is therefore measured with the cell at that group alone, and the
-# cell is taken out again before the next group, by the resizer, which keeps
-# its estimate of the nets in step. On the routed database of that run this
-# gave clkbuf_1 0.138 to 0.381 ns across the clk_core groups against 0.046 to
-# 0.331 ns, in 18 minutes for the 130 groups, and left the database's
-# arrivals as they were. A stack of one to four clkbuf_1 at one group added
-# 0.160, 0.149, 0.148 and 0.149 ns there, so the estimate sums.
-proc remove_clock_delay {name} {
-  remove_buffers [get_cells $name]
-}
-
-proc measure_insertion_delays {cell} {
+# Arrival of each group on the placement estimate of this session's
+# database: clk_core, clk_ref and clk_sc with test_mode at 0, and the scan
+# legs of the ref and sc muxes at the mux outputs with test_mode at 1.
+proc estimated_arrivals {} {
   set groups [read_clock_groups]
   sta::set_cmd_scene [sta::find_scene slow]
   estimate_parasitics -placement
+  set arrivals [dict create]
   foreach domain {clk_core clk_ref clk_sc clk_scan} {
     set_case_analysis [expr {$domain eq "clk_scan" ? 1 : 0}] [get_ports test_mode]
     dict for {name group} [dict get $groups $domain] {
-      set head [lindex $group 0]
       if {$domain eq "clk_scan"} {
-        set pin [get_pins ${name}/u_mux/X]
-        set before [get_property $pin arrival_max_rise]
+        dict set arrivals $domain $name [get_property [get_pins ${name}/u_mux/X] arrival_max_rise]
       } else {
-        set before [group_arrival $group]
+        dict set arrivals $domain $name [group_arrival $group]
       }
-      set inst [add_clock_delay $head $cell]
-      estimate_parasitics -placement
-      if {$domain eq "clk_scan"} {
-        set after [get_property $pin arrival_max_rise]
-      } else {
-        set after [group_arrival $group]
-      }
-      puts [list insertion_delay $domain $name $cell [expr {$after - $before}]]
-      remove_clock_delay $inst
     }
     unset_case_analysis [get_ports test_mode]
   }
+  return $arrivals
 }
 
-# Arrivals are taken once, before any cell goes in, since a net that a new
-# cell splits loses its extracted parasitics. clk_core,
-# clk_ref and clk_sc are balanced with test_mode at 0, each to its latest
-# group. In the test modes clk_scan reaches every register through the three
-# clock muxes, and the scan legs of the ref and sc muxes are delayed to the
-# mean arrival at the clk_core registers, counting the delay added above.
-proc balance_clock_groups {delays} {
-  global clock_delay_cells
+proc report_estimated_arrivals {} {
+  dict for {domain values} [estimated_arrivals] {
+    dict for {name arrival} $values {
+      puts [list estimated_arrival $domain $name $arrival]
+    }
+  }
+}
+
+# The same for ODB, from a session of its own, so that this session keeps
+# its extracted parasitics
+proc placed_clock_arrivals {odb} {
+  set file $::env(RESULTS_DIR)/clock_arrivals.tcl
+  set channel [open $file w]
+  puts $channel "set ::clock_tree_built 1\nset stage_input $odb\nset scan_stitched 1"
+  puts $channel "source flow/common/open.tcl\nsource flow/tpg_top/clock_balance.tcl\nreport_estimated_arrivals"
+  close $channel
+  set output [exec openroad -no_init -no_splash -exit -threads 1 $file 2>@1]
+  file delete $file
+  set arrivals [dict create]
+  foreach line [split $output \n] {
+    if {[string match "estimated_arrival *" $line]} {
+      lassign $line -> domain name arrival
+      dict set arrivals $domain $name $arrival
+    }
+  }
+  dict for {domain domain_groups} [read_clock_groups] {
+    foreach name [dict keys $domain_groups] {
+      if {![dict exists $arrivals $domain $name]} {
+        error "clock balance: no estimated arrival at group $name of $domain on $odb"
+      }
+    }
+  }
+  return $arrivals
+}
+
+# The delay cells move to legal sites, with the placement's padding, while
+# every other cell stays where it is
+proc place_delay_cells {cells} {
+  global block
+  set padding $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  set free [dict create]
+  foreach name $cells {
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    dict set free [$inst getName] 1
+    dpl::set_padding_inst $inst $padding $padding
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $free [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# The arrivals of the routed database are extracted, and taken once before
+# any cell goes in, since a net that a new cell splits loses its extracted
+# parasitics. What the cells add is taken from the placement estimate, in a
+# session of its own on the database with the cells legalized, against the
+# same estimate before them: on the balance of run tpg_top-route-8, routed
+# and extracted again, each group's extracted change differed from its change
+# on the placement estimate by 0.027 ns on the mean (sd 0.056 ns).
+#
+# A plan from delays measured for each cell alone and unplaced did not hold:
+# with the cells placed together, what a plan added differed from the plan by
+# -0.23 to +0.50 ns across the clk_core groups (sd 0.15 ns). A group that is
+# late cannot be brought back: the global router stops on a net that a
+# removal merges, and making one cell a step faster (clkdlybuf4s50_1 to
+# clkdlybuf4s18_1 to clkbuf_1 to clkbuf_2 to clkbuf_4) in each of four rounds
+# left the latest group 0.24 ns past the target. The balance therefore comes
+# up from below in rounds. Each round gives every group that is still early
+# the mix of cells for its gap, from the nominal delays scaled by what that
+# group's cells added so far against their nominal delays (a group without
+# cells yet takes the domain's median scale): the largest mix within 85% of
+# the gap in the first two rounds, then the mix closest to the gap with
+# lateness counted twice. The cells are then legalized, and each group's
+# arrival is predicted as its extracted arrival plus its change on the
+# estimate. The target is the domain's latest group. On the routed database
+# of run tpg_top-route-8 this took the clk_core groups from 5.213 .. 5.972 ns
+# to 5.800 .. 6.051 ns predicted in three rounds and 240 cells, 9 groups
+# 0.05 ns or more past the target.
+#
+# clk_core, clk_ref and clk_sc are balanced with test_mode at 0. In the test
+# modes clk_scan reaches every register through the three clock muxes, and
+# the scan legs of the ref and sc muxes are then delayed to the mean arrival
+# at the clk_core registers, counting what the rounds added on each side,
+# with the nominal delays.
+set clock_balance_rounds 5
+
+proc balance_clock_groups {base} {
+  global clock_delay_cells clock_nominal_delays clock_balance_rounds
   set groups [read_clock_groups]
   sta::set_cmd_scene [sta::find_scene slow]
 
@@ -154,47 +241,93 @@ proc balance_clock_groups {delays} {
   set leg_arrivals  [dict map {name group} [dict get $groups clk_scan] {group_arrival $group}]
   unset_case_analysis [get_ports test_mode]
 
-  foreach cell $clock_delay_cells {
-    set values {}
-    dict for {domain domain_delays} $delays {
-      dict for {name cells} $domain_delays {
-        lappend values [dict get $cells $cell]
-      }
-    }
-    puts [format "clock balance: %s adds %.3f .. %.3f ns at ss" [string map {sky130_fd_sc_hd__ {}} $cell] \
+  set targets [dict create]
+  foreach domain {clk_core clk_ref clk_sc} {
+    set values [dict values [dict get $arrivals $domain]]
+    dict set targets $domain [tcl::mathfunc::max {*}$values]
+    puts [format "clock balance %s: groups at %.3f .. %.3f ns on extracted wires" $domain \
       [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    dict for {name arrival} [dict get $arrivals $domain] {
+      dict set realized $domain $name 0.0
+      dict set planned  $domain $name 0.0
+    }
   }
 
-  # Functional balance
-  # Each group gets the mix of cells whose delay comes closest to its gap.
-  # The target may rise above the latest group by up to 0.1 ns where that
-  # brings the worst group closer, since the cells come in coarse steps.
-  set added [dict create]
+  set odb $::env(RESULTS_DIR)/5_2_eco_balance.odb
+  set placed {}
+  for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
+    set added 0
+    foreach domain {clk_core clk_ref clk_sc} {
+      set target [dict get $targets $domain]
+      set scales [dict create]
+      dict for {name arrival} [dict get $arrivals $domain] {
+        if {[dict get $planned $domain $name] > 0.1 && [dict get $realized $domain $name] > 0.0} {
+          dict set scales $name [expr {[dict get $realized $domain $name] / [dict get $planned $domain $name]}]
+        }
+      }
+      set typical 1.0
+      if {[dict size $scales] > 0} {
+        set typical [lindex [lsort -real [dict values $scales]] [expr {[dict size $scales] / 2}]]
+      }
+      dict for {name arrival} [dict get $arrivals $domain] {
+        set gap [expr {$target - $arrival - [dict get $realized $domain $name]}]
+        set scale [expr {[dict exists $scales $name] ? [dict get $scales $name] : $typical}]
+        set mixes [delay_mixes [lmap delay $clock_nominal_delays {expr {$delay * $scale}}]]
+        if {$round <= 2} {
+          set mix [lindex $mixes 0]
+          foreach candidate $mixes {
+            if {[lindex $candidate 0] <= 0.85 * $gap} {
+              set mix $candidate
+            }
+          }
+        } else {
+          set mix [lindex $mixes 0]
+          foreach candidate $mixes {
+            if {[late_cost [lindex $candidate 0] $gap] < [late_cost [lindex $mix 0] $gap]} {
+              set mix $candidate
+            }
+          }
+        }
+        lassign $mix delay counts
+        if {$delay <= 0.0} continue
+        set new [pad_head [lindex [dict get $groups $domain $name] 0] $counts]
+        lappend placed {*}$new
+        incr added [llength $new]
+        dict set planned $domain $name [expr {[dict get $planned $domain $name] + $delay / $scale}]
+      }
+    }
+    if {$added == 0} {
+      puts "clock balance round $round: no group is early by more than its step"
+      break
+    }
+    place_delay_cells $placed
+    write_db $odb
+    set now [placed_clock_arrivals $odb]
+    foreach domain {clk_core clk_ref clk_sc} {
+      set target [dict get $targets $domain]
+      set predicted {}
+      dict for {name arrival} [dict get $arrivals $domain] {
+        set change [expr {[dict get $now $domain $name] - [dict get $base $domain $name]}]
+        dict set realized $domain $name $change
+        lappend predicted [list $name [expr {$arrival + $change}]]
+      }
+      set predicted [lsort -real -index 1 $predicted]
+      set values [lmap entry $predicted {lindex $entry 1}]
+      set late [llength [lmap value $values {if {$value > $target + 0.05} {set value} else continue}]]
+      puts [format "clock balance round %d %s: %d cells so far, groups predicted at %.3f .. %.3f ns, target %.3f ns, %d groups over it by 0.05 ns or more" \
+        $round $domain [llength $placed] [lindex $values 0] [lindex $values end] $target $late]
+    }
+  }
+  file delete -force $odb
   foreach domain {clk_core clk_ref clk_sc} {
-    set domain_arrivals [dict get $arrivals $domain]
-    set mixes [dict map {name arrival} $domain_arrivals {delay_mixes [dict get $delays $domain $name]}]
-    set latest [tcl::mathfunc::max {*}[dict values $domain_arrivals]]
-    set best ""
-    for {set step 0} {$step <= 20} {incr step} {
-      set target [expr {$latest + 0.005 * $step}]
-      set worst 0.0
-      dict for {name arrival} $domain_arrivals {
-        set gap [expr {$target - $arrival}]
-        set worst [expr {max($worst, abs($gap - [lindex [closest_mix [dict get $mixes $name] $gap] 0]))}]
-      }
-      if {$best eq "" || $worst < $best - 1e-6} {
-        set best $worst
-        set best_target $target
-      }
+    set predicted {}
+    dict for {name arrival} [dict get $arrivals $domain] {
+      lappend predicted [list $name [expr {$arrival + [dict get $realized $domain $name]}]]
     }
-    set cells 0
-    dict for {name arrival} $domain_arrivals {
-      lassign [closest_mix [dict get $mixes $name] [expr {$best_target - $arrival}]] delay counts
-      incr cells [pad_head [lindex [dict get $groups $domain $name] 0] $counts]
-      dict set added $domain $name $delay
+    set predicted [lsort -real -index 1 $predicted]
+    foreach entry [concat [lrange $predicted 0 2] [lrange $predicted end-2 end]] {
+      puts [format "clock balance %s predicted: %s %.3f ns" $domain {*}$entry]
     }
-    puts [format "clock balance %s: groups at %.3f .. %.3f ns on extracted wires, target %.3f ns, worst %.3f ns off, %d delay cells" \
-      $domain [tcl::mathfunc::min {*}[dict values $domain_arrivals]] $latest $best_target $best $cells]
   }
 
   # Test-mode balance
@@ -202,25 +335,34 @@ proc balance_clock_groups {delays} {
   set count 0
   dict for {name group} [dict get $groups clk_core] {
     set pins [llength [lindex $group 1]]
-    set total [expr {$total + $pins * ([dict get $test_arrivals $name] + [dict get $added clk_core $name])}]
+    set total [expr {$total + $pins * ([dict get $test_arrivals $name] + [dict get $realized clk_core $name])}]
     incr count $pins
   }
   set target [expr {$total / $count}]
+  set legs {}
   foreach {mux domain} {u_ref_clock_mux clk_ref u_sc_clock_mux clk_sc} {
     set total 0.0
     set count 0
     dict for {name group} [dict get $groups $domain] {
       set pins [llength [lindex $group 1]]
-      set total [expr {$total + $pins * [dict get $added $domain $name]}]
+      set total [expr {$total + $pins * [dict get $realized $domain $name]}]
       incr count $pins
     }
     set arrival [expr {[dict get $leg_arrivals $mux] + $total / $count}]
-    set mixes [delay_mixes [dict get $delays clk_scan $mux]]
-    lassign [closest_mix $mixes [expr {$target - $arrival}]] delay counts
-    set cells [pad_head [lindex [dict get $groups clk_scan $mux] 0] $counts]
+    lassign [closest_mix [delay_mixes $clock_nominal_delays] [expr {$target - $arrival}]] delay counts
+    set new [pad_head [lindex [dict get $groups clk_scan $mux] 0] $counts]
+    lappend legs {*}$new
     puts [format "clock balance clk_scan: %s leg at %.3f ns against the clk_core mean of %.3f ns, %d delay cells" \
-      $mux $arrival $target $cells]
+      $mux $arrival $target [llength $new]]
   }
+  place_delay_cells [concat $placed $legs]
+  puts "clock balance: [llength $placed] delay cells in the domains, [llength $legs] on the scan legs"
+}
+
+# How far a mix of DELAY leaves a group from its GAP, with a group made late
+# counting twice, since lateness cannot be taken back
+proc late_cost {delay gap} {
+  return [expr {$delay > $gap ? 2.0 * ($delay - $gap) : $gap - $delay}]
 }
 
 # Every mix of up to 3 coarse cells and 4 of each other kind, as its delay
@@ -228,7 +370,7 @@ proc balance_clock_groups {delays} {
 proc delay_mixes {delays} {
   set mixes {{0.0 {}}}
   set limit 3
-  foreach delay [dict values $delays] {
+  foreach delay $delays {
     set longer {}
     foreach mix $mixes {
       lassign $mix total counts
@@ -254,11 +396,10 @@ proc closest_mix {mixes gap} {
 
 proc pad_head {head counts} {
   global clock_delay_cells
-  set cells 0
+  set cells {}
   foreach cell $clock_delay_cells count $counts {
     for {set index 0} {$index < $count} {incr index} {
-      add_clock_delay $head $cell
-      incr cells
+      lappend cells [add_clock_delay $head $cell]
     }
   }
   return $cells
