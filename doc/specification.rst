@@ -739,42 +739,51 @@ tracked that shift: measured on the same tree against its extracted
 arrivals, both left a spread of 0.12 ns and a shift that grows eastwards.
 The ECO stage therefore balances the groups again on the extracted wires of
 the detailed route, before its timing repair. Each group that arrives early
-gets delay cells ahead of the last buffer of its branch, and the target may
-rise up to 0.1 ns above the latest group where that brings the worst group
-closer. The delay that each of the three cells (``clkdlybuf4s50_1``,
-``clkdlybuf4s18_1`` and ``clkbuf_1``) adds is measured at every group, with
-the cell at that group alone, on the placement estimate, in a session of
-its own for each cell on the same database, because at the branch ends it varies from group to group (0.14 to
-0.38 ns for ``clkbuf_1`` at ss). At one place mixes of the three add up
-within 0.02 ns, while a fourth cell (``clkbuf_2``) broke that sum. The
-test-mode legs of the ref and sc muxes are brought to the mean clk_core
-arrival in the same step.
+gets delay cells (``clkdlybuf4s50_1``, ``clkdlybuf4s18_1`` and
+``clkbuf_1``) ahead of the last buffer of its branch, passing over antenna
+diodes, or beside the clock gate copy or other single standard cell that
+the last buffer drives. Only delay can be added, and a late group cannot be
+brought back, so the target is each domain's latest group and the step
+comes up to it from below. The test-mode legs of the ref and sc muxes are
+brought to the mean clk_core arrival in the same step.
 
-On the clock tree of run ``tpg_top-route-7``, with the placement estimate
-standing in for the extracted wires, scratch sessions of the step took the
-clk_core groups from 0.332 ns apart to 0.268 ns with the cells at the
-branch ends, and to 0.164 ns with the cells at the first buffers, where the
-added delay is more uniform. The two legs came within 0.015 ns of the
-clk_core mean either way. The branch ends are used, because the detailed
-route of that run gathered its violations around the trunk hub where the
-padding cells stood (run ``tpg_top-route-7``).
+What the cells add could not be planned from single-cell figures. On the
+routed database of run ``tpg_top-route-8`` the clk_core groups lay at 5.213
+to 5.972 ns at ss, against 5.47 to 5.72 ns on the clock tree stage's
+estimate, the middle trunk hub latest and the east end earliest. The first
+form of the step measured each cell with a cell at every group at once, so
+each figure carried the other cells' effect on the buffers above it; that
+balance, routed and extracted again, put the groups at 5.907 to 6.999 ns
+(at ``u_ram2/u_sram/clk1`` four cells chosen for a gap of 0.48 ns added
+1.20 ns). Measured with the cell at each group alone and unplaced, a plan
+still differed by -0.23 to +0.50 ns (sd 0.15 ns) from what its cells added
+once legalized together: a stack at the trunk hub spread 37 to 69 um apart
+and took 0.79 ns against 0.30 ns planned. The placement estimate of the
+legalized cells did track the routed result: each group's extracted change
+differed from its change on the estimate by 0.027 ns on the mean (sd 0.056
+ns).
 
-The first run of the step on extracted wires (run ``tpg_top-route-8``)
-found the clk_core groups at 5.213 to 5.972 ns at ss, against 5.47 to 5.72
-ns on the clock tree stage's estimate. The groups at the middle trunk hub
-arrived latest and those at the east end earliest, so 276 delay cells were
-needed to bring the groups to a target of 5.977 ns, which leaves 0.023 ns
-of the 6.0 ns insertion limit for the spread within a group. That run's
-ECO route did not converge. A scratch run of the balance alone on the same
-database, routed and extracted again, put the groups at 5.907 to 6.999 ns:
-at ``u_ram2/u_sram/clk1`` four cells chosen for a gap of 0.48 ns added 1.20
-ns. The single-cell figures were short: they were measured with a cell at
-every group at once, so each carried the other cells' effect on the buffers
-above it (0.067 ns for ``clkbuf_1`` there, against 0.160 ns with the cell
-there alone). Each group is now measured with the cell there alone, which
-is then taken out again. On extracted wires the stacked cells still took
-0.23 to 0.32 ns each against 0.15 to 0.16 ns on the estimate, which the
-step does not yet cover.
+The step therefore works in rounds. Each round gives every early group a
+mix of cells from nominal delays (0.90, 0.42 and 0.22 ns), scaled by what
+that group's cells have added so far: the largest mix within 85% of the gap
+in the first two rounds, then the mix closest to the gap with lateness
+counted twice. The cells are legalized, and a session of its own estimates
+the groups on that placement; each group's arrival is predicted as its
+extracted arrival plus its change on the estimate. A round takes about a
+minute. On the routed database of run ``tpg_top-route-8`` (scratch
+sessions), three rounds and 240 cells took the clk_core groups to 5.800 to
+6.044 ns predicted; routed and extracted again they lay at 5.819 to 6.123
+ns, each within -0.042 to +0.103 ns of its prediction (mean +0.011 ns, sd
+0.026 ns). Neither the spread of 0.30 ns nor the latest groups above the
+6.0 ns insertion limit can be taken further by the step: the groups at the
+middle hub arrive at 5.97 ns unpadded, and a shallower tree is what would
+give the margin. The same database, balanced and extracted, still misses
+setup by 0.877 ns at ss before any timing repair: the worst path
+(``u_ring/base_tag[0]`` to ``u_ring/lost_event``) runs 12.96 ns through 33
+stages, most of them repeaters, and its clock launches at 6.02 ns and
+captures at 5.31 ns. Of those 0.71 ns, 0.14 ns is the two groups' own
+difference and the rest the 5% late and early derates on a tree of about
+5.7 ns, of which the shared part of the two clock paths gives back 0.12 ns.
 
 9. Verification
 ===============

@@ -217,7 +217,9 @@ proc place_delay_cells {cells} {
 # estimate. The target is the domain's latest group. On the routed database
 # of run tpg_top-route-8 this took the clk_core groups from 5.213 .. 5.972 ns
 # to 5.800 .. 6.051 ns predicted in three rounds and 240 cells, 9 groups
-# 0.05 ns or more past the target.
+# 0.05 ns or more past the target. Routed and extracted again, the groups lay
+# at 5.819 .. 6.123 ns, each within -0.042 .. +0.103 ns of its prediction
+# (sd 0.026 ns).
 #
 # clk_core, clk_ref and clk_sc are balanced with test_mode at 0. In the test
 # modes clk_scan reaches every register through the three clock muxes, and
