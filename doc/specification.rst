@@ -756,7 +756,7 @@ each figure carried the other cells' effect on the buffers above it; that
 balance, routed and extracted again, put the groups at 5.907 to 6.999 ns
 (at ``u_ram2/u_sram/clk1`` four cells chosen for a gap of 0.48 ns added
 1.20 ns). Measured with the cell at each group alone and unplaced, a plan
-still differed by -0.23 to +0.50 ns (sd 0.15 ns) from what its cells added
+still differed by -0.23 to +0.50 ns (sd 0.14 ns) from what its cells added
 once legalized together: a stack at the trunk hub spread 37 to 69 um apart
 and took 0.79 ns against 0.30 ns planned. The placement estimate of the
 legalized cells did track the routed result: each group's extracted change

@@ -99,6 +99,9 @@ The runs are listed in the following table.
    tpg_top-route-8, top, global rt., -0.073, -0.251, -0.031, 0, "2,796,092, 57%", "3,696 diodes, 1,146 of them on 57 clock nets"
    tpg_top-route-8, top, det. route, -1.065, -45.877, -0.007, , "2,796,993, 57%", "0 router violations after 18 iterations and two antenna rounds, no net over the antenna ratio"
    tpg_top-route-8, top, ECO, , , , , , "balance on extracted wires, 281 delay cells; estimate after repair -0.215 ns; route of 3,351 nets stopped at 1,582 violations after 9 iterations"
+   tpg_top-route-9, top, clock tree, +0.014, 0.000, +0.034, n/a, "2,771,186, 56%", "receivers at 53 padded branch ends; insertion 5.711 ns, skew 0.308 ns, 0 clock pins over 150 ps at tt"
+   tpg_top-route-9, top, global rt., -0.061, -0.983, +0.041, 0, "2,818,357, 57%", "nets over 400 um split in the first electrical repair; 1,714 diodes"
+   tpg_top-route-9, top, det. route, , , , , , "stopped unconverged: 3 router violations after 52 iterations, iterations of 20 to 30 minutes in the tail"
 
 The partition's detailed routes end with 0 router violations, and its
 sign-off DRC found 0 markers (``tpg_part-signoff-3``). The overflow of
@@ -115,6 +118,8 @@ top, whose sign-off is ``tpg_top-signoff-2``. ``tpg_top-route-6`` is the
 first route of the 3,880 um outline, and ``tpg_top-signoff-3`` its
 sign-off. ``tpg_top-route-7`` rebuilds the top from its clock tree with
 gate copies and the ECO stage's balance on extracted wires, and
-``tpg_top-route-8`` with the padding at the branch ends. ``signoff.csv`` is written by the sign-off
+``tpg_top-route-8`` with the padding at the branch ends, and
+``tpg_top-route-9`` with receivers at the padded branch ends and the long
+nets split at global route. ``signoff.csv`` is written by the sign-off
 command's ``--record`` option and holds the figures that later runs are
 compared with.

@@ -202,7 +202,7 @@ proc place_delay_cells {cells} {
 #
 # A plan from delays measured for each cell alone and unplaced did not hold:
 # with the cells placed together, what a plan added differed from the plan by
-# -0.23 to +0.50 ns across the clk_core groups (sd 0.15 ns). A group that is
+# -0.23 to +0.50 ns across the clk_core groups (sd 0.14 ns). A group that is
 # late cannot be brought back: the global router stops on a net that a
 # removal merges, and making one cell a step faster (clkdlybuf4s50_1 to
 # clkdlybuf4s18_1 to clkbuf_1 to clkbuf_2 to clkbuf_4) in each of four rounds

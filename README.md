@@ -22,29 +22,24 @@ limits: setup -1.038 ns at ss, removal and hold in the test modes down to
 -1.062 ns, 72 slew and 3 capacitance misses at ss, and clock pins up to 273
 ps against 150 ps at tt. The setup miss and the boundary skew of up to
 0.818 ns come from a clock tree balanced on placement estimates, whose long
-branches came out faster once routed. The clock tree stage has since been
-rebuilt with a copy of each clock gate for every further group of its
-registers and a buffer beside the PLL's REF pin, and the ECO stage now
-balances the clock groups again on the extracted wires of the detailed
-route. The top rebuilt with both (run `tpg_top-route-7`) reached global
-route with no overflow and setup -0.224 ns, and its detailed route was
-stopped unconverged (20 violations after 43 iterations). Its violations
-gathered beside a trunk hub in the north band, where the padding cells
-stood, so both stages now put their delay cells at the ends of the
-branches. With that, the next rebuild (run `tpg_top-route-8`) routed with
-no violation and no net over the antenna ratio in 1 h 59 min, and the ECO
-stage balanced the clock groups on extracted wires for the first time; its
-repairs changed 1,504 cells, and the route of the 3,351 nets that they
-touched did not converge and was stopped, so the routed figures below are
-still those of `tpg_top-route-6`. A scratch run of the balance alone,
-routed and extracted again, overshot (groups at 5.907 to 6.999 ns),
-because each cell's delay had been measured with cells at all groups at
-once; the step now measures each group alone. That run also showed antenna diodes
-gathering on the clock nets into the padded branch ends, which a receiver
-buffer now avoids (200 diodes on clock nets against 1,146 in a scratch
-global route), and a tree whose latest group arrives at 5.97 ns on
-extracted wires, within 0.03 ns of the 6.0 ns insertion limit. The RTL is frozen (section "RTL
-freeze"). Every known miss stands in `signoff/pending` with its figure, and
+branches came out faster once routed, so the ECO stage balances the clock
+groups again on the extracted wires of the detailed route. Three rebuilds
+since (runs `tpg_top-route-7` to `-9`) have not yet given a routed top
+through that stage; the routed figures below are still those of
+`tpg_top-route-6`. The latest (`tpg_top-route-9`) adds receiver buffers at
+padded branch ends and splits nets over 400 um at global route: 1,714
+antenna diodes against 3,696, no overflow and setup -0.061 ns there, but
+its detailed route was stopped unconverged, at 3 violations after 52
+iterations whose tail took 20 to 30 minutes each. The balance itself was rebuilt on the routed database
+of `tpg_top-route-8` (scratch sessions): measured cell delays did not hold
+once the cells were legalized, so it now adds cells in rounds from below
+and predicts each group from the placement estimate; routed and extracted
+again, the clk_core groups lay at 5.819 to 6.123 ns (5.213 to 5.972 ns
+before), each within 0.103 ns of its prediction. Setup there still misses
+by 0.877 ns before repair: long repeater paths, and the 5% derates on a
+clock tree of about 5.7 ns, deeper than the 5.0 ns planned, whose latest
+groups arrive within 0.03 ns of the 6.0 ns insertion limit unpadded. The
+RTL is frozen (section "RTL freeze"). Every known miss stands in `signoff/pending` with its figure, and
 release 1.0 has not been made.
 
 ## Targets and results
@@ -73,7 +68,7 @@ estimates.
 | partition die area | 202,000 to 220,000 um2 | 210,718 um2 | tpg_part-signoff-7 |
 | top die area, aspect ratio | 5.0 mm2, 2.7 to 3.3 | 4.947 mm2, 3.04 (3,880 x 1,275 um); 2,789,035 um2 of cells and macros, 57% | tpg_top-route-6 |
 | channels between partitions | 20 um | 20 um | tpg_top-grt-6, check-floorplan |
-| clock insertion | 6.0 ns (5.0 planned) | 5.079 to 5.983 ns at ss routed (flat); 5.557 ns at most after the clock tree; clk_core group means 5.213 to 5.972 ns at ss on the routed wires of a later tree, before its ECO stage | tpg_top-route-6, tpg_top-grt-6, tpg_top-route-8 |
+| clock insertion | 6.0 ns (5.0 planned) | 5.079 to 5.983 ns at ss routed (flat); 5.557 ns at most after the clock tree; clk_core group means 5.213 to 5.972 ns at ss on the routed wires of a later tree, before its ECO stage, and 5.819 to 6.123 ns after the ECO balance, routed and extracted again (scratch sessions recorded with the next run) | tpg_top-route-6, tpg_top-grt-6, tpg_top-route-8, tpg_top-route-9 |
 | boundary skew | 0.25 ns | up to 0.818 ns at ss routed (u_part2; flat), 0.209 ns after the clock tree | tpg_top-route-6, tpg_top-grt-6 |
 | test-clock port skew | 1.2 ns | within the sign-off's port-register rule in every mode and corner, routed | tpg_top-signoff-3 |
 | clock pin slew at tt | 150 ps | 65 of 3,110 pins over, worst 273 ps, routed; 0 of 3,237 over after the rebuilt clock tree stage (placement estimate) | tpg_top-signoff-3, tpg_top-route-7 (b493b76) |
