@@ -140,7 +140,7 @@ grt_script = $(firstword $(wildcard flow/$(1)/grt.tcl) flow/common/grt.tcl)
 
 build/flow/%/grt.stamp: FORCE
 	$(input_hash) flow/common/grt.tcl flow/common/report.tcl $(FLOW_COMMON) flow/$*/config.mk \
-	  $(wildcard flow/$*/pre_grt.tcl) $(TIMING_INPUTS_$*) $(wildcard flow/$*/grt.tcl)
+	  $(wildcard flow/$*/pre_grt.tcl flow/$*/wire_rc.tcl) $(TIMING_INPUTS_$*) $(wildcard flow/$*/grt.tcl)
 
 build/flow/%/5_1_grt.odb: build/flow/%/4_cts.odb build/flow/%/grt.stamp
 	$(call flow_orfs,$*) run RUN_SCRIPT=$(call grt_script,$*) RUN_LOG_NAME_STEM=5_1_grt
@@ -158,7 +158,7 @@ include $(wildcard flow/*/route.mk flow/*/fill.mk)
 
 build/flow/%/route.stamp: FORCE
 	$(input_hash) flow/common/route.tcl flow/common/routed_repair.tcl $(FLOW_COMMON) flow/$*/config.mk \
-	  $(wildcard flow/$*/pre_grt.tcl) $(wildcard flow/$*/route.mk)
+	  $(wildcard flow/$*/pre_grt.tcl flow/$*/wire_rc.tcl) $(wildcard flow/$*/route.mk)
 
 build/flow/%/5_2_route.odb: build/flow/%/5_1_grt.odb build/flow/%/route.stamp
 	$(call flow_stage,$*,route,5_2_route) $(ROUTE_LIMITS_$*)
@@ -190,7 +190,7 @@ fill_script = $(firstword $(wildcard flow/$(1)/fill.tcl) flow/common/fill.tcl)
 
 build/flow/%/fill.stamp: FORCE
 	$(input_hash) flow/common/fill.tcl flow/common/routed_repair.tcl $(wildcard flow/$*/fill.tcl) \
-	  $(FLOW_COMMON) flow/$*/config.mk $(wildcard flow/$*/pre_grt.tcl) $(wildcard flow/$*/route.mk flow/$*/fill.mk)
+	  $(FLOW_COMMON) flow/$*/config.mk $(wildcard flow/$*/pre_grt.tcl flow/$*/wire_rc.tcl) $(wildcard flow/$*/route.mk flow/$*/fill.mk)
 
 build/flow/%/5_3_fill.odb: build/flow/%/5_2_route.odb build/flow/%/fill.stamp
 	$(call flow_orfs,$*) run RUN_SCRIPT=$(call fill_script,$*) RUN_LOG_NAME_STEM=5_3_fill \
@@ -296,3 +296,22 @@ check-floorplan-bad: $(PART_PLACED_ODB)
 check-flow-bad: $(PART_PLACED_ODB)
 	! $(call flow_stage,tpg_part,check_stage,check_flow_bad) \
 	  CHECK_STAGE=3_place CHECK_EXTRA_SDC=tests/cases/flow_checks_bad.sdc
+
+# -----------------------------------------------------------------------------
+# Wire parasitics fitted to extraction
+# -----------------------------------------------------------------------------
+
+# Rewrites flow/tpg_top/wire_rc.tcl from a routed database of the top and its
+# slow extraction, which rebuilds the top from global route. WIRE_RC_SOURCE
+# names the run that made them, for the file's header.
+WIRE_RC_ODB    ?= build/flow/tpg_top/6_final.odb
+WIRE_RC_SPEF   ?= build/flow/tpg_top/6_final_slow.spef
+WIRE_RC_SOURCE ?= the final database of the build folder
+.PHONY: wire-rc
+wire-rc:
+	mkdir -p build/wire_rc
+	WIRE_RC_ODB=$(abspath $(WIRE_RC_ODB)) WIRE_RC_SPEF=$(abspath $(WIRE_RC_SPEF)) \
+	  WIRE_RC_CSV=$(abspath build/wire_rc/nets.csv) \
+	  $(call flow_orfs,tpg_top) run RUN_SCRIPT=scripts/wire_rc_nets.tcl RUN_LOG_NAME_STEM=wire_rc
+	python3 scripts/fit_wire_rc.py build/wire_rc/nets.csv --corner slow \
+	  --source "$(WIRE_RC_SOURCE)" --output flow/tpg_top/wire_rc.tcl
