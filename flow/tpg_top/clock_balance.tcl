@@ -48,61 +48,10 @@ proc read_clock_groups {} {
   return $groups
 }
 
-# The input of the last buffer of a branch, as the clock tree stage's
-# branch_end, but passing over antenna diodes, which the routed database has
-# and the clock tree stage's did not: on a net with diodes branch_end stops,
-# and the cells went in at the far end of a 780 um net, ahead of the clock
-# tree's own padding (u_part0/clk). Where the last buffer drives a single
-# standard cell, such as a clock gate copy, the cells go beside that cell:
-# ahead of the buffer they stood at a trunk hub in the north band, where
-# legalization moved clkbuf_1 cells 37 to 69 um apart, and a stack of them
-# there took 0.79 ns against 0.30 ns planned (clock_gate_copy28).
-proc single_load {iterm} {
-  set output ""
-  foreach candidate [[$iterm getInst] getITerms] {
-    if {[$candidate isOutputSignal]} {
-      set output $candidate
-    }
-  }
-  if {$output eq "" || [$output getNet] eq "NULL" || [llength [[$output getNet] getBTerms]] > 0} {
-    return ""
-  }
-  set loads {}
-  foreach load [[$output getNet] getITerms] {
-    if {![$load isInputSignal]} continue
-    if {[string match *__diode_* [[[$load getInst] getMaster] getName]]} continue
-    lappend loads $load
-  }
-  return [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
-}
-
-proc is_buffer {iterm} {
-  return [regexp {__(clkbuf|buf|clkdlybuf4s\d+)_\d+$} [[[$iterm getInst] getMaster] getName]]
-}
-
-proc balance_end {head} {
-  set iterm [sta::sta_to_db_pin [get_pins $head]]
-  while {[is_buffer $iterm]} {
-    set load [single_load $iterm]
-    if {$load eq ""} {
-      break
-    }
-    if {[is_buffer $load]} {
-      set iterm $load
-      continue
-    }
-    if {[[[$load getInst] getMaster] getType] eq "CORE"} {
-      return $load
-    }
-    break
-  }
-  return $iterm
-}
-
 # Delay cells ahead of a pin, which each new one drives
 proc add_clock_delay {head cell} {
   global block
-  set end  [balance_end $head]
+  set end  [branch_end $head]
   set head [[$end getInst] getName]/[[$end getMTerm] getName]
   lassign [$end getAvgXY] found x y
   set dbu [$block getDbUnitsPerMicron]

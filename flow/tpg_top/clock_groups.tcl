@@ -27,35 +27,60 @@ proc group_spread {groups} {
   return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
-# The input of the last buffer of a branch, which alone drives the group.
-# Delay cells go in there rather than at the head pin, since the heads of
-# most groups stand beside a trunk hub in the north band, where 69 delay
-# cells in one 60 x 80 um spot beside the tracker left the router's
-# violations gathered (run tpg_top-route-7). Where the branch's long net
-# ends there, the clock tree stage has put a receiver buffer ahead of that
-# last buffer, so the walk passes it and the delay cells sit between the two
-# on short nets rather than at the end of the long net.
+# Where delay cells go for a group: the input of the last buffer of its
+# branch, which alone drives the group, or, where that buffer drives a single
+# standard cell such as a clock gate copy, that cell's clock pin. Delay cells
+# go there rather than at the head pin, since the heads of most groups stand
+# beside a trunk hub in the north band, where 69 delay cells in one 60 x 80
+# um spot beside the tracker left the router's violations gathered (run
+# tpg_top-route-7). Ahead of a last buffer that drives a gate copy they stood
+# at the middle hub too: 40 delay cells and 15 clkbuf_16 branch buffers in a
+# 35 x 40 um spot of the tracker's logic, where every violation of the
+# detailed route of tpg_top-route-9 from iteration 18 on lay (34 at
+# iteration 18, in a 10 x 17 um window; scratch route with a report each
+# iteration). Beside the gate copy they sit at the far end of the branch's
+# long net, behind the receiver buffer that the clock tree stage puts there.
+# The walk passes over antenna diodes, which a routed database has: stopped
+# there, the ECO stage's cells went in at the far end of a 780 um net, ahead
+# of the clock tree's own padding (u_part0/clk).
+proc single_load {iterm} {
+  set output ""
+  foreach candidate [[$iterm getInst] getITerms] {
+    if {[$candidate isOutputSignal]} {
+      set output $candidate
+    }
+  }
+  if {$output eq "" || [$output getNet] eq "NULL" || [llength [[$output getNet] getBTerms]] > 0} {
+    return ""
+  }
+  set loads {}
+  foreach load [[$output getNet] getITerms] {
+    if {![$load isInputSignal]} continue
+    if {[string match *__diode_* [[[$load getInst] getMaster] getName]]} continue
+    lappend loads $load
+  }
+  return [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
+}
+
+proc is_buffer {iterm} {
+  return [regexp {__(clkbuf|buf|clkdlybuf4s\d+)_\d+$} [[[$iterm getInst] getMaster] getName]]
+}
+
 proc branch_end {head} {
   set iterm [sta::sta_to_db_pin [get_pins $head]]
-  while {1} {
-    set master [[$iterm getInst] getMaster]
-    if {![regexp {__(clkbuf|buf|clkdlybuf4s\d+)_\d+$} [$master getName]]} {
-      return $iterm
+  while {[is_buffer $iterm]} {
+    set load [single_load $iterm]
+    if {$load eq ""} {
+      break
     }
-    set output ""
-    foreach candidate [[$iterm getInst] getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set output $candidate
-      }
+    if {[is_buffer $load]} {
+      set iterm $load
+      continue
     }
-    set loads [lmap load [[$output getNet] getITerms] {if {![$load isInputSignal]} continue; set load}]
-    if {[llength $loads] != 1 || [llength [[$output getNet] getBTerms]] > 0} {
-      return $iterm
+    if {[[[$load getInst] getMaster] getType] eq "CORE"} {
+      return $load
     }
-    set next [lindex $loads 0]
-    if {![regexp {__(clkbuf|buf|clkdlybuf4s\d+)_\d+$} [[[$next getInst] getMaster] getName]]} {
-      return $iterm
-    }
-    set iterm $next
+    break
   }
+  return $iterm
 }
