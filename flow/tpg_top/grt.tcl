@@ -1,7 +1,6 @@
 # -----------------------------------------------------------------------------
 # grt.tcl
-# Top global route: the common stage without its last electrical repair, and
-# with a wire length limit in its first
+# Top global route: the common stage without its last electrical repair
 # -----------------------------------------------------------------------------
 
 # The common stage ends with a second electrical repair and an incremental
@@ -33,22 +32,12 @@ if {$after < $first} {
 puts "grt: common stage without lines [expr {[regexp -all \n [string range $common 0 $first]] + 1}]-[regexp -all \n [string range $common 0 [expr {$after - 1}]]] (final electrical repair)"
 set stage [string replace $common $first [expr {$after - 1}]]
 
-# Antenna diodes on long nets
-# Global route put 3,696 antenna diodes at the top, up to 55 on one net; the
-# nets with the most are two-pin nets from a repeater to a single flop 420 to
-# 530 um away, and 603 of the 677 pins over the slew limit on the extracted wires lay on
-# nets that carry diodes (run tpg_top-route-8). The electrical repair before
-# global route therefore also splits every net longer than max_wire_length.
-# On the same clock tree, a scratch global route with 400 um put in 2,513
-# buffers in place of 670 and 1,714 diodes in place of 2,817, with no
-# overflow, 0.8% more cell area and setup -0.061 ns at ss against -0.151 ns.
-set max_wire_length 400
-set repair_line "repair_design -slew_margin 20 -cap_margin 20 -verbose\n"
-set at [string first $repair_line $stage]
-if {$at < 0 || $at != [string last $repair_line $stage]} {
-  error "grt: '[string trim $repair_line]' does not appear exactly once in the stage"
-}
-set stage [string replace $stage $at [expr {$at + [string length $repair_line] - 1}] \
-  "repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_length -verbose\n"]
-puts "grt: electrical repair before global route splits nets over $max_wire_length um"
+# The first electrical repair once also split every net longer than 400 um
+# (-max_wire_length), which cut the antenna diodes of tpg_top-route-9 to
+# 1,714 from 2,817 with the platform's wire values. With the wire values
+# fitted to extraction it cost the critical paths: after that repair this
+# stage on the clock tree of tpg_top-route-9 gave -5.483 ns setup at ss, a
+# scratch run without the limit -2.573 ns, and the repair warned (RSZ-0065)
+# that a limit under 3,160 um adds wire delay. The fitted resistance makes
+# the slew repair buffer long nets on its own, so the limit is left out.
 eval $stage
