@@ -676,6 +676,26 @@ top grid's met5 straps, and its supply pins are at its south edge. Because
 met5 runs east to west, a signal pin on the south edge could only be reached
 through the halo on met4 (run ``tpg_top-grt-4``).
 
+7.6 Wire parasitics
+-------------------
+
+The repairs before the detailed route time the wires on estimates, and the
+sign-off times them on extraction. On the routed database of run
+``tpg_top-route-8`` the global route estimate with the platform's values
+per layer gave -0.099 ns of setup and 236 slew misses at ss, and the
+extraction at the slow corner -1.065 ns and 677. Fitted by least squares
+over 35,254 routed nets, the extraction's wire resistance is 1.87 times the
+platform's on met1 and met2 and 1.48 times on met3 and met4, and its
+capacitance 1.12 to 1.25 times on met1 to met4. From global route on, the
+top's slow corner uses the fitted values (``make wire-rc`` writes them from
+a routed database and its extraction); with them the same estimate gives
+-1.225 ns and 873 misses, a little pessimistic. The fast corner, and the
+placement and clock tree stages, keep the platform's values, which were
+not fitted. A 400 um limit on net length in the first electrical repair,
+which had cut the antenna diodes with the platform's values, cost 2.8 ns of
+setup with the fitted ones (scratch runs recorded with run
+``tpg_top-route-10``) and is not used.
+
 8. Clock tree
 =============
 
@@ -711,9 +731,14 @@ its own.
 
 Every branch is then padded with delay cells until the mean arrival at its
 registers matches the latest branch at the slow corner. The cells go in ahead
-of the last buffer of the branch, beside its registers or macro pin, rather
-than at the branch's first buffer beside its trunk hub, where they gathered
-in the densest logic of the north band. Where the net into that last buffer
+of the last buffer of the branch, beside its registers or macro pin, or,
+where that buffer drives a single standard cell such as a clock gate copy,
+beside that cell, rather than at the branch's first buffer beside its trunk
+hub, where they gathered in the densest logic of the north band. Ahead of
+the branch buffers at the middle hub, 61 delay cells and 38 branch buffers
+stood within 35 x 40 um of the tracker's logic, and every violation of the
+detailed route of run ``tpg_top-route-9`` from its 13th iteration on lay in
+one 12 x 18 um window there. Where the net into that last buffer
 runs more than 150 um and the group needs 0.35 ns or more of delay, a
 receiver buffer of the last buffer's size goes in first beside it, so that
 the long net still ends at a clock buffer's input gate. Ending it at the

@@ -102,6 +102,8 @@ The runs are listed in the following table.
    tpg_top-route-9, top, clock tree, +0.014, 0.000, +0.034, n/a, "2,771,186, 56%", "receivers at 53 padded branch ends; insertion 5.711 ns, skew 0.308 ns, 0 clock pins over 150 ps at tt"
    tpg_top-route-9, top, global rt., -0.061, -0.983, +0.041, 0, "2,818,357, 57%", "nets over 400 um split in the first electrical repair; 1,714 diodes"
    tpg_top-route-9, top, det. route, , , , , , "stopped unconverged: 3 router violations after 52 iterations, iterations of 20 to 30 minutes in the tail"
+   tpg_top-route-10, top, clock tree, +0.015, 0.000, +0.023, n/a, "2,771,324, 56%", "delay cells beside the gate copies, none left at the middle hub; insertion 5.752 ns, skew 0.335 ns, 0 clock pins over 150 ps at tt"
+   tpg_top-route-10, top, global rt., -1.101, -46.382, +0.019, 0, "2,806,491, 57%", "slow wire values fitted to extraction, no 400 um limit; 2,043 diodes"
 
 The partition's detailed routes end with 0 router violations, and its
 sign-off DRC found 0 markers (``tpg_part-signoff-3``). The overflow of
@@ -120,6 +122,9 @@ sign-off. ``tpg_top-route-7`` rebuilds the top from its clock tree with
 gate copies and the ECO stage's balance on extracted wires, and
 ``tpg_top-route-8`` with the padding at the branch ends, and
 ``tpg_top-route-9`` with receivers at the padded branch ends and the long
-nets split at global route. ``signoff.csv`` is written by the sign-off
+nets split at global route, and ``tpg_top-route-10`` with the slow corner's
+wire values fitted to extraction from global route on and the delay cells
+beside the gate copies; its global route figures are on those values, about
+1 ns below those of earlier runs for the same wires. ``signoff.csv`` is written by the sign-off
 command's ``--record`` option and holds the figures that later runs are
 compared with.
