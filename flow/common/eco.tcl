@@ -202,6 +202,35 @@ if {$step eq "repair"} {
   # The later stages legalize without it, so the routed layout does not meet
   # it everywhere and it is set for these cells alone.
   set changed [changed_cells $masters]
+
+  # Tie cells whose padding the routed input does not meet are legalized
+  # with them. The route stage's antenna repair places its diodes without
+  # the tie cells' padding, and in run tpg_top-route-10 put ANTENNA_2068
+  # against u_ram0/_3_, which stopped this stage at the placement check
+  # below (DPL-0033).
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set row_cells [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set tie_cells 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1" || $inst in $changed} continue
+    set box [$inst getBBox]
+    set low  [expr {[$box xMin] - $site_width}]
+    set high [expr {[$box xMax] + $site_width}]
+    foreach entry [dict get $row_cells [$box yMin]] {
+      lassign $entry x_min x_max other
+      if {$other ne $inst && $x_max > $low && $x_min < $high} {
+        lappend changed $inst
+        incr tie_cells
+        break
+      }
+    }
+  }
+  puts "eco: $tie_cells tie cells within their padding of a neighbour, legalized again"
+
   set padding $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
   foreach inst $changed {
     dpl::set_padding_inst $inst $padding $padding
