@@ -91,14 +91,13 @@ held. The findings are listed in the following table.
                                                                figure, so flat timing judges it again       at u_part2; open, in signoff/pending)
  FR3    medium    The clock-tree figures of the               The section gives the figures of the new     4_cts log of the top run
                   specification came from the old outline      outline's run
- FR4    medium    Branches end up to 0.307 ns past the         Padding in three passes with a reserve       4_cts log of tpg_top-route-9: 2
-                  padding target                               leaves 0.13 to 0.16 ns; the ECO stage        groups 0.134 and 0.154 ns past;
-                                                               balances the groups again on extracted       ECO balance in rounds on the routed
-                                                               wires, in rounds from below                  database of tpg_top-route-8
-                                                                                                            (scratch): routed and extracted,
-                                                                                                            5.819 to 6.123 ns, each group
-                                                                                                            within 0.103 ns of its prediction;
-                                                                                                            not yet run in the flow (open)
+ FR4    medium    Branches end up to 0.307 ns past the         Padding in three passes with a reserve       4_cts log of tpg_top-route-10:
+                  padding target                               leaves 0.13 to 0.16 ns; the ECO stage        u_part3/clk 0.154 ns past; its ECO
+                                                               balances the groups again on extracted       stage: 5.256 .. 5.921 ns extracted,
+                                                               wires, in rounds from below                  5.730 .. 6.011 ns predicted after
+                                                                                                            236 cells, 12 groups 0.05 ns or
+                                                                                                            more past; routed and extracted
+                                                                                                            again, 5.767 .. 6.221 ns (open)
  FR5    medium    u_pll/REF is the one clock pin over 150 ps   A clkbuf_16 beside REF, east of the PLL's    clock report at tt of
                   at tt (0.171 ns), fed over about 770 um      clearance                                    tpg_top-route-7: 0 of 3,237 pins
                                                                                                             over 150 ps (not yet routed)

@@ -104,6 +104,8 @@ The runs are listed in the following table.
    tpg_top-route-9, top, det. route, , , , , , "stopped unconverged: 3 router violations after 52 iterations, iterations of 20 to 30 minutes in the tail"
    tpg_top-route-10, top, clock tree, +0.015, 0.000, +0.023, n/a, "2,771,324, 56%", "delay cells beside the gate copies, none left at the middle hub; insertion 5.752 ns, skew 0.335 ns, 0 clock pins over 150 ps at tt"
    tpg_top-route-10, top, global rt., -1.101, -46.382, +0.019, 0, "2,806,491, 57%", "slow wire values fitted to extraction, no 400 um limit; 2,043 diodes"
+   tpg_top-route-10, top, det. route, -1.005, -19.489, -0.020, , "2,807,246, 57%", "0 router violations after 14 iterations and three antenna rounds; 49 slew misses"
+   tpg_top-route-10, top, ECO, -1.313, -69.848, +0.023, , "2,812,052, 57%", "236 balance cells, 814 cells changed, 1,721 nets routed again to 0 violations; repaired estimate -0.159 ns; clk_core groups 5.767 to 6.221 ns; fill stopped"
 
 The partition's detailed routes end with 0 router violations, and its
 sign-off DRC found 0 markers (``tpg_part-signoff-3``). The overflow of

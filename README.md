@@ -23,22 +23,24 @@ limits: setup -1.038 ns at ss, removal and hold in the test modes down to
 ps against 150 ps at tt. The setup miss and the boundary skew of up to
 0.818 ns come from a clock tree balanced on placement estimates, whose long
 branches came out faster once routed, so the ECO stage balances the clock
-groups again on the extracted wires of the detailed route. Three rebuilds
-since (runs `tpg_top-route-7` to `-9`) have not yet given a routed top
-through that stage; the routed figures below are still those of
-`tpg_top-route-6`. The latest (`tpg_top-route-9`) adds receiver buffers at
-padded branch ends and splits nets over 400 um at global route: 1,714
-antenna diodes against 3,696, no overflow and setup -0.061 ns there, but
-its detailed route was stopped unconverged, at 3 violations after 52
-iterations whose tail took 20 to 30 minutes each. The balance itself was rebuilt on the routed database
-of `tpg_top-route-8` (scratch sessions): measured cell delays did not hold
-once the cells were legalized, so it now adds cells in rounds from below
-and predicts each group from the placement estimate; routed and extracted
-again, the clk_core groups lay at 5.819 to 6.123 ns (5.213 to 5.972 ns
-before), each within 0.103 ns of its prediction. Setup there still misses
-by 0.877 ns before repair: long repeater paths, and the 5% derates on a
-clock tree of about 5.7 ns, deeper than the 5.0 ns planned, whose latest
-groups arrive within 0.03 ns of the 6.0 ns insertion limit unpadded. The
+groups again on the extracted wires of the detailed route. Four rebuilds
+since (runs `tpg_top-route-7` to `-10`) followed; the routed sign-off
+figures below are still those of `tpg_top-route-6`. The detailed route of
+`tpg_top-route-9` stalled at 3 violations in one 12 x 18 um window beside
+the middle clock hub, where the clock tree stage had stacked 61 delay cells;
+`tpg_top-route-10` puts them beside the gate copies instead, and times
+every repair from global route on with slow-corner wire values fitted to
+extraction (the extracted wire resistance is 1.87 times the platform's on
+met1 and met2). Its detailed route converged after 14 iterations, and on
+its extracted wires setup was -1.005 ns at ss with 49 slew misses (677 in
+`tpg_top-route-8`). Its ECO stage balanced the clock groups from 5.256 ..
+5.921 ns to a predicted 5.730 .. 6.011 ns with 236 delay cells, repaired
+the extracted wires to -0.159 ns on its estimate with 814 changed cells,
+and its incremental route of 1,721 nets converged after 16 iterations.
+Extracted again after that stage, setup was -1.313 ns at ss (1.15 ns
+below its estimate), hold passed at ff (+0.023 ns), 29 slew misses
+remained, and the clk_core groups lay at 5.767 to 6.221 ns, the latest
+above the 6.0 ns insertion limit. There is no final database of it yet. The
 RTL is frozen (section "RTL freeze"). Every known miss stands in `signoff/pending` with its figure, and
 release 1.0 has not been made.
 
@@ -68,7 +70,7 @@ estimates.
 | partition die area | 202,000 to 220,000 um2 | 210,718 um2 | tpg_part-signoff-7 |
 | top die area, aspect ratio | 5.0 mm2, 2.7 to 3.3 | 4.947 mm2, 3.04 (3,880 x 1,275 um); 2,789,035 um2 of cells and macros, 57% | tpg_top-route-6 |
 | channels between partitions | 20 um | 20 um | tpg_top-grt-6, check-floorplan |
-| clock insertion | 6.0 ns (5.0 planned) | 5.079 to 5.983 ns at ss routed (flat); 5.557 ns at most after the clock tree; clk_core group means 5.213 to 5.972 ns at ss on the routed wires of a later tree, before its ECO stage, and 5.819 to 6.123 ns after the ECO balance, routed and extracted again (scratch sessions recorded with the next run) | tpg_top-route-6, tpg_top-grt-6, tpg_top-route-8, tpg_top-route-9 |
+| clock insertion | 6.0 ns (5.0 planned) | 5.079 to 5.983 ns at ss routed (flat); 5.557 ns at most after the clock tree; clk_core group means 5.213 to 5.972 ns at ss on the routed wires of a later tree, before its ECO stage, and 5.819 to 6.123 ns after the ECO balance, routed and extracted again (scratch sessions recorded with the next run); 5.256 to 5.921 ns routed and 5.767 to 6.221 ns after the ECO stage in the flow | tpg_top-route-6, tpg_top-grt-6, tpg_top-route-8, tpg_top-route-9, tpg_top-route-10 |
 | boundary skew | 0.25 ns | up to 0.818 ns at ss routed (u_part2; flat), 0.209 ns after the clock tree | tpg_top-route-6, tpg_top-grt-6 |
 | test-clock port skew | 1.2 ns | within the sign-off's port-register rule in every mode and corner, routed | tpg_top-signoff-3 |
 | clock pin slew at tt | 150 ps | 65 of 3,110 pins over, worst 273 ps, routed; 0 of 3,237 over after the rebuilt clock tree stage (placement estimate) | tpg_top-signoff-3, tpg_top-route-7 (b493b76) |
@@ -108,6 +110,7 @@ test it.
 | `make top-cts` .. `make top-views` | the top's later stages, its ECO stage for repairs on routed wires (`make top-eco`), GDS and the flow's views (LEF, slow and fast Liberty) |
 | `make handoff-views` | every hand-off view of both levels in `build/handoff`, with a SHA-256 manifest per level |
 | `make port-budgets` | the partition's port budgets from flat timing of both levels |
+| `make wire-rc` | the top's slow-corner wire values per layer, fitted to a routed database and its extraction (`flow/tpg_top/wire_rc.tcl`, which rebuilds the top from global route) |
 | `make sim-release-bad` | the bench on a broken release queue, which must fail |
 | `make signoff` | both levels to their views, the sign-off command on each and the project's own checks |
 | `make check-scan-shift`, `make check-reset-x` | the project's scan shift and four-state reset simulations of the final netlists |
