@@ -172,7 +172,21 @@ build/flow/%/5_2_route.odb: build/flow/%/5_1_grt.odb build/flow/%/route.stamp
 # fill stage reads that stage's database. The partition's fill stage keeps its
 # own electrical repair.
 include flow/eco.mk
-build/flow/tpg_top/5_3_fill.odb: build/flow/tpg_top/5_2_eco.odb
+
+# The top then repairs hold and removal from its ports in shift mode, which
+# the flow's constraints do not time, on the ECO stage's routed wires, and
+# its fill stage reads that stage's database.
+.NOTINTERMEDIATE: build/flow/tpg_top/hold.stamp build/flow/tpg_top/5_2_hold.odb
+
+build/flow/tpg_top/hold.stamp: FORCE
+	$(input_hash) flow/tpg_top/test_hold.tcl flow/common/routed_repair.tcl flow/common/worker_edges.tcl \
+	  flow/common/report.tcl $(FLOW_COMMON) flow/tpg_top/config.mk flow/tpg_top/pre_grt.tcl \
+	  flow/tpg_top/wire_rc.tcl constraints/tpg_top.sdc constraints/tpg_top_scan.sdc $(TIMING_INPUTS_tpg_top)
+
+build/flow/tpg_top/5_2_hold.odb: build/flow/tpg_top/5_2_eco.odb build/flow/tpg_top/hold.stamp
+	$(call flow_orfs,tpg_top) run RUN_SCRIPT=flow/tpg_top/test_hold.tcl RUN_LOG_NAME_STEM=5_2_hold
+
+build/flow/tpg_top/5_3_fill.odb: build/flow/tpg_top/5_2_hold.odb
 
 # -----------------------------------------------------------------------------
 # Fill, final database and GDS
