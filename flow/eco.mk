@@ -10,7 +10,7 @@
 
 build/flow/%/eco.stamp: FORCE
 	$(input_hash) flow/common/eco.tcl flow/common/routed_repair.tcl flow/common/report.tcl \
-	  $(FLOW_COMMON) flow/$*/config.mk $(wildcard flow/$*/pre_grt.tcl flow/$*/wire_rc.tcl flow/$*/eco_wire_rc.tcl flow/$*/clock_groups.tcl flow/$*/clock_balance.tcl) \
+	  $(FLOW_COMMON) flow/$*/config.mk $(wildcard flow/$*/pre_grt.tcl flow/$*/wire_rc.tcl flow/$*/clock_groups.tcl flow/$*/clock_balance.tcl) \
 	  $(wildcard flow/$*/route.mk flow/$*/fill.mk) $(TIMING_INPUTS_$*)
 
 build/flow/%/5_2_eco.odb: build/flow/%/5_2_route.odb build/flow/%/eco.stamp

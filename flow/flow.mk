@@ -321,21 +321,11 @@ check-flow-bad: $(PART_PLACED_ODB)
 WIRE_RC_ODB    ?= build/flow/tpg_top/6_final.odb
 WIRE_RC_SPEF   ?= build/flow/tpg_top/6_final_slow.spef
 WIRE_RC_SOURCE ?= the final database of the build folder
-#
-# eco-wire-rc rewrites flow/tpg_top/eco_wire_rc.tcl, the placement estimate
-# with which the ECO stage times the nets that its repairs change, from the
-# same inputs. It rebuilds the top from the ECO stage.
-.PHONY: wire-rc eco-wire-rc
-build/wire_rc/nets.csv: FORCE
+.PHONY: wire-rc
+wire-rc:
 	mkdir -p build/wire_rc
 	WIRE_RC_ODB=$(abspath $(WIRE_RC_ODB)) WIRE_RC_SPEF=$(abspath $(WIRE_RC_SPEF)) \
-	  WIRE_RC_CSV=$(abspath $@) \
+	  WIRE_RC_CSV=$(abspath build/wire_rc/nets.csv) \
 	  $(call flow_orfs,tpg_top) run RUN_SCRIPT=scripts/wire_rc_nets.tcl RUN_LOG_NAME_STEM=wire_rc
-
-wire-rc: build/wire_rc/nets.csv
-	python3 scripts/fit_wire_rc.py $< --corner slow \
+	python3 scripts/fit_wire_rc.py build/wire_rc/nets.csv --corner slow \
 	  --source "$(WIRE_RC_SOURCE)" --output flow/tpg_top/wire_rc.tcl
-
-eco-wire-rc: build/wire_rc/nets.csv
-	python3 scripts/fit_wire_rc.py $< --corner slow \
-	  --source "$(WIRE_RC_SOURCE)" --steiner-output flow/tpg_top/eco_wire_rc.tcl

@@ -6,9 +6,8 @@
 
 # Reads WIRE_RC_ODB (a routed database) and WIRE_RC_SPEF (its extraction at
 # the slow corner) and writes WIRE_RC_CSV: per signal or clock net, the sum of
-# its extracted resistors (ohm), its extracted wire capacitance (F), the
-# length of the Steiner tree over its pins (um) that the placement estimate
-# uses, and its routed length (um) or via count per layer.
+# its extracted resistors (ohm), its extracted wire capacitance (F), and its
+# routed length (um) or via count per layer.
 set ::clock_tree_built 1
 set stage_input $::env(WIRE_RC_ODB)
 set scan_stitched 1
@@ -34,37 +33,18 @@ if {$lost > 0} {
 
 set scene [sta::find_scene slow]
 set tech [ord::get_db_tech]
-set nets {}
-set extracted [dict create]
-foreach net [get_nets *] {
-  set db_net [sta::sta_to_db_net $net]
-  if {[$db_net getSigType] ni {SIGNAL CLOCK} || [$db_net getWire] eq "NULL"} continue
-  lappend nets $net
-  dict set extracted [get_full_name $net] [list [rsz::sum_parasitic_network_resist $net] \
-    [$net wire_capacitance $scene max]]
-}
-if {[llength $nets] == 0} {
-  error "wire_rc_nets: no routed nets in $::env(WIRE_RC_ODB)"
-}
-
-# The placement estimate with a wire of 1 fF/um gives each net's Steiner
-# length as its wire capacitance. It replaces the extracted parasitics, which
-# were read above.
-set_wire_rc -signal -resistance 1e-6 -capacitance 1e-3
-set_wire_rc -clock  -resistance 1e-6 -capacitance 1e-3
-estimate_parasitics -placement
-
 set channel [open $::env(WIRE_RC_CSV) w]
-set header "net,type,res_ohm,cap_f,steiner_um"
+set header "net,type,res_ohm,cap_f"
 foreach layer [$tech getLayers] {
   append header ",[$layer getName]"
 }
 puts $channel $header
-foreach net $nets {
+set count 0
+foreach net [get_nets *] {
   set db_net [sta::sta_to_db_net $net]
-  lassign [dict get $extracted [get_full_name $net]] resistance capacitance
-  set line [format "%s,%s,%.5e,%.5e,%.3f" [get_full_name $net] [$db_net getSigType] \
-    $resistance $capacitance [expr {[$net wire_capacitance $scene max] * 1e15}]]
+  if {[$db_net getSigType] ni {SIGNAL CLOCK} || [$db_net getWire] eq "NULL"} continue
+  set line [format "%s,%s,%.5e,%.5e" [get_full_name $net] [$db_net getSigType] \
+    [rsz::sum_parasitic_network_resist $net] [$net wire_capacitance $scene max]]
   set lengths [drt::route_layer_lengths [$db_net getWire]]
   foreach layer [$tech getLayers] length $lengths {
     if {[$layer getRoutingLevel] != 0} {
@@ -74,6 +54,10 @@ foreach net $nets {
     }
   }
   puts $channel $line
+  incr count
 }
 close $channel
-puts "wire_rc_nets: [llength $nets] nets written to $::env(WIRE_RC_CSV)"
+if {$count == 0} {
+  error "wire_rc_nets: no routed nets in $::env(WIRE_RC_ODB)"
+}
+puts "wire_rc_nets: $count nets written to $::env(WIRE_RC_CSV)"

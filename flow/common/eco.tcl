@@ -116,19 +116,6 @@ if {$step eq "repair"} {
     source $::env(PRE_GLOBAL_ROUTE_TCL)
   }
 
-  # The repairs time every net that they change on the placement estimate,
-  # and every other net on its extraction. With the platform's values the
-  # placement estimate of run tpg_top-route-10's routed top gave +0.240 ns
-  # on the path where extraction gave -1.313 ns: its wire capacitance ran up
-  # to a third short on long nets, and it counts no detour. That stage's
-  # repairs expected -0.159 ns and the routed result was -1.313 ns. A level
-  # may give values fitted to its extraction (make eco-wire-rc); the top's,
-  # fitted to that run, give -1.052 ns on the same path.
-  set eco_wire_rc flow/$level/eco_wire_rc.tcl
-  if {[file exists $eco_wire_rc]} {
-    source $eco_wire_rc
-  }
-
   # ---------------------------------------------------------------------------
   # Net names
   # ---------------------------------------------------------------------------
