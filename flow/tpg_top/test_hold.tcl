@@ -1,7 +1,7 @@
 # -----------------------------------------------------------------------------
 # test_hold.tcl
-# Top test-mode hold stage: slew and capacitance, then hold and removal from
-# the ports in shift mode, repaired on the routed wires of the ECO stage
+# Top test-mode hold stage: hold and removal from the ports in shift mode,
+# repaired on the routed wires of the ECO stage
 # -----------------------------------------------------------------------------
 
 # The flow's constraints (mode flow) time the ports against the functional
@@ -48,8 +48,6 @@ proc hold_summary {label} {
 
 read_routed_parasitics $stage_input 5_2_hold_routed
 hold_summary 5_2_hold_before
-puts [format "5_2_hold: %d slew and %d capacitance misses before" \
-  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 report_checks -path_delay min -scenes {slow fast} -group_path_count 5 \
   > $reports/5_2_hold_before.rpt
 
@@ -60,18 +58,7 @@ foreach net [$block getNets] {
   }
 }
 
-# The ECO stage's incremental route left 29 pins over the slew limit at ss
-# (worst 0.531 ns against 0.5 ns) and one SRAM output over its capacitance
-# limit (u_ram2 dout1[14], 28.2 fF against 27.56 fF) in run
-# tpg_top-signoff-5, under every mode's constraints. They are repaired here
-# on the extracted wires first, with a margin of 10% for the nets that are
-# routed again; the ECO stage's 20% had made 307 slew repairs where
-# extraction showed 49 misses.
 set masters [cell_masters]
-repair_design -slew_margin 10 -cap_margin 10
-hold_summary 5_2_hold_electrical
-puts [format "5_2_hold: %d slew and %d capacitance misses after the electrical repair" \
-  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal
 set changed [changed_cells $masters]
 puts "5_2_hold: [llength $changed] cells resized or added"
@@ -159,7 +146,5 @@ write_db $results/5_2_hold.odb
 
 read_routed_parasitics $results/5_2_hold.odb 5_2_hold
 hold_summary 5_2_hold_after
-puts [format "5_2_hold: %d slew and %d capacitance misses after the route" \
-  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 set report_stage 5_2_hold
 source flow/common/report.tcl
