@@ -87,8 +87,8 @@ held. The findings are listed in the following table.
                   100 um
  FR2    high      Boundary skew at ss is up to 0.376 ns at     With the engines placed by the placer the    clock report of tpg_top-grt-6;
                   u_part1 against 0.25 ns                      tree gives 0.209 ns at most; the partition   check-flat-timing on a routed top
-                                                               counts at its view's single insertion        fails it on tpg_top-route-6 (0.818 ns
-                                                               figure, so flat timing judges it again       at u_part2; open, in signoff/pending)
+                                                               counts at its view's single insertion        fails it on tpg_top-hold-1 (0.391 ns
+                                                               figure, so flat timing judges it again       at u_part1; open, in signoff/pending)
  FR3    medium    The clock-tree figures of the               The section gives the figures of the new     4_cts log of the top run
                   specification came from the old outline      outline's run
  FR4    medium    Branches end up to 0.307 ns past the         Padding in three passes with a reserve       4_cts log of tpg_top-route-10:
@@ -100,7 +100,8 @@ held. The findings are listed in the following table.
                                                                                                             again, 5.767 .. 6.221 ns (open)
  FR5    medium    u_pll/REF is the one clock pin over 150 ps   A clkbuf_16 beside REF, east of the PLL's    clock report at tt of
                   at tt (0.171 ns), fed over about 770 um      clearance                                    tpg_top-route-7: 0 of 3,237 pins
-                                                                                                            over 150 ps (not yet routed)
+                                                                                                            over 150 ps; routed, tpg_top-
+                                                                                                            signoff-5: 0 of 3,110 over (102 ps)
  FR6    low       The trunk runs at y 1,101.3 um, not midway   None: the trunk height does not bind         none
                   above the inner row (1,084 um)
  FR7    low       The core clock mux sits 310 um below         None yet                                     none

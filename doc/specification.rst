@@ -441,6 +441,22 @@ its first stage on the chain, and every chain ends on a flop with an
 asynchronous reset or set, so that ``scan_out`` is known once the resets have
 acted.
 
+In shift and capture the tester drives and samples every port on
+``clk_scan``, at the mean test-clock arrival of the port registers, and the
+reset pins pass the bypassed synchronizers straight to their domains' flops.
+The flow's constraints time the ports against the functional clocks and take
+the reset pins out of hold and removal, which holds in func, so hold and
+removal from the ports in the test modes have a stage of their own after the
+ECO stage (``flow/tpg_top/test_hold.tcl``). It times the routed top with the
+shift mode's constraints on its extracted wires and adds hold buffers. On
+the routed top of run ``tpg_top-route-10`` it found removal at -1.197 ns at
+ss from ``ref_rst_n`` to ``u_ref_reset_sync/stage1`` (whose test clock
+arrives 0.75 ns after the mean, against a removal time of 0.635 ns) and
+hold at -0.421 ns at ff, put 27 buffers on the reset, register-port and
+scan-data paths, and left +0.254 ns at ss and +0.051 ns at ff once their
+nets were routed again (run ``tpg_top-hold-1``). Capture mode shares the
+port constraints and is judged at sign-off.
+
 7. Floorplan
 ============
 
@@ -695,6 +711,17 @@ not fitted. A 400 um limit on net length in the first electrical repair,
 which had cut the antenna diodes with the platform's values, cost 2.8 ns of
 setup with the fitted ones (scratch runs recorded with run
 ``tpg_top-route-10``) and is not used.
+
+The ECO stage's repairs time the nets that they change on the placement
+estimate with the platform's values, and every other net on its
+extraction. That estimate runs optimistic on long nets: on the worst path
+of ``tpg_top-route-10``'s repaired top it gave +0.240 ns where extraction
+gave -1.313 ns, and that stage expected -0.159 ns. Values per micron of
+Steiner tree fitted to the same extraction gave -1.052 ns on the path,
+and the stage's repaired estimate with them came within 0.455 ns of its
+routed result; but the repair that they steered resized 1,526 cells,
+routed 3,057 nets again, and ended at -2.210 ns against -1.313 ns (run
+``tpg_top-eco-2``), so the stage keeps the platform's values.
 
 8. Clock tree
 =============

@@ -106,6 +106,13 @@ The runs are listed in the following table.
    tpg_top-route-10, top, global rt., -1.101, -46.382, +0.019, 0, "2,806,491, 57%", "slow wire values fitted to extraction, no 400 um limit; 2,043 diodes"
    tpg_top-route-10, top, det. route, -1.005, -19.489, -0.020, , "2,807,246, 57%", "0 router violations after 14 iterations and three antenna rounds; 49 slew misses"
    tpg_top-route-10, top, ECO, -1.313, -69.848, +0.023, , "2,812,052, 57%", "236 balance cells, 814 cells changed, 1,721 nets routed again to 0 violations; repaired estimate -0.159 ns; clk_core groups 5.767 to 6.221 ns; fill stopped"
+   tpg_top-route-10, top, final, -1.313, -69.848, +0.023, , "2,812,052, 57%", "fill, final and views of the ECO database above"
+   tpg_top-signoff-4, top, sign-off, -1.323, -70.54, -1.160, , "376,278 (cells), 57%", "SIGNOFF FAIL: clocks (pending row only); slack, electrical, goals, record open; removal in shift and capture from the reset pins"
+   tpg_top-hold-1, top, test hold, -1.313, -69.949, +0.028, , "2,812,325, 57%", "27 hold buffers in shift mode on tpg_top-route-10's ECO database: shift hold +0.254 ns at ss, +0.051 ns at ff"
+   tpg_top-signoff-5, top, sign-off, -1.323, -70.64, +0.046, , "376,551 (cells), 57%", "SIGNOFF FAIL: clocks (pending row only, removed since); slack and electrical open on setup in func at ss and 29 slew, 1 capacitance misses; goals, record open; routing, antenna, DRC and LVS clean"
+   tpg_top-route-11, top, clock tree, -1.664, -28.513, +0.029, n/a, "2,770,818, 56%", "860 synthesis buffers removed at the floorplan; 22 clock pins over 150 ps at tt"
+   tpg_top-route-11, top, global rt., , , , 0, , "stopped in the first timing repair at -1.081 ns (TNS -63.7 ns), no better than tpg_top-route-10"
+   tpg_top-eco-2, top, ECO, -2.210, -219.639, +0.027, , "2,818,973, 57%", "placement estimate fitted to extraction: repaired estimate -1.755 ns, 1,704 cells changed, 3,057 nets routed again; reverted"
 
 The partition's detailed routes end with 0 router violations, and its
 sign-off DRC found 0 markers (``tpg_part-signoff-3``). The overflow of
@@ -127,6 +134,11 @@ gate copies and the ECO stage's balance on extracted wires, and
 nets split at global route, and ``tpg_top-route-10`` with the slow corner's
 wire values fitted to extraction from global route on and the delay cells
 beside the gate copies; its global route figures are on those values, about
-1 ns below those of earlier runs for the same wires. ``signoff.csv`` is written by the sign-off
+1 ns below those of earlier runs for the same wires. ``tpg_top-signoff-4``
+is the sign-off of ``tpg_top-route-10``'s final database, ``tpg_top-hold-1``
+the test-mode hold stage on its ECO database, and ``tpg_top-signoff-5`` the
+sign-off of that. ``tpg_top-route-11`` removes the synthesis buffers at the
+floorplan (not kept), and ``tpg_top-eco-2`` runs the ECO stage of
+``tpg_top-route-10`` again with a fitted placement estimate (reverted). ``signoff.csv`` is written by the sign-off
 command's ``--record`` option and holds the figures that later runs are
 compared with.

@@ -9,39 +9,34 @@ with their crossing tag. The core runs at 75 MHz from an on-chip PLL. The top
 level `tpg_top` holds four hardened partitions `tpg_part`, eight 256 x 32
 OpenRAM SRAMs and the PLL macro.
 
-![Routed top level, met1 to met5, run tpg_top-route-6](runs/tpg_top-routed.png)
+![Routed top level, met1 to met5, run tpg_top-hold-1](runs/tpg_top-hold-1-routed.png)
 
 The design is not signed off. The partition `tpg_part` gives SIGNOFF PASS
 at 54% utilization on a 610 x 345.44 um outline with its front end spread
 (run `tpg_part-signoff-7`). The top is routed on its 3,880 x 1,275 um
-outline with 100 um junctions between the SRAM stacks and the partition
-row: the router converged with no violation and no net over the antenna
-ratio, and the sign-off finds its routing, antennas, DRC and LVS clean
-(runs `tpg_top-route-6`, `tpg_top-signoff-3`). It fails on timing and electrical
-limits: setup -1.038 ns at ss, removal and hold in the test modes down to
--1.062 ns, 72 slew and 3 capacitance misses at ss, and clock pins up to 273
-ps against 150 ps at tt. The setup miss and the boundary skew of up to
-0.818 ns come from a clock tree balanced on placement estimates, whose long
-branches came out faster once routed, so the ECO stage balances the clock
-groups again on the extracted wires of the detailed route. Four rebuilds
-since (runs `tpg_top-route-7` to `-10`) followed; the routed sign-off
-figures below are still those of `tpg_top-route-6`. The detailed route of
-`tpg_top-route-9` stalled at 3 violations in one 12 x 18 um window beside
-the middle clock hub, where the clock tree stage had stacked 61 delay cells;
-`tpg_top-route-10` puts them beside the gate copies instead, and times
-every repair from global route on with slow-corner wire values fitted to
-extraction (the extracted wire resistance is 1.87 times the platform's on
-met1 and met2). Its detailed route converged after 14 iterations, and on
-its extracted wires setup was -1.005 ns at ss with 49 slew misses (677 in
-`tpg_top-route-8`). Its ECO stage balanced the clock groups from 5.256 ..
-5.921 ns to a predicted 5.730 .. 6.011 ns with 236 delay cells, repaired
-the extracted wires to -0.159 ns on its estimate with 814 changed cells,
-and its incremental route of 1,721 nets converged after 16 iterations.
-Extracted again after that stage, setup was -1.313 ns at ss (1.15 ns
-below its estimate), hold passed at ff (+0.023 ns), 29 slew misses
-remained, and the clk_core groups lay at 5.767 to 6.221 ns, the latest
-above the 6.0 ns insertion limit. There is no final database of it yet. The
-RTL is frozen (section "RTL freeze"). Every known miss stands in `signoff/pending` with its figure, and
+outline (run `tpg_top-route-10`, its test-mode hold stage in run
+`tpg_top-hold-1`), and its sign-off (`tpg_top-signoff-5`) fails on slack
+and electrical limits alone, besides the aspect-ratio goal that cannot be
+judged as locked and the record that waits for a passing run: setup in
+func at ss misses by -1.323 ns (152 of 7,365 endpoints), and 29 pins miss
+the 0.5 ns slew limit at ss (worst 0.531 ns) and one SRAM output its
+capacitance limit (28.2 fF against 27.56 fF).
+Routing, antennas, DRC and LVS are clean, hold passes in every mode and
+corner, and the clock pins stay within 150 ps at tt. Flat timing of both
+levels adds, in func at ss, a clock insertion of up to 6.230 ns against the
+6.0 ns limit and boundary skew of up to 0.391 ns against 0.25 ns.
+
+The setup miss is the tracker's paths to the RMW engines at both ends of
+the row, such as `u_ring/u_tracker/lane_half` to
+`u_ring/g_sram[0].u_rmw/stage_decrement`: 13.0 ns of data, more than half
+of it in repeaters over up to 8.7 mm of wire, against a capture clock 0.66
+ns earlier than the launch clock, most of it the 5% derates on a tree of
+about 5.7 ns. Rebuilds and repairs in this form have not closed it: the
+routed tops of runs `tpg_top-route-6` (-1.038 ns), `-8`, `-10` (-1.323
+ns), the ECO stage with a fitted estimate (`tpg_top-eco-2`, -2.210 ns)
+and a placement without the synthesis buffers (`tpg_top-route-11`,
+stopped at global route). Every known miss stands in `signoff/pending`
+with its figure and cause. The RTL is frozen (section "RTL freeze"), and
 release 1.0 has not been made.
 
 ## Targets and results
@@ -58,26 +53,27 @@ estimates.
 | core clock, routed partition (sign-off, ss) | 13.333 ns | setup +0.539 ns, hold +0.101 ns at ff | tpg_part-signoff-7 (e630a02) |
 | core clock, top after its clock tree (3,880 um outline) | 13.333 ns | setup +0.081 ns, hold +0.040 ns at ff | tpg_top-grt-6 (472e3ca) |
 | core clock, top after global-route repair (3,880 um outline) | 13.333 ns | setup -0.219 ns (12 endpoints), hold +0.050 ns | tpg_top-grt-6 (472e3ca) |
-| core clock, routed top (sign-off, 3,880 um outline) | 13.333 ns | func: setup -1.038 ns at ss (121 endpoints), hold passes; shift and capture: removal -1.062 ns at ss, -0.395 ns at ff, hold -0.085 ns at ss, -0.110 ns at ff | tpg_top-signoff-3 (139d4d4) |
-| flat timing of both levels (check-flat-timing) | 13.333 ns; PLL EN and TRIM 1.5 ns setup, 0.8 ns hold to REF | func: setup -1.031 ns at ss, hold +0.287 ns at ss, +0.050 ns at ff; shift and capture: removal -0.888 ns at ss, -0.342 ns at ff, hold -0.057 ns at ff; EN/TRIM setup +21.347 ns at ss, hold +0.135 ns at ff | make check-flat-timing on the tpg_top-route-6 files (139d4d4) |
+| core clock, routed top (sign-off, 3,880 um outline) | 13.333 ns | func: setup -1.323 ns at ss (152 endpoints), +2.979 ns at tt; hold +0.351 ns at ss, +0.051 ns at ff; shift and capture: hold and removal +0.292 ns at ss, +0.095 ns at tt, +0.046 ns at ff | tpg_top-signoff-5 (8806914) |
+| slew and capacitance, routed top | 0.5 ns, the pins' limits | 29 pins over the slew limit at ss (worst 0.531 ns at u_ring/u_tracker/wire11913/A), 1 over capacitance (u_ram2 dout1[14], 28.2 fF against 27.56 fF) | tpg_top-signoff-5 (8806914) |
+| flat timing of both levels (check-flat-timing) | 13.333 ns; PLL EN and TRIM 1.5 ns setup, 0.8 ns hold to REF | func at ss fails: setup -1.313 ns, clock insertion and boundary skew (rows below); func hold +0.353 ns at ss, +0.051 ns at ff; shift and capture pass at ss, tt and ff; EN/TRIM setup +20.378 ns at ss, hold +0.410 ns at ff | make check-flat-timing on the tpg_top-hold-1 files (88269e5) |
 | crossings | 2 core cycles each | 2.0000 cycles | bench run workload |
 | plain latency | 12 cycles | 9 cycles | bench run latency |
 | ToT latency | 16 cycles | 13 cycles | bench run latency |
 | partition cells | about 15,000 | 9,625 synthesized, 13,676 placed with tree, buffers, diodes and taps | tpg_part-signoff-7 |
 | top cells | about 14,000 | 23,712 synthesized (the specification's outline section explains the difference) | tpg_top-signoff-3 |
-| cells in the final netlists, both levels | about 74,000 | 76,043 without antenna diodes, 80,423 with them (top 36,639, each partition 10,946; taps and fillers aside) | tpg_top-route-6, tpg_part-signoff-7 |
+| cells in the final netlists, both levels | about 74,000 | 77,568 without antenna diodes, 81,652 with them (top 37,868, each partition 10,946; taps and fillers aside) | tpg_top-hold-1, tpg_part-signoff-7 |
 | partition utilization | 54% | 54.4% on the final layout (110,939 um2 of cells before, 61.1%) | tpg_part-signoff-7 |
 | partition die area | 202,000 to 220,000 um2 | 210,718 um2 | tpg_part-signoff-7 |
-| top die area, aspect ratio | 5.0 mm2, 2.7 to 3.3 | 4.947 mm2, 3.04 (3,880 x 1,275 um); 2,789,035 um2 of cells and macros, 57% | tpg_top-route-6 |
+| top die area, aspect ratio | 5.0 mm2, 2.7 to 3.3 | 4.947 mm2, 3.04 (3,880 x 1,275 um); 2,812,325 um2 of cells and macros, 57% | tpg_top-hold-1 |
 | channels between partitions | 20 um | 20 um | tpg_top-grt-6, check-floorplan |
-| clock insertion | 6.0 ns (5.0 planned) | 5.079 to 5.983 ns at ss routed (flat); 5.557 ns at most after the clock tree; clk_core group means 5.213 to 5.972 ns at ss on the routed wires of a later tree, before its ECO stage, and 5.819 to 6.123 ns after the ECO balance, routed and extracted again (scratch sessions recorded with the next run); 5.256 to 5.921 ns routed and 5.767 to 6.221 ns after the ECO stage in the flow | tpg_top-route-6, tpg_top-grt-6, tpg_top-route-8, tpg_top-route-9, tpg_top-route-10 |
-| boundary skew | 0.25 ns | up to 0.818 ns at ss routed (u_part2; flat), 0.209 ns after the clock tree | tpg_top-route-6, tpg_top-grt-6 |
-| test-clock port skew | 1.2 ns | within the sign-off's port-register rule in every mode and corner, routed | tpg_top-signoff-3 |
-| clock pin slew at tt | 150 ps | 65 of 3,110 pins over, worst 273 ps, routed; 0 of 3,237 over after the rebuilt clock tree stage (placement estimate) | tpg_top-signoff-3, tpg_top-route-7 (b493b76) |
-| digital IR drop | 2% top, 1% partition | top 0.10% (VDD), partition 0.007% | tpg_top-signoff-3, tpg_part-signoff-7 |
-| scan shift, four-state reset (final netlists) | every chain shifts, no unknown after reset | 10 chains, 3,245 shift cycles, 0 wrong or unknown bits; reset simulation passes | make check-scan-shift, make check-reset-x on the tpg_top-route-6 files |
-| PLL supply drop | 2% at 3 mA | 0.027% VDDA, 0.053% VSSA, no met1 to met4 shape in the keep-out | check-pll-supply on the final top of tpg_top-route-6 |
-| DRC, LVS, antennas | clean | both levels clean; the top's router ended with 0 violations (DRC density not checked) | tpg_part-signoff-7, tpg_top-signoff-3 |
+| clock insertion | 6.0 ns (5.0 planned) | 5.766 to 6.230 ns at ss routed (flat, latest in u_part1); clk_core groups 5.256 to 5.921 ns on the routed wires before the ECO stage's balance and 5.767 to 6.221 ns after it; 5.752 ns at most after the clock tree | tpg_top-hold-1, tpg_top-route-10 |
+| boundary skew | 0.25 ns | 0.311 to 0.391 ns at ss routed (u_part0 to u_part3; flat), 0.092 to 0.171 ns at ff | tpg_top-hold-1 |
+| test-clock port skew | 1.2 ns | 0.188 ns at ss in shift and capture, routed | tpg_top-signoff-5 |
+| clock pin slew at tt | 150 ps | 102 ps worst, 0 of 3,110 pins over, routed | tpg_top-signoff-5 |
+| digital IR drop | 2% top, 1% partition | top 0.105% (VDD), partition 0.007% | tpg_top-signoff-5, tpg_part-signoff-7 |
+| scan shift, four-state reset (final netlists) | every chain shifts, no unknown after reset | 10 chains, 3,245 shift cycles, 0 wrong or unknown bits; reset simulation passes | make check-scan-shift, make check-reset-x on the tpg_top-hold-1 files |
+| PLL supply drop | 2% at 3 mA | 0.027% VDDA, 0.053% VSSA, no met1 to met4 shape in the keep-out | check-pll-supply on the final top of tpg_top-hold-1 |
+| DRC, LVS, antennas | clean | both levels clean; the top's router ended with 0 violations (DRC density not checked) | tpg_part-signoff-7, tpg_top-signoff-5 |
 
 ## RTL freeze
 
@@ -107,7 +103,7 @@ test it.
 | `make model` | the Murphi models of the SRAM ring (Debian package rumur) |
 | `make part-place`, `make top-place` | each level's flow through placement |
 | `make part-views` | the routed partition with its hand-off views: GDS, LEF, Liberty (three corners), netlist and SPEF |
-| `make top-cts` .. `make top-views` | the top's later stages, its ECO stage for repairs on routed wires (`make top-eco`), GDS and the flow's views (LEF, slow and fast Liberty) |
+| `make top-cts` .. `make top-views` | the top's later stages, its ECO stage for repairs on routed wires (`make top-eco`), its test-mode hold stage on the ECO stage's database, GDS and the flow's views (LEF, slow and fast Liberty) |
 | `make handoff-views` | every hand-off view of both levels in `build/handoff`, with a SHA-256 manifest per level |
 | `make port-budgets` | the partition's port budgets from flat timing of both levels |
 | `make wire-rc` | the top's slow-corner wire values per layer, fitted to a routed database and its extraction (`flow/tpg_top/wire_rc.tcl`, which rebuilds the top from global route) |
