@@ -138,7 +138,8 @@ showed the same 29 slew misses; that run was stopped in its antenna round.
 The worst miss, ``u_ring/u_tracker/wire11913/A``, is the end of a long
 net driven by a ``buf_16`` (``wire11914``). Why the repair leaves such
 nets was not traced. The pending row ``tpg_top:clocks`` is removed,
-since nothing fails under it.
+since nothing fails under it; ``signoff run --only clocks`` on the same
+database after its removal passed 21 of 21 items.
 
 The routed top, met1 to met5, drawn from the GDS of ``tpg_top-hold-1`` by
 ``scripts/layout_png.py`` (``-rd layers=68,69,70,71,72 -rd width=1200
