@@ -57,7 +57,6 @@ module tpg_tracker (
   logic [63:0]        nonzero;
   logic [63:0]        completes;
 
-  logic               lane_half;
   logic [3:0]         next_accept;
   logic [3:0][63:0]   next_hit;
   logic [63:0][2:0]   next_decrement;
@@ -152,22 +151,29 @@ module tpg_tracker (
   // edge. Its entry's count and lost flag go back to the RMW engine for the
   // capture edge. The window test of the write-back and the decrement of
   // every entry are registered at that edge too, against the tag that
-  // base_tag takes then, so the write-back edge starts from flops. The
-  // tracker keeps its own copy of the phase for the lane select.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lane_half <= 1'b0;
-    end else begin
-      lane_half <= xing_phase;
-    end
-  end
-
+  // base_tag takes then, so the write-back edge starts from flops.
   for (genvar lane = 0; lane < 4; lane++) begin : g_writeback
+    logic       lane_half;
     logic       lane_valid;
     logic [7:0] lane_row;
     logic [7:0] next_age;
     logic [7:0] hit_high;
     logic [7:0] hit_low;
+
+    // Each lane keeps its own copy of the phase for its select, so that the
+    // copy can sit beside the lane's select and its two SRAMs' rows. A single
+    // flop drove the selects of all four lanes from one end of the row to
+    // the other and started 147 of the 152 setup misses of the routed top in
+    // run tpg_top-signoff-5. keep stops synthesis merging the four equal flops
+    // back into one.
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lane_half <= 1'b0;
+      end else begin
+        lane_half <= xing_phase;
+      end
+    end
 
     assign lane_valid = lane_half ? writeback_next_valid[2*lane+1] : writeback_next_valid[2*lane];
     assign lane_row   = lane_half ? writeback_next_row[2*lane+1] : writeback_next_row[2*lane];
