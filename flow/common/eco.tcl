@@ -313,44 +313,11 @@ if {$step eq "repair"} {
   # Wires on the first iteration's worker boundaries
   # ---------------------------------------------------------------------------
 
-  # The router's first iteration on a routed database opens every worker of
-  # 7 x 7 global-route cells, and a worker takes a pin as its own wherever a
-  # routed wire of the pin's net has a vertex on it inside the worker. A
-  # vertex on the worker's edge over a pin whose access points all lie in the
-  # next worker stops the router (DRT-1231), as the route stage splits its
-  # wires on those edges. Such nets are routed again from their guides.
-  set grid [$block getGCellGrid]
-  set edges [dict create]
-  foreach axis {x y} coordinates [list [$grid getGridX] [$grid getGridY]] {
-    for {set i 0} {$i < [llength $coordinates]} {incr i 7} {
-      dict set edges $axis[lindex $coordinates $i] 1
-    }
-  }
-  set vertices [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT \
-    $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA]
-  set decoder [odb::dbWireDecoder]
-  set cleared 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    $decoder begin [$net getWire]
-    set on_edge 0
-    while {!$on_edge && [set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-      if {$opcode ni $vertices} continue
-      lassign [$decoder getPoint] x y
-      if {![dict exists $edges x$x] && ![dict exists $edges y$y]} continue
-      foreach iterm [$net getITerms] {
-        set box [$iterm getBBox]
-        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-          set on_edge 1
-          break
-        }
-      }
-    }
-    if {$on_edge} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
+  # A routed wire with a vertex on a worker edge inside its own pin stops the
+  # router (DRT-1231): such nets are routed again from their guides
+  # (flow/common/worker_edges.tcl).
+  source flow/common/worker_edges.tcl
+  set cleared [clear_worker_edge_wires]
   puts "eco: wires of $cleared nets with a vertex on a worker edge inside their own pins cleared"
 
   # ---------------------------------------------------------------------------

@@ -10,7 +10,7 @@
 # worker stops the router (DRT-1231), as the route stage splits its wires on
 # those edges. clear_worker_edge_wires destroys the wires of such nets, which
 # the next detailed route then routes again from their guides, and returns
-# their count. The ECO stage (eco.tcl) holds the same search inline.
+# their count. The ECO and test-mode hold stages use it.
 proc clear_worker_edge_wires {} {
   global block
   set grid [$block getGCellGrid]
