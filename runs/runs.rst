@@ -113,6 +113,10 @@ The runs are listed in the following table.
    tpg_top-route-11, top, clock tree, -1.664, -28.513, +0.029, n/a, "2,770,818, 56%", "860 synthesis buffers removed at the floorplan; 22 clock pins over 150 ps at tt"
    tpg_top-route-11, top, global rt., , , , 0, , "stopped in the first timing repair at -1.081 ns (TNS -63.7 ns), no better than tpg_top-route-10"
    tpg_top-eco-2, top, ECO, -2.210, -219.639, +0.027, , "2,818,973, 57%", "placement estimate fitted to extraction: repaired estimate -1.755 ns, 1,704 cells changed, 3,057 nets routed again; reverted"
+   tpg_top-route-12, top, synthesis, n/a, n/a, n/a, n/a, "23,824 (cells)", "one lane_half flop per tracker lane (7e9b680)"
+   tpg_top-route-12, top, placement, +0.152, 0.000, n/a, n/a, "2,735,505, 56%", "chain 8 of 2,992 flops"
+   tpg_top-route-12, top, clock tree, -0.741, -9.312, +0.039, n/a, "2,765,230, 56%", "trg_ready to the FIFO's gate copies; insertion 5.727 ns, skew 0.297 ns, 0 clock pins over 150 ps at tt"
+   tpg_top-route-12, top, global rt., +0.002, 0.000, +0.041, 0, "2,796,992, 57%", "repair from -2.412 ns on the fitted values; 1,575 diodes"
 
 The partition's detailed routes end with 0 router violations, and its
 sign-off DRC found 0 markers (``tpg_part-signoff-3``). The overflow of
@@ -139,6 +143,8 @@ is the sign-off of ``tpg_top-route-10``'s final database, ``tpg_top-hold-1``
 the test-mode hold stage on its ECO database, and ``tpg_top-signoff-5`` the
 sign-off of that. ``tpg_top-route-11`` removes the synthesis buffers at the
 floorplan (not kept), and ``tpg_top-eco-2`` runs the ECO stage of
-``tpg_top-route-10`` again with a fitted placement estimate (reverted). ``signoff.csv`` is written by the sign-off
+``tpg_top-route-10`` again with a fitted placement estimate (reverted).
+``tpg_top-route-12`` rebuilds the top from synthesis with one ``lane_half``
+flop per tracker lane. ``signoff.csv`` is written by the sign-off
 command's ``--record`` option and holds the figures that later runs are
 compared with.

@@ -89,6 +89,15 @@ write. The bench reaches 100% of lines and 99.5% of branches, and coverage is
 part of CI. A later RTL change needs a reason from a report, a review or a
 failing test.
 
+One change came after the freeze, from a timing report. In run
+`tpg_top-signoff-5`, 147 of the 152 endpoints that missed setup in func at
+ss started at the tracker's single `lane_half` flop, whose lane selects
+lay at both ends of the row. Each of the tracker's four write-back lanes
+now has its own copy (`u_ring/u_tracker/g_writeback[p].lane_half`, kept
+apart in synthesis by a keep attribute). The function is unchanged: the
+sign-off command's design, bench, coverage and mutant checks on the RTL
+pass with the same two survivors as before.
+
 ## Building
 
 The sign-off command `signoff` is a tool of the machine that this project
