@@ -149,11 +149,13 @@ build/flow/%/5_1_grt.odb: build/flow/%/4_cts.odb build/flow/%/grt.stamp
 # Detailed route
 # -----------------------------------------------------------------------------
 
-# A level may set a time-out for the router's calls (iterations and antenna
-# rounds) in its own route.mk (ROUTE_LIMITS_level, passed to the route and
-# fill stages), which only those stages' stamps list, and the fill stage's in
-# fill.mk (FILL_ROUTE_LIMITS_level). A call that ends with violations fails
-# its stage either way. Neither level sets one now.
+# A level may bound the router's calls (iterations, antenna rounds and
+# retries, see route_detailed in flow/common/routed_repair.tcl) in its own
+# route.mk (ROUTE_LIMITS_level, passed to the route and fill stages), which
+# only those stages' stamps list, and the fill stage's in fill.mk
+# (FILL_ROUTE_LIMITS_level). A call that ends with violations after its
+# retries fails its stage either way. The top sets one; the partition does
+# not.
 include $(wildcard flow/*/route.mk flow/*/fill.mk)
 
 build/flow/%/route.stamp: FORCE

@@ -88,8 +88,11 @@ proc reroute_changed {changed stem} {
 # (ROUTE_ANTENNA_ROUNDS, three where a level does not set it), each of which
 # adds diodes where the routed wires break the ratio and routes again around
 # them. The router must converge to no violations. ROUTE_END_ITERATION (64
-# where a level does not set it) only bounds its time: a call that ends with
-# violations left fails the stage, after the database is written as
+# where a level does not set it) bounds each call. A call that ends with
+# violations may be followed by up to ROUTE_RETRIES calls (none where a level
+# does not set it) on the same database, each after the wires of the nets
+# that its violations name are destroyed (route_retry); if violations are
+# still left, the stage fails, after the database is written as
 # STEM_unconverged.odb for diagnosis. Before routing, the global route's antenna
 # repair keeps a margin of ANTENNA_RATIO_MARGIN percent, because the router's
 # wires run longer and lower than its estimate. On routed wires the margin is
@@ -114,6 +117,7 @@ proc route_detailed {stem} {
     -droute_end_iter $end_iteration \
     -verbose 1]
   detailed_route {*}$route_args
+  route_retry $stem $route_args
   check_converged $stem
 
   set margin $::env(ANTENNA_RATIO_MARGIN)
@@ -126,11 +130,75 @@ proc route_detailed {stem} {
     puts "$stem: antenna round $round"
     repair_antennas $::env(DIODE_CELL) -ratio_margin $margin
     detailed_route {*}$route_args
+    route_retry $stem $route_args
     check_converged $stem
   }
   check_antennas -report_file $reports/${stem}_antennas.rpt
   if {![design_is_routed]} {
     error "$stem: some nets are not routed"
+  }
+}
+
+# The router's late iterations can leave a few violations that no later
+# iteration moves: in run tpg_top-route-12 the first call stood at 17 from
+# iteration 27 to 41, each iteration slower than the last. A new call on the
+# same database routes only the nets without wires, so the nets that the
+# violations name (and those on the pins of named instances) lose their wires
+# and are routed again from their guides. Each retry keeps the violations
+# that led to it as STEM_drc_retryN.rpt.
+proc route_retry {stem route_args} {
+  global reports block
+  set retries 0
+  if {[info exists ::env(ROUTE_RETRIES)]} {
+    set retries $::env(ROUTE_RETRIES)
+  }
+  for {set retry 1} {$retry <= $retries && [detailed_route_num_drvs] > 0} {incr retry} {
+    set report $reports/${stem}_drc.rpt
+    file copy -force $report $reports/${stem}_drc_retry$retry.rpt
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set nets [dict create]
+    set unknown 0
+    foreach {match kind name} [regexp -all -inline {(net|inst):(\S+)} $text] {
+      # The report escapes the hierarchy's slashes, which the database keeps
+      # plain; both keep the escaped brackets.
+      set name [string map {\\/ /} $name]
+      if {$kind eq "net"} {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          incr unknown
+        } else {
+          dict set nets $name $net
+        }
+        continue
+      }
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        incr unknown
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+    if {$unknown > 0} {
+      error "$stem: $unknown objects of the router's violation report not found in the database"
+    }
+    set cleared 0
+    dict for {name net} $nets {
+      if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+    if {$cleared == 0} {
+      error "$stem: the router's violations name no routed signal net"
+    }
+    puts "$stem: retry $retry after [detailed_route_num_drvs] violations, wires of $cleared nets destroyed"
+    detailed_route {*}$route_args
   }
 }
 
