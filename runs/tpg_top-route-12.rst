@@ -88,3 +88,76 @@ against -1.101 ns and TNS -46.382 ns at the same point of
 ``tpg_top-route-10``, on the same fitted wire values. 3,757,898 um of global
 route wire (3,831,342 um there). The worst path at the end of the stage is
 ``u_ring/base_tag[0]`` to ``u_ram0``'s port inputs (0.00 ns).
+
+Detailed route, first try
+-------------------------
+
+The route stage as in ``tpg_top-route-10`` (one router call of up to 64
+iterations, 12 threads) came down as fast as there at first and then
+stalled:
+
+===========  ===================  ===================
+ iteration    tpg_top-route-10     tpg_top-route-12
+===========  ===================  ===================
+ 0            43,092               40,352
+ 3            4,864                4,796
+ 8            411                  720
+ 11           23                   143
+ 14           0                    130
+ 18                                53
+ 21                                48
+ 27 to 41                          17
+===========  ===================  ===================
+
+The late iterations ran on about one core and grew from under a minute to
+6 minutes each. The stage was stopped in iteration 42, 1 h 54 min after it
+began, so it wrote no report of where the 17 lay. Commit bc6437b bounds each
+of the top's router calls at 30 iterations and follows a call left with
+violations by up to two new calls, each after the nets that the router's
+report names lose their wires; the route stage then ran again from the
+same global route.
+
+Detailed route, second try
+--------------------------
+
+With commit bc6437b the stage ran again from the same global route. Its
+first call repeated the first try's counts iteration by iteration (the
+router is deterministic at a fixed thread count) and ended at iteration 30
+with 17 violations. Every one of them lay in one window of 10 x 21 um
+(x 1,910 to 1,920 um, y 1,064 to 1,085 um): shorts and spacing errors on
+met1, two on met2 and one on met3, between nets of the tracker, two clock
+branch nets (``clk_core_branch_net8082`` and ``-8097``) and one leaf net
+(``clknet_4_5_0_clk_core_tap_net8113``). The retries:
+
+===========  ============================  ====================================
+ call         nets whose wires were         violations by iteration
+              destroyed
+===========  ============================  ====================================
+ retry 1      23                            334, 162, 197, ... 171 (iteration
+                                            16), 402, 151, 112, 73, 68, 45 (22
+                                            to 26), 25, 20 (30)
+ retry 2      24                            RETRY2
+===========  ============================  ====================================
+
+The retries' violations lay in the same window. It lies just east and
+south of the middle trunk hub, where the clock tree stage puts about 28
+``clkbuf_16`` branch and hub buffers in a column at x 1,884 to 1,917 um,
+y 1,080 to 1,118 um, after placement. The route of ``tpg_top-route-9``
+stalled beside the same hub, then with delay cells that commit 9294570
+moved away from it. Crowding does not tell this run from
+``tpg_top-route-10``, whose route converged: on the global route databases
+the 18 x 26 um around the window (x 1,906 to 1,924 um, y 1,062 to 1,088 um)
+are 68.6% covered by cells, taps included, here and 79.7% there, the 40 x
+50 um around it 66.6% and 77.3%, and the most crowded 20 x 20 um bin of
+the die holds 108 signal pins in both. Why the router cannot finish this
+window was not traced: the cells under the markers and their pin access
+are the next thing to read, on the database that the stage writes when it
+fails.
+
+Still open
+----------
+
+- The cause of the stalled window, and a detailed route of the rebuilt top
+  that converges.
+- The ECO stage, the test-mode hold stage, fill, final views and sign-off
+  of the rebuilt top.

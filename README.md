@@ -27,16 +27,21 @@ levels adds, in func at ss, a clock insertion of up to 6.230 ns against the
 6.0 ns limit and boundary skew of up to 0.391 ns against 0.25 ns.
 
 The setup miss is the tracker's paths to the RMW engines at both ends of
-the row, such as `u_ring/u_tracker/lane_half` to
-`u_ring/g_sram[0].u_rmw/stage_decrement`: 13.0 ns of data, more than half
-of it in repeaters over up to 8.7 mm of wire, against a capture clock 0.66
-ns earlier than the launch clock, most of it the 5% derates on a tree of
-about 5.7 ns. Rebuilds and repairs in this form have not closed it: the
-routed tops of runs `tpg_top-route-6` (-1.038 ns), `-8`, `-10` (-1.323
-ns), the ECO stage with a fitted estimate (`tpg_top-eco-2`, -2.210 ns)
-and a placement without the synthesis buffers (`tpg_top-route-11`,
-stopped at global route). Every known miss stands in `signoff/pending`
-with its figure and cause. The RTL is frozen (section "RTL freeze"), and
+the row: 147 of the 152 failing endpoints start at the tracker's single
+`u_ring/u_tracker/lane_half` flop, whose select fan-out reached lanes at
+both ends of the row through 4.7 ns of repeaters. Rebuilds and repairs of
+the layout alone did not close it: the routed tops of runs
+`tpg_top-route-6` (-1.038 ns), `-8`, `-10` (-1.323 ns), the ECO stage with
+a fitted estimate (`tpg_top-eco-2`, -2.210 ns) and a placement without the
+synthesis buffers (`tpg_top-route-11`, stopped at global route). The RTL
+now gives each tracker lane its own copy of the flop (section "RTL
+freeze"). The top rebuilt from it (run `tpg_top-route-12`) meets setup at
+global route on the fitted wire values (+0.002 ns, against -1.101 ns at
+the same point of `tpg_top-route-10`), but its detailed route has not yet
+converged: it stalls in one window of the tracker's logic beside the
+middle clock hub. So the sign-off figures above are still those of
+`tpg_top-route-10`, which was built from the RTL before that change. Every
+known miss stands in `signoff/pending` with its figure and cause, and
 release 1.0 has not been made.
 
 ## Targets and results
