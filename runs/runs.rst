@@ -117,6 +117,7 @@ The runs are listed in the following table.
    tpg_top-route-12, top, placement, +0.152, 0.000, n/a, n/a, "2,735,505, 56%", "chain 8 of 2,992 flops"
    tpg_top-route-12, top, clock tree, -0.741, -9.312, +0.039, n/a, "2,765,230, 56%", "trg_ready to the FIFO's gate copies; insertion 5.727 ns, skew 0.297 ns, 0 clock pins over 150 ps at tt"
    tpg_top-route-12, top, global rt., +0.002, 0.000, +0.041, 0, "2,796,992, 57%", "repair from -2.412 ns on the fitted values; 1,575 diodes"
+   tpg_top-route-12, top, det. route, -0.175, -0.18, n/a, , , "not converged: 17 violations from iteration 27 to 41 (stopped), then 20 after two retries, all in one window beside the middle clock hub; timing from a scratch extraction of the unconverged database, func only"
 
 The partition's detailed routes end with 0 router violations, and its
 sign-off DRC found 0 markers (``tpg_part-signoff-3``). The overflow of

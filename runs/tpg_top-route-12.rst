@@ -136,10 +136,14 @@ branch nets (``clk_core_branch_net8082`` and ``-8097``) and one leaf net
  retry 1      23                            334, 162, 197, ... 171 (iteration
                                             16), 402, 151, 112, 73, 68, 45 (22
                                             to 26), 25, 20 (30)
- retry 2      24                            RETRY2
+ retry 2      24                            356, 224, ... 204 (iteration 9),
+                                            111, 96, 34, 26 (13 to 15), 20 (16
+                                            to 30)
 ===========  ============================  ====================================
 
-The retries' violations lay in the same window. It lies just east and
+The stage then failed with 20 violations, 2 h 44 min after it began, and
+wrote ``5_2_route_unconverged.odb``. The retries' violations lay in the same
+window. It lies just east and
 south of the middle trunk hub, where the clock tree stage puts about 28
 ``clkbuf_16`` branch and hub buffers in a column at x 1,884 to 1,917 um,
 y 1,080 to 1,118 um, after placement. The route of ``tpg_top-route-9``
@@ -153,6 +157,30 @@ the die holds 108 signal pins in both. Why the router cannot finish this
 window was not traced: the cells under the markers and their pin access
 are the next thing to read, on the database that the stage writes when it
 fails.
+
+Timing of the unconverged route
+-------------------------------
+
+``5_2_route_unconverged.odb`` holds every net routed, 20 violations aside.
+It was extracted at ss (OpenRCX with the kit's max rules) and timed in func
+mode with the sign-off corner's libraries and the top's two SDC files, in
+scratch sessions at 8 threads (``find_timing_paths``, one path per
+endpoint). The same scripts on ``tpg_top-route-10``'s routed database give
+-1.005 ns, the figure that that run's ECO stage printed before its repairs,
+so the two are comparable::
+
+   tpg_top-route-10, routed, before the ECO stage:  setup -1.005 ns, TNS -20.75 ns, 55 endpoints failing (41 from lane_half)
+   tpg_top-route-12, routed, unconverged:           setup -0.175 ns, TNS -0.18 ns, 1 endpoint failing
+
+The one failing endpoint is the output ``scan_out[7]`` from
+``u_part3/scan_out[1]``; the worst register path is
+``u_ring/g_sram[0].u_rmw/writeback_row[2]`` to ``stage_write`` (+0.074 ns),
+and the lane copies' paths to the RMW engines have +0.298 ns and more. 258
+pins are over their slew or capacitance limits there (180 in
+``tpg_top-route-10``), many of them antenna diodes on long nets, which the
+ECO stage's electrical repair takes up. These figures have no clock
+balance, repair or hold stage after them; they show the change's effect on
+routed wires, not a sign-off result.
 
 Still open
 ----------

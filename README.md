@@ -37,9 +37,11 @@ synthesis buffers (`tpg_top-route-11`, stopped at global route). The RTL
 now gives each tracker lane its own copy of the flop (section "RTL
 freeze"). The top rebuilt from it (run `tpg_top-route-12`) meets setup at
 global route on the fitted wire values (+0.002 ns, against -1.101 ns at
-the same point of `tpg_top-route-10`), but its detailed route has not yet
-converged: it stalls in one window of the tracker's logic beside the
-middle clock hub. So the sign-off figures above are still those of
+the same point of `tpg_top-route-10`). Its detailed route has not yet
+converged: 20 violations are left in one window of the tracker's logic
+beside the middle clock hub. Extracted at ss, that unconverged route
+misses setup by -0.175 ns on one endpoint (`scan_out[7]`), where
+`tpg_top-route-10`'s route missed by -1.005 ns on 55 before its ECO stage. So the sign-off figures above are still those of
 `tpg_top-route-10`, which was built from the RTL before that change. Every
 known miss stands in `signoff/pending` with its figure and cause, and
 release 1.0 has not been made.
