@@ -154,9 +154,11 @@ the 18 x 26 um around the window (x 1,906 to 1,924 um, y 1,062 to 1,088 um)
 are 68.6% covered by cells, taps included, here and 79.7% there, the 40 x
 50 um around it 66.6% and 77.3%, and the most crowded 20 x 20 um bin of
 the die holds 108 signal pins in both. Why the router cannot finish this
-window was not traced: the cells under the markers and their pin access
-are the next thing to read, on the database that the stage writes when it
-fails.
+window was not traced. On ``5_2_route_unconverged.odb`` the 20 markers lie
+over small logic cells (``a21oi_1``, ``o21ai_0``, ``nand2_1``, ``nand3_1``,
+``inv_1``, one ``sdfrtp_2``), 16 of them on met1, and two of the nets in
+them are clock branch nets from the hub; whether the hub's branch wires
+take the tracks that those cells' pins need was not checked.
 
 Timing of the unconverged route
 -------------------------------
