@@ -94,6 +94,6 @@ max = 5000000
 # A rectangle of about 3:1, long side south
 [[goal]]
 figure = "aspect_ratio"
-value = "width_um / height_um"
+value = "die_width_um / die_height_um"
 min = 2.7
 max = 3.3

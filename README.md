@@ -16,8 +16,8 @@ at 54% utilization on a 610 x 345.44 um outline with its front end spread
 (run `tpg_part-signoff-7`). The top is routed on its 3,880 x 1,275 um
 outline (run `tpg_top-route-10`, its test-mode hold stage in run
 `tpg_top-hold-1`), and its sign-off (`tpg_top-signoff-5`) fails on slack
-and electrical limits alone, besides the aspect-ratio goal that cannot be
-judged as locked and the record that waits for a passing run: setup in
+and electrical limits alone, besides the record that waits for a passing
+run: setup in
 func at ss misses by -1.323 ns (152 of 7,365 endpoints), and 29 pins miss
 the 0.5 ns slew limit at ss (worst 0.531 ns) and one SRAM output its
 capacitance limit (28.2 fF against 27.56 fF).
