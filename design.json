@@ -87,6 +87,7 @@
       "+test=clamp",
       "+test=one_half",
       "+test=overflow",
+      "+test=ring_order",
       "+test=registers",
       "+test=reset_each",
       "+test=reset_all",

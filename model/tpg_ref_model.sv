@@ -627,9 +627,8 @@ package tpg_ref_model;
     tpg_model model;
 
     int ready_number [ROWS];
-    int held         [ROWS];
+    int held_number  [ROWS];
     int ready_rows;
-    int scan_start;
     int queue_number [2];
     int queue_fill;
     int head;
@@ -655,7 +654,7 @@ package tpg_ref_model;
     function void reset();
       for (int row = 0; row < ROWS; row++) begin
         ready_number[row] = -1;
-        held[row]         = 0;
+        held_number[row]  = -1;
       end
       for (int r = 0; r < SRAMS; r++) begin
         taken[r]     = 0;
@@ -667,7 +666,6 @@ package tpg_ref_model;
       queue_number[0] = -1;
       queue_number[1] = -1;
       ready_rows      = 0;
-      scan_start      = 0;
       queue_fill      = 0;
       head            = 0;
       fifo_write      = 0;
@@ -687,17 +685,30 @@ package tpg_ref_model;
       return model.tag_at(model.slot(number));
     endfunction
 
-    // First ready row at or after the scan start
+    // Row of the oldest ready crossing
     function int oldest_ready();
+      int oldest;
+      oldest = -1;
       if (ready_rows == 0) begin
         return -1;
       end
-      for (int i = 0; i < ROWS; i++) begin
-        if (ready_number[(scan_start + i) % ROWS] >= 0) begin
-          return (scan_start + i) % ROWS;
+      for (int row = 0; row < ROWS; row++) begin
+        if (ready_number[row] >= 0 && (oldest < 0 || ready_number[row] < ready_number[oldest])) begin
+          oldest = row;
         end
       end
-      return -1;
+      return oldest;
+    endfunction
+
+    // A crossing is lost while its row is held, or while any held crossing is
+    // 256 or more crossings older than it
+    function int ring_full(int number);
+      for (int row = 0; row < ROWS; row++) begin
+        if (held_number[row] >= 0 && number - held_number[row] >= ROWS) begin
+          return 1;
+        end
+      end
+      return held_number[row_of(number)] >= 0;
     endfunction
 
     // Newest crossing whose even-SRAM base write is latched at this edge
@@ -753,11 +764,11 @@ package tpg_ref_model;
         end
       end
 
-      // Ring-full test on the held flag before the edge
+      // Ring-full test on the held rows before the edge
       lost = -1;
       base = base_number(at_edge);
       if (base >= 0) begin
-        newest_lost = held[row_of(base)];
+        newest_lost = ring_full(base);
         if (newest_lost != 0) begin
           lost = base;
           if (freed == row_of(base)) begin
@@ -794,11 +805,10 @@ package tpg_ref_model;
 
       // Row flags
       if (freed >= 0) begin
-        held[freed] = 0;
+        held_number[freed] = -1;
       end
       if (base >= 0 && lost < 0) begin
-        held[row_of(base)] = 1;
-        scan_start         = (row_of(base) + 1) % ROWS;
+        held_number[row_of(base)] = base;
       end
       for (int n = model.newest_number; n >= 0 && n > model.newest_number - WINDOW - 8; n--) begin
         if (model.state(n) == XING_STORED && model.complete(n) && model.ready_edge(n) == at_edge

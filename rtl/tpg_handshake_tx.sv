@@ -41,8 +41,7 @@ module tpg_handshake_tx (
   );
 
   // Target reset state
-  // It resets to running, so an access right after a reset of this side is
-  // passed on, and refused later if the target turns out to be in reset.
+  // The register port takes no access before this has sampled target_rst_n.
   tpg_sync #(
     .RESET_VALUE (1'b1)
   ) u_target_reset_sync (

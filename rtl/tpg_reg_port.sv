@@ -39,6 +39,8 @@ module tpg_reg_port (
 
   import tpg_pkg::*;
 
+  logic [1:0]  settled;
+
   logic        ref_acknowledged;
   logic        ref_in_reset;
   logic        core_acknowledged;
@@ -83,8 +85,19 @@ module tpg_reg_port (
   assign to_core = (target == TARGET_CORE) | (target == TARGET_PARTITION);
 
   // Access sequencing
+  // The lock and target-reset synchronizers need two edges after this
+  // domain's reset to sample their inputs, so the port takes no access
+  // before then. STATUS and the refusal test then never see reset values.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settled <= 2'b00;
+    end else begin
+      settled <= {settled[0], 1'b1};
+    end
+  end
+
   // The port is idle when no acknowledge and no crossing request is up.
-  assign access = reg_req & ~reg_ack & ~ref_req & ~core_req;
+  assign access = settled[1] & reg_req & ~reg_ack & ~ref_req & ~core_req;
 
   assign launch_ref     = access & to_ref & ~ref_in_reset;
   assign launch_core    = access & to_core & ~core_in_reset;

@@ -33,6 +33,8 @@ module tpg_release (
 
   logic [255:0]       ready;
   logic [255:0]       held;
+  logic [255:0]       overtaken;
+  logic               overtaken_any;
   logic [7:0]         scan_start;
 
   logic [1:0][7:0]    queue_tag;
@@ -59,6 +61,7 @@ module tpg_release (
   logic [15:0]        chosen_low;
   logic [15:0]        opened_high;
   logic [15:0]        opened_low;
+  logic [15:0]        overtaken_high;
   logic [15:0]        freed_high;
   logic [15:0]        freed_low;
 
@@ -68,7 +71,12 @@ module tpg_release (
 
   // The held flag before the edge decides, so a row whose last release read
   // is latched at the base write edge still counts as held.
-  assign base_held = held[base_tag];
+  // A held row whose own tag has come round again holds a crossing 256 or
+  // more older than every later one. Every new crossing is lost while such a
+  // row is held, so the held rows always span fewer than 256 crossings and
+  // the scan below meets them oldest first.
+  assign overtaken_any = |overtaken;
+  assign base_held     = held[base_tag] | overtaken_any;
 
   // The scan for the oldest ready row starts one past the newest crossing
   // whose base was written. A lost crossing leaves it in place.
@@ -189,6 +197,7 @@ module tpg_release (
   assign chosen_low  = 16'b1 << choice_tag[3:0];
   assign opened_high = {16{base_open & ~base_held}} & (16'b1 << base_tag[7:4]);
   assign opened_low  = 16'b1 << base_tag[3:0];
+  assign overtaken_high = {16{base_open & held[base_tag]}} & (16'b1 << base_tag[7:4]);
   assign freed_high  = {16{row_freed}} & (16'b1 << freed_tag[7:4]);
   assign freed_low   = 16'b1 << freed_tag[3:0];
 
@@ -196,18 +205,22 @@ module tpg_release (
     logic chosen;
     logic opened;
     logic freed;
+    logic passed;
 
     assign chosen = chosen_high[row/16] & chosen_low[row%16];
     assign opened = opened_high[row/16] & opened_low[row%16];
     assign freed  = freed_high[row/16] & freed_low[row%16];
+    assign passed = overtaken_high[row/16] & opened_low[row%16];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        ready[row] <= 1'b0;
-        held[row]  <= 1'b0;
+        ready[row]     <= 1'b0;
+        held[row]      <= 1'b0;
+        overtaken[row] <= 1'b0;
       end else begin
-        ready[row] <= (ready[row] & ~chosen) | ready_set[row];
-        held[row]  <= (held[row] & ~freed) | opened;
+        ready[row]     <= (ready[row] & ~chosen) | ready_set[row];
+        held[row]      <= (held[row] & ~freed) | opened;
+        overtaken[row] <= (overtaken[row] | passed) & ~freed;
       end
     end
   end

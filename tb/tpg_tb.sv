@@ -1379,6 +1379,43 @@ module tpg_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Run: ring_order
+  // ---------------------------------------------------------------------------
+
+  // A crossing held by a long pulse completes while trg_ready is low beyond
+  // the serializer's limit. The rows of the crossings that left before take
+  // new crossings, and it must still leave before every younger crossing once
+  // trg_ready returns.
+  task automatic run_ring_order();
+    int a;
+
+    bring_up();
+    for (int g = 0; g < CHANNELS; g++) begin
+      setting_a[g]    = chan_a_value(1, 0, 0);
+      setting_kind[g] = 1;
+      set_chan_a(g, setting_a[g]);
+    end
+    setting_b[channel(0, 0)]    = chan_b_value(0, 5);
+    setting_kind[channel(0, 0)] = 2;
+    set_chan_b(channel(0, 0), setting_b[channel(0, 0)]);
+    start_counter();
+    stimulus.set_adc_rate(channel(0, 0), channel(0, 3), 100);
+
+    a = crossing + 4;
+    stimulus.plan_pulse(channel(0, 0), a, a + 16, 200);
+    wait_crossing(a + 6);
+    wait_cycles(10);
+    ready_low_until = cycle + 600;
+    ready_mode      = READY_LOW;
+    wait_crossing(crossing + 300 + 200);
+    finish_run();
+
+    $display("SUMMARY ring_order: crossing %0d held by its pulse, lost crossings %0d", a, scoreboard.lost_total);
+    report.check(scoreboard.lost_total > 0, "the ring never filled");
+    report.check(model.state(a) == XING_TRANSFERRED, "the crossing held by the pulse never left");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Events on every channel
   // ---------------------------------------------------------------------------
 
@@ -2160,7 +2197,8 @@ module tpg_tb;
                  $sformatf("test mode: PLL_CTRL read in the first cycle after the sc and ref resets: 0x%08h", value));
     expect_read(ADDR_STATUS, 32'h0000_0002, 32'h0000_0306, "test mode: STATUS with the core in reset");
 
-    // An ID read raised with the release of an sc reset is as fast as any other
+    // The reset synchronizer is bypassed, so an ID read raised with the
+    // release of an sc reset waits only for the port's two settling edges
     reg_access(1'b0, ADDR_ID, 32'h0, value, ok);
     plain_cycles = access_cycles;
     @(sc_drive_event);
@@ -2171,7 +2209,7 @@ module tpg_tb;
     sc_rst_n = 1'b1;
     abandon  = 0;
     reg_access(1'b0, ADDR_ID, 32'h0, value, ok, 1'b1);
-    report.check(ok && value == CHIP_ID && access_cycles == plain_cycles,
+    report.check(ok && value == CHIP_ID && access_cycles == plain_cycles + 2,
                  $sformatf("test mode: ID read with the sc reset release took %0d cycles, %0d otherwise (0x%08h)",
                            access_cycles, plain_cycles, value));
 
@@ -2259,6 +2297,37 @@ module tpg_tb;
     expect_read(chan_a_address(spare), 0, 32'hFFFF_FFFF, {what, ": CHAN_A"});
   endtask
 
+  // STATUS read in the first clk_sc cycle after sc_rst_n rises, with the
+  // core and ref domains in reset and the PLL locked
+  task automatic status_after_sc_reset(input string what, input bit together);
+    logic [31:0] value;
+    int          ok;
+    @(sc_drive_event);
+    if (together) begin
+      assert_resets(1'b1, 1'b1, 1'b1);
+      #(RESET_NS);
+    end else begin
+      assert_resets(1'b1, 1'b1, 1'b0);
+      #(1500.0);
+      @(sc_drive_event);
+      assert_resets(1'b0, 1'b0, 1'b1);
+      #(RESET_NS + $urandom_range(200));
+    end
+    @(sc_drive_event);
+    sc_rst_n = 1'b1;
+    abandon  = 0;
+    reg_access(1'b0, ADDR_STATUS, 32'h0, value, ok, 1'b1);
+    report.check(ok && value == 32'h0000_0007,
+                 $sformatf("%s: first STATUS read 0x%08h, expected 0x00000007", what, value));
+    report.check(access_cycles == 6,
+                 $sformatf("%s: reg_ack for the first STATUS read came after %0d clk_sc cycles, expected 6", what, access_cycles));
+    expect_read(ADDR_STATUS, 32'h0000_0007, 32'hFFFF_FFFF, {what, ": second STATUS read"});
+    @(sc_drive_event);
+    release_resets();
+    wait_domains(what);
+    expect_read(ADDR_STATUS, 32'h0000_0001, 32'hFFFF_FFFF, {what, ": STATUS after the resets"});
+  endtask
+
   task automatic run_reset_all();
     logic [31:0] value;
     int          ok;
@@ -2342,6 +2411,10 @@ module tpg_tb;
         transfer_reset(target, HIT_SC_FIRST, point, spare);
       end
     end
+
+    // sc reset inside a core and ref reset, and all three with sc released first
+    status_after_sc_reset("sc reset inside the core and ref resets", 1'b0);
+    status_after_sc_reset("all resets, sc released first", 1'b1);
 
     // Traffic after the resets
     reconfigure();
@@ -2599,6 +2672,8 @@ module tpg_tb;
       run_one_half();
     end else if (test == "overflow") begin
       run_overflow();
+    end else if (test == "ring_order") begin
+      run_ring_order();
     end else if (test == "registers") begin
       run_registers();
     end else if (test == "reset_each") begin

@@ -105,6 +105,18 @@ apart in synthesis by a keep attribute). The function is unchanged: the
 sign-off command's design, bench, coverage and mutant checks on the RTL
 pass with the same two survivors as before.
 
+Two further changes came from failing tests at the ports of `tpg_top`, run
+with `NUM_LIN` 2 and 1. After a stall of `trg_ready` that filled the ring,
+rows freed by crossings that had left took new crossings while an older
+crossing still waited, and the chooser's scan then met that older crossing
+last. A held row whose tag comes round again is now marked overtaken, and
+every new crossing is lost while such a row is held (specification, section
+4.7; bench run `ring_order`). The register port answered its first access
+after `sc_rst_n` before its lock and reset synchronizers had sampled, so
+STATUS read 0. The port now takes no access for two `clk_sc` edges after its
+reset (interface specification, section 4.1; the STATUS reads in bench run
+`reset_all`). Both tests fail on the RTL before the change.
+
 ## Building
 
 The sign-off command `signoff` is a tool of the machine that this project
