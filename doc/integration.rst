@@ -120,9 +120,9 @@ reset is refused at once with the REFUSED status bit set.
 -------------------------
 
 In normal start-up the chip powers VDD and VDDA, starts ``ref_clk`` and
-``sc_clk``, and holds the three resets low for at least 500 ns. When
-``ref_rst_n`` is released, PLL_CTRL takes its reset value (EN = 1, TRIM =
-0x80), so the PLL starts at once. The PLL model asserts LOCK 256 reference
+``sc_clk``, and holds the three resets low for at least 500 ns. PLL_CTRL
+takes its reset value (EN = 1, TRIM = 0x80) when ``ref_rst_n`` is asserted,
+so the PLL starts during the reset. The PLL model asserts LOCK 256 reference
 cycles (6.83 us) after the reference edge that samples EN high, and again
 after any change of TRIM. This lock time is the behavioral model's and an
 estimate until the analog team gives its own figure.

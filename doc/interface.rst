@@ -78,8 +78,10 @@ The front end delivers one half word per partition every core cycle, without
 backpressure, in the layout of the specification, section 2.2. ``fe_first``
 is high exactly with the phase-0 half word of every crossing with tag 0. The
 first mark after a core reset starts the counter, and tag 0 of that first turn
-is not processed. Words sampled before that, and while the core is in reset,
-are ignored.
+is not processed. A mark sampled three or more ``clk_core`` cycles after
+``core_rst_n`` rises, with the PLL locked, starts the counter, and an earlier
+mark may be ignored. Words sampled before the start, and while the core is in
+reset, are ignored.
 
 3.2 Trigger output
 ------------------
@@ -110,6 +112,12 @@ stable. The block raises ``reg_ack`` when the access is done, and
 ``reg_ack`` is low. The address, write flag and data must stay stable while
 ``reg_req`` is high.
 
+After ``sc_rst_n`` rises, the port takes no request before the fifth
+``clk_sc`` edge (the third in the test modes, where the reset synchronizer is
+bypassed), so the first ``reg_ack`` rises at that edge at the earliest. By
+then the synchronizers behind STATUS and the refusal test have sampled the PLL
+lock and the other domains' resets.
+
 4.2 Domains and refusal
 -----------------------
 
@@ -126,8 +134,11 @@ Address bits 15:12 select the target domain, as listed in the following table.
 ===========  =========  ===============================================
 
 An access to the core or ref domain while that domain is in reset, or whose
-target enters reset while the access waits, is refused at once. The block
-raises ``reg_ack``, discards a write, returns 0 on a read and sets the sticky
+target enters reset while the access waits, is refused at once. ``reg_ack``
+rises at the first ``clk_sc`` edge after ``reg_req`` when the domain is already
+in reset, and by the third ``clk_sc`` edge after the assertion of the reset
+when the target enters reset while the access waits. The block discards a
+write, returns 0 on a read and sets the sticky
 REFUSED bit. An access that its target has already carried out completes
 normally. An access that meets a reset of its target therefore either
 completes or is refused, and REFUSED tells which.
@@ -136,7 +147,8 @@ completes or is refused, and REFUSED tells which.
 -------------
 
 The registers are listed in the following table. Addresses are word
-addresses, and unlisted bits read 0. W1C bits are cleared by writing 1. A
+addresses, and unlisted bits read 0. Unlisted addresses read 0 and ignore
+writes. W1C bits are cleared by writing 1. A
 counter saturates at 0xFFFF, and any write to it clears it.
 
 =============  =================  ========  =========  ============  ====================================
@@ -181,8 +193,9 @@ following table.
                                                write-back value
  release read against a write-back             cannot meet: a crossing is released only after
                                                its last write-back
- base write against a held row (ring full)     the newest crossing is lost and counted; the held
-                                               row is kept
+ base write against a held row, or while a      the newest crossing is lost and counted; the held
+ row 256 or more crossings older is held        rows are kept
+ (ring full)
  configuration write during traffic            takes effect at one edge; words processed in the
                                                lanes from the next cycle on use the new value.
                                                Which crossing is the first to use it is free

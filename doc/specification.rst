@@ -251,9 +251,10 @@ A complete crossing that is not lost becomes ready at the edge at which it
 completes. The ready flag is kept with the ring row, one per row for all 256
 rows, and not in the tracker entry, so a ready crossing stays ready when its
 tracker entry is reused. One cycle later a chooser moves the oldest ready
-crossing into the two-entry release queue, at most one per cycle. The oldest is the first found when the
-tags are scanned upwards from one past the newest crossing whose base was
-written. Each SRAM follows the release queue on its own. It reads its half row
+crossing into the two-entry release queue, at most one per cycle. The held
+rows always hold crossings fewer than 256 apart (section 4.7), so the oldest
+is the first found when the tags are scanned upwards from one past the newest
+crossing whose base was written. Each SRAM follows the release queue on its own. It reads its half row
 of the next queued crossing in any free port-1 slot into its own two-entry
 staging buffer. When all eight staging buffers hold the head crossing and the
 output FIFO has room, the sixteen sums are compressed and written to the FIFO
@@ -278,14 +279,23 @@ again before the next burst. No crossing then waits in the ring for the output.
 In operation the ring holds at most the 35 crossings of the tracker window and
 the 6 crossings in the staging buffers and the FIFO.
 
+A backlog drains at up to two crossings per three core cycles, less the port-1
+slots that RMW reads take. Under the sustained maximum ToT load it does not
+drain, and after a stall beyond the serializer's limit new crossings go on
+being lost until the ring has room.
+
 4.7 Ring full
 -------------
 
 The ring fills only when ``trg_ready`` stays low beyond the serializer's limit.
-If the row of the newest crossing is still held at its even-SRAM base write,
-the newest crossing is lost. The test uses the held flag as it was before that
-edge, so a last release read latched at the same edge still counts as held.
-The decision also covers the odd SRAMs' base write one cycle later. None of the eight SRAMs writes it,
+The newest crossing is lost at its even-SRAM base write if its row is still
+held, or if any held row holds a crossing 256 or more crossings older than it.
+A held row is marked overtaken when a crossing with its tag is lost to it,
+and the mark clears when the row is freed. Every new crossing is lost while an
+overtaken row is held, so the held rows never span 256 crossings. The test
+uses the held and overtaken flags as they were before that edge, so a
+last release read latched at the same edge still counts as held. The decision
+also covers the odd SRAMs' base write one cycle later. None of the eight SRAMs writes it,
 LOST_COUNT counts it and its tracker entry is marked lost. Its starts are still
 counted, and its corrections decrement the count but never write the SRAM, so
 no energy of a lost crossing reaches the crossing that owns the row. Such a
@@ -293,6 +303,8 @@ correction keeps its M slot, the word that it reads is dropped, and forwarding
 never takes its value.
 A lost crossing is never released, and the chooser's scan start stays one past
 the newest crossing whose base was written. Only the newest crossing is lost.
+After a long stall the ring therefore drains its oldest crossings before it
+takes new ones, and crossings still leave oldest complete first.
 
 4.8 Compression
 ---------------
@@ -324,7 +336,8 @@ listed in the following table.
 ===========  ==================================================  =========  =======
 
 The plain path counts from the crossing's last word (phase 1). The ToT path
-counts from the code word. A wait for an M slot adds one cycle to the ToT
+counts from the code word. With contention a crossing also waits for the older
+complete crossings ahead of it, and its latency has no fixed bound. A wait for an M slot adds one cycle to the ToT
 path, and with ``NUM_LIN`` = 1 the arbiter's phase adds one more.
 
 5.2 Throughput
@@ -872,7 +885,8 @@ The RTL reads the SRAM for a refused or lost correction too and drops the
 word. The models leave that read out, because its data reaches no state.
 
 The models leave out saturation and compression (sums are counted modulo 4),
-oldest-first order, resets, the crossing counter and the register port,
+oldest-first order, the loss of a crossing while an overtaken row is held
+(section 4.7), resets, the crossing counter and the register port,
 latency and throughput, the window bound (assumed, so the tracker-error paths
 are unreachable there), and the partition's state machines, which are reduced
 to accepted starts and their corrections. The message model has one partition,

@@ -150,7 +150,7 @@ reason = "the partitions' configuration read data is a combinational read of the
 scheme = "static"
 from   = ["u_pll_ctrl.pll_en", "u_pll_ctrl.pll_trim"]
 to     = ["u_pll.EN", "u_pll.TRIM"]
-reason = "PLL settings, changed only by a register write; the PLL takes them without a clock, and the core stays in reset while it locks again"
+reason = "clk_ref registers that the PLL samples at REF, which takes ref_clk ahead of the test muxes, so the path is timed against the PLL's 1.5 ns setup and 0.8 ns hold at REF; ref_rst_n sets them asynchronously to EN 1 and TRIM 0x80, and the core stays in reset until the PLL locks again"
 
 # -----------------------------------------------------------------------------
 # Power activity
