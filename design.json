@@ -87,7 +87,6 @@
       "+test=clamp",
       "+test=one_half",
       "+test=overflow",
-      "+test=ring_order",
       "+test=registers",
       "+test=reset_each",
       "+test=reset_all",

@@ -915,7 +915,9 @@ The runs are listed in the following table.
  overflow       ``trg_ready`` held low until the ring is full, with starts in the lost
                 crossings and their corrections on all eight SRAMs, then raised and
                 lowered on the ring-full decisions, so that base writes keep meeting the
-                last release read of their row, with RMW reads on every SRAM
+                last release read of their row, with RMW reads on every SRAM; then a
+                crossing held by a 16-crossing pulse across a stall of 300 crossings,
+                which must leave before every younger crossing
  registers      the register map, colliding accesses, full-range channel settings,
                 events on every channel with the counters read back, and accesses
                 during loss of lock
@@ -924,7 +926,8 @@ The runs are listed in the following table.
                 ends, and a test-mode segment on ``scan_clk`` that also reads every
                 channel's settings while ``reg_wdata`` holds a value
  reset_all      all resets together from a random state, and the sc and target resets
-                together at every cycle of a transfer
+                together at every cycle of a transfer; STATUS read in the first
+                ``clk_sc`` cycle after an sc reset inside the core and ref resets
  enable         channels disabled and enabled again during live pulses
  fe_first       crossing marks before, at and away from tag 0 of each turn
 =============  ===========================================================================

@@ -5,7 +5,7 @@
 
 BENCH_DIR     := $(BUILD)/bench
 BENCH_RUNS    := workload latency max_tot restart clamp one_half overflow \
-                 ring_order registers reset_each reset_all enable fe_first
+                 registers reset_each reset_all enable fe_first
 BENCH_PERIOD  := 26.667
 BENCH_TIMEOUT := 120
 
@@ -81,7 +81,7 @@ sim-numlin1: $(BENCH_DIR)/lin1/Vtpg_tb
 	rm -f $(BENCH_DIR)/lin1/failed
 	$(call bench_run,$<,clamp16,$(BENCH_DIR)/lin1/clamp16.log)
 	$(call bench_run,$<,clamp,$(BENCH_DIR)/lin1/clamp.log)
-	$(call bench_run,$<,ring_order,$(BENCH_DIR)/lin1/ring_order.log)
+	$(call bench_run,$<,overflow,$(BENCH_DIR)/lin1/overflow.log)
 	test ! -e $(BENCH_DIR)/lin1/failed
 
 # -----------------------------------------------------------------------------

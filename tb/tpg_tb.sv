@@ -1280,12 +1280,42 @@ module tpg_tb;
   // Run: overflow
   // ---------------------------------------------------------------------------
 
+  // A crossing held by a long pulse completes while trg_ready is low beyond
+  // the serializer's limit. The rows of the crossings that left before take
+  // new crossings, and it must still leave before every younger crossing once
+  // trg_ready returns. Returns the held crossing.
+  task automatic held_across_stall(output int a);
+    // No hits while the settings change, so no crossing meets a write
+    stimulus.set_adc_rate(0, CHANNELS - 1, 0);
+    wait_crossing(crossing + 8);
+    for (int g = 0; g < CHANNELS; g++) begin
+      setting_a[g]    = chan_a_value(1, 0, 0);
+      setting_kind[g] = 1;
+      set_chan_a(g, setting_a[g]);
+    end
+    setting_b[channel(0, 0)]    = chan_b_value(0, 5);
+    setting_kind[channel(0, 0)] = 2;
+    set_chan_b(channel(0, 0), setting_b[channel(0, 0)]);
+    wait_crossing(crossing + 8);
+    stimulus.set_adc_rate(channel(0, 0), channel(0, 3), 100);
+
+    a = crossing + 4;
+    stimulus.plan_pulse(channel(0, 0), a, a + 16, 200);
+    wait_crossing(a + 6);
+    wait_cycles(10);
+    ready_low_until = cycle + 600;
+    ready_mode      = READY_LOW;
+    wait_crossing(crossing + 300 + 200);
+  endtask
+
   task automatic run_overflow();
     int b;
     int high;
     int first_lost;
     int last_lost;
     int lost_pulses;
+    int lost_before;
+    int held;
 
     bring_up();
     configure_tot(channel(0, 0));
@@ -1347,7 +1377,13 @@ module tpg_tb;
 
     // A full ring drains by one crossing per crossing at most
     wait_crossing(high + 1200);
+    lost_before = scoreboard.lost_total;
+    held_across_stall(held);
     finish_run();
+    $display("SUMMARY overflow: crossing %0d held by its pulse across a stall, %0d crossings lost in the stall",
+             held, scoreboard.lost_total - lost_before);
+    report.check(scoreboard.lost_total > lost_before, "the ring never filled in the stall with a held crossing");
+    report.check(model.state(held) == XING_TRANSFERRED, "the crossing held across the stall never left");
 
     first_lost  = -1;
     last_lost   = -1;
@@ -1376,43 +1412,6 @@ module tpg_tb;
     reg_write_word(ADDR_LOST_COUNT, 32'h0000_1234);
     scoreboard.lost_counted = 0;
     expect_read(ADDR_LOST_COUNT, 0, 32'hFFFF_FFFF, "LOST_COUNT after a write");
-  endtask
-
-  // ---------------------------------------------------------------------------
-  // Run: ring_order
-  // ---------------------------------------------------------------------------
-
-  // A crossing held by a long pulse completes while trg_ready is low beyond
-  // the serializer's limit. The rows of the crossings that left before take
-  // new crossings, and it must still leave before every younger crossing once
-  // trg_ready returns.
-  task automatic run_ring_order();
-    int a;
-
-    bring_up();
-    for (int g = 0; g < CHANNELS; g++) begin
-      setting_a[g]    = chan_a_value(1, 0, 0);
-      setting_kind[g] = 1;
-      set_chan_a(g, setting_a[g]);
-    end
-    setting_b[channel(0, 0)]    = chan_b_value(0, 5);
-    setting_kind[channel(0, 0)] = 2;
-    set_chan_b(channel(0, 0), setting_b[channel(0, 0)]);
-    start_counter();
-    stimulus.set_adc_rate(channel(0, 0), channel(0, 3), 100);
-
-    a = crossing + 4;
-    stimulus.plan_pulse(channel(0, 0), a, a + 16, 200);
-    wait_crossing(a + 6);
-    wait_cycles(10);
-    ready_low_until = cycle + 600;
-    ready_mode      = READY_LOW;
-    wait_crossing(crossing + 300 + 200);
-    finish_run();
-
-    $display("SUMMARY ring_order: crossing %0d held by its pulse, lost crossings %0d", a, scoreboard.lost_total);
-    report.check(scoreboard.lost_total > 0, "the ring never filled");
-    report.check(model.state(a) == XING_TRANSFERRED, "the crossing held by the pulse never left");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2672,8 +2671,6 @@ module tpg_tb;
       run_one_half();
     end else if (test == "overflow") begin
       run_overflow();
-    end else if (test == "ring_order") begin
-      run_ring_order();
     end else if (test == "registers") begin
       run_registers();
     end else if (test == "reset_each") begin

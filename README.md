@@ -111,7 +111,7 @@ rows freed by crossings that had left took new crossings while an older
 crossing still waited, and the chooser's scan then met that older crossing
 last. A held row whose tag comes round again is now marked overtaken, and
 every new crossing is lost while such a row is held (specification, section
-4.7; bench run `ring_order`). The register port answered its first access
+4.7; the held crossing of bench run `overflow`). The register port answered its first access
 after `sc_rst_n` before its lock and reset synchronizers had sampled, so
 STATUS read 0. The port now takes no access for two `clk_sc` edges after its
 reset (interface specification, section 4.1; the STATUS reads in bench run
