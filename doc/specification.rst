@@ -933,20 +933,24 @@ The runs are listed in the following table.
 =============  ===========================================================================
 
 The scoreboard follows the release path of sections 4.5 to 4.7 edge by
-edge: the ready and held flag of every row, the chooser's scan start, the
-release queue, the release reads of each SRAM in the port-1 slots that its
-RMW reads leave free, the staging buffers and the output FIFO. Before every
-edge it compares ``trg_valid`` with the model, and every transfer must carry
-the crossing at the head of the model's FIFO. The ring-full test of each base
-write is decided from the model's held flag as it was before the edge. The
+edge: the ready crossing and the held crossing of every row, the release
+queue, the release reads of each SRAM in the port-1 slots that its RMW reads
+leave free, the staging buffers and the output FIFO. It keeps crossing
+numbers rather than tags, so its chooser takes the ready crossing with the
+lowest number, and its ring-full test loses a crossing whose row is held or
+that is 256 or more crossings younger than a held one, both from the held
+rows as they were before the edge. Before every edge it compares
+``trg_valid`` with the model, and every transfer must carry the crossing at
+the head of the model's FIFO. The
 comparison is suspended only while a planned loss of lock resets the core at
 a time that the bench cannot see, and it resumes at the next core reset.
 
 A build with ``NUM_LIN`` = 1 runs 16 simultaneous clamps (``clamp16``) and the
-clamp run as the make target ``sim-numlin1``. The sign-off run of the function
-checks on this testbench (lock, design, bench, mutants and coverage at the
-default mutant seed) gave 2.0 cycles per crossing, a plain latency of 9 cycles
-and a ToT latency of 13 cycles, with 20.9 s for the twelve runs together. Its
+clamp and overflow runs as the make target ``sim-numlin1``. The sign-off
+command's function checks on this testbench (lock, design, bench, mutants and
+coverage at the default mutant seed, ``make check-function`` on the RTL with
+the overtaken rows and the port's settling edges) gave 2.0 cycles per
+crossing, a plain latency of 9 cycles and a ToT latency of 13 cycles. Its
 mutant check caught 29 of 30 mutants and 19 of 20 in control logic, and the
 runs cover 100% of the RTL's lines and 99.5% of its branches. The two mutants
 that survive that draw change no port under the inputs that this
@@ -961,9 +965,9 @@ stays in that flop from the assertion of the sc reset until the next
 synchronizer releases only two ``clk_sc`` edges after the pin, and in test
 mode section 6.3 requires 500 ns with the clocks running, so the flop is
 back at 0 before any access. Only a test-mode pulse on ``sc_rst_n`` that sees
-no ``clk_scan`` edge shows the mutant. The first STATUS read then returns
-LOCK = 1, and LOCK_LOST is set at the second edge although the PLL stayed
-locked. Section 6.3 excludes such a pulse.
+no ``clk_scan`` edge shows the mutant. LOCK_LOST is then set at the second
+edge although the PLL stayed locked, and the first STATUS read, at the third
+edge, shows it. Section 6.3 excludes such a pulse.
 
 The second holds partition 1's ``sum_valid`` at 1 in the base-slot term of
 ``u_ram3``'s RMW engine (``rtl/tpg_ring.sv`` line 154). The only cycle with
