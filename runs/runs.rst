@@ -36,6 +36,7 @@ The runs are listed in the following table.
    tpg_part-signoff-5, part, sign-off, +0.159, 0.000, +0.057, 0, "107,920 (cells)",
    tpg_part-signoff-6, part, sign-off, +0.159, 0.000, +0.057, 0, "107,920 (cells)", "SIGNOFF PASS on the GDS streamed again in tpg_top-route-5"
    tpg_part-signoff-7, part, sign-off, +0.539, 0.000, +0.101, 0, "108,354 (cells), 54%", "SIGNOFF PASS at 610 x 345.44 um, front end spread"
+   tpg_part-signoff-8, part, sign-off, +0.539, 0.000, +0.101, 0, "108,354 (cells), 54%", "SIGNOFF PASS, rebuilt from synthesis in an empty build folder"
    tpg_top-place-1, top, placement, -4.391, -1580.7, -0.503, n/a, not recorded,
    tpg_top-place-2, top, placement, -5.459, -1666.9, -0.499, n/a, "2,597,447, 63%",
    tpg_top-place-3, top, placement, -1.860, -242.6, -0.512, n/a, "2,599,088, 63%",
