@@ -119,6 +119,11 @@ The runs are listed in the following table.
    tpg_top-route-12, top, clock tree, -0.741, -9.312, +0.039, n/a, "2,765,230, 56%", "trg_ready to the FIFO's gate copies; insertion 5.727 ns, skew 0.297 ns, 0 clock pins over 150 ps at tt"
    tpg_top-route-12, top, global rt., +0.002, 0.000, +0.041, 0, "2,796,992, 57%", "repair from -2.412 ns on the fitted values; 1,575 diodes"
    tpg_top-route-12, top, det. route, -0.175, -0.18, n/a, , , "not converged: 17 violations from iteration 27 to 41 (stopped), then 20 after two retries, all in one window beside the middle clock hub; timing from a scratch extraction of the unconverged database, func only"
+   tpg_top-route-13, top, synthesis, n/a, n/a, n/a, n/a, "25,570 (cells)", "overtaken rows and the register port's settling edges (d04ce4e)"
+   tpg_top-route-13, top, placement, -0.032, -0.032, n/a, n/a, "2,765,319, 56%", "chain 8 of 3,248 flops"
+   tpg_top-route-13, top, clock tree, -0.499, -3.787, +0.040, n/a, "2,795,611, 57%", "insertion 5.722 ns, skew 0.290 ns, 0 clock pins over 150 ps at tt"
+   tpg_top-route-13, top, global rt., -0.019, -0.038, +0.048, 0, "2,830,785, 58%", "repair from -4.210 ns; base_tag to u_ram4's write enable; 2,197 diodes"
+   tpg_top-route-13, top, det. route, , , , 0, "2,831,574, 58%", "0 violations after 16 iterations and three antenna rounds, no retry"
 
 The partition's detailed routes end with 0 router violations, and its
 sign-off DRC found 0 markers (``tpg_part-signoff-3``). The overflow of
@@ -147,6 +152,8 @@ sign-off of that. ``tpg_top-route-11`` removes the synthesis buffers at the
 floorplan (not kept), and ``tpg_top-eco-2`` runs the ECO stage of
 ``tpg_top-route-10`` again with a fitted placement estimate (reverted).
 ``tpg_top-route-12`` rebuilds the top from synthesis with one ``lane_half``
-flop per tracker lane. ``signoff.csv`` is written by the sign-off
+flop per tracker lane, and ``tpg_top-route-13`` with the release logic's
+overtaken rows and the register port's settling edges, in an empty build
+folder. ``signoff.csv`` is written by the sign-off
 command's ``--record`` option and holds the figures that later runs are
 compared with.
