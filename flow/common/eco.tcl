@@ -310,7 +310,7 @@ if {$step eq "repair"} {
   }
 
   # ---------------------------------------------------------------------------
-  # Wires on the first iteration's worker boundaries
+  # Wires on the router's worker boundaries
   # ---------------------------------------------------------------------------
 
   # A routed wire with a vertex on a worker edge inside its own pin stops the
@@ -385,7 +385,11 @@ if {$step eq "repair"} {
   if {[file exists $input_report]} {
     set input_violations [drc_count $input_report]
   }
-  puts "eco: [drc_count $reports/5_2_eco_drc.rpt] router violations, $input_violations in the routed input"
+  set eco_violations "no report"
+  if {[file exists $reports/5_2_eco_drc.rpt]} {
+    set eco_violations [drc_count $reports/5_2_eco_drc.rpt]
+  }
+  puts "eco: $eco_violations router violations, $input_violations in the routed input"
 
   if {$route_failed} {
     error "eco: $route_message"
