@@ -530,7 +530,9 @@ oldest ready crossing among them in one cycle (1,426 cells for the chooser
 alone). The staging buffers and the output FIFO were added after the first
 estimate, so that the release goes on while ``trg_ready`` is low (design
 review, DR1), and take 2,615 cells. The planned size of the top is therefore
-about 23,700 cells. No logic is added to the design or removed from it to meet
+about 23,700 cells. The overtaken flags of the ring-full test (section 4.7),
+256 flops with their set and clear terms, came later and bring the current
+RTL to 25,570 cells (run ``tpg_top-route-13``). No logic is added to the design or removed from it to meet
 either figure.
 
 Placement, the clock tree and routing add buffers, clock and hold cells and

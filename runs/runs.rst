@@ -124,6 +124,8 @@ The runs are listed in the following table.
    tpg_top-route-13, top, clock tree, -0.499, -3.787, +0.040, n/a, "2,795,611, 57%", "insertion 5.722 ns, skew 0.290 ns, 0 clock pins over 150 ps at tt"
    tpg_top-route-13, top, global rt., -0.019, -0.038, +0.048, 0, "2,830,785, 58%", "repair from -4.210 ns; base_tag to u_ram4's write enable; 2,197 diodes"
    tpg_top-route-13, top, det. route, , , , 0, "2,831,574, 58%", "0 violations after 16 iterations and three antenna rounds, no retry"
+   tpg_top-route-13, top, ECO, , , , , , "stopped in the incremental route's second iteration (DRT-1231 on a wire vertex at an edge of the workers offset by 2 cells)"
+   tpg_top-route-13, top, ECO, -0.454, -1.067, -0.020, , "2,835,445, 58%", "247 balance cells, 640 cells changed, 1,569 nets routed again to 0 violations; repaired estimate -0.053 ns; clk_core groups 5.831 to 6.171 ns"
 
 The partition's detailed routes end with 0 router violations, and its
 sign-off DRC found 0 markers (``tpg_part-signoff-3``). The overflow of

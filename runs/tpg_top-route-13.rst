@@ -91,3 +91,76 @@ ratio:
 The window beside the middle clock hub where ``tpg_top-route-12`` stalled
 did not stall here. Why it stalled there was not traced, since that run's
 database was in the build folder that this one replaced.
+
+ECO stage, first try
+--------------------
+
+On the routed database, extracted at ss, the stage began at::
+
+   5_2_eco_before: slow setup worst slack -0.154 ns, total negative slack -0.307 ns
+   5_2_eco_before: fast hold  worst slack -0.027 ns, total negative slack -0.027 ns
+   5_2_eco_before: 298 slew and 1 capacitance misses
+
+(-1.005 ns on 55 endpoints at the same point of ``tpg_top-route-10``). The
+clock balance put 247 delay cells into the domains and 3 on the scan legs,
+with the clk_core groups predicted at 5.814 to 6.085 ns, and the repairs
+ended on the estimate at::
+
+   5_2_eco_repaired: slow setup worst slack -0.053 ns, total negative slack -0.053 ns
+   5_2_eco_repaired: fast hold  worst slack 0.050 ns, total negative slack 0.000 ns
+   5_2_eco_repaired: 0 slew and 1 capacitance misses
+
+The incremental route then stopped in its second iteration::
+
+   [ERROR DRT-1231] Pin u_ring/u_release/ready\[50\]$_DFF_PN0_/RESET_B does not have access point
+
+Read on the stage's placed database, the pin's net (``net5693``, a branch
+of the core reset tree, not changed by the repairs) kept a wire vertex at x
+2,159.70 um inside the pin, on global-route cell line 313. That line is an
+edge of the router's workers offset by 2 cells (313 mod 7 = 5), while the
+stage had cleared only the wires with such a vertex on the first
+iteration's edges (lines 0 mod 7, 82 nets). Commit af90349 clears the edges
+of the offsets of 0, 2 and 5 cells (216 nets on that database), and the
+stage runs again from the same routed database.
+
+ECO stage, second try
+---------------------
+
+Commit af90349, from the same routed database. The clock balance and the
+repairs repeated the first try (247 delay cells, 95 buffers in 194 nets
+for slew and capacitance, 3 for setup and 53 for hold, 640 cells resized
+or added). 216 nets lost their wires to the worker edges, and 1,569 nets
+were routed again. The router's first call reached 0 violations at
+iteration 21, and one antenna round for 24 nets followed::
+
+   eco: 37077 of 37077 untouched nets routed after, 4334 of them with new wires
+   eco: 0 router violations, 0 in the routed input
+   Design area 2835445 um^2 58% utilization.
+
+Extracted again at ss after the incremental route, the database misses
+setup by more than the estimate before the route::
+
+   5_2_eco_after: slow setup worst slack -0.454 ns, total negative slack -1.067 ns
+   5_2_eco_after: slow hold  worst slack 0.232 ns, total negative slack 0.000 ns
+   5_2_eco_after: fast hold  worst slack -0.020 ns, total negative slack -0.020 ns
+   5_2_eco_after: 0 slew and 1 capacitance misses
+   5_2_eco_after: clk_core groups at 5.831 .. 6.171 ns
+
+The failing paths are few, as given in the following table.
+
+====================================================  ==============================================  ==========
+ from                                                  to                                              slack (ns)
+====================================================  ==============================================  ==========
+ ``u_core_regs/access_addr[7]``                        ``u_core_regs/read_data[6]``                    -0.45
+ ``u_ring/u_tracker/g_writeback[3].lane_half``         ``u_ring/g_sram[6].u_rmw/stage_decrement``      -0.13
+ ``u_ring/g_sram[7].u_rmw/writeback_row[2]``           ``u_ring/g_sram[6].u_rmw/stage_write``          -0.12
+ ``u_ring/g_sram[7].u_rmw/writeback_row[3]``           ``u_ring/g_sram[7].u_rmw/stage_write``          -0.10
+ ``u_ring/u_tracker/g_writeback[3].lane_half``         ``u_ring/g_sram[7].u_rmw/stage_decrement``      -0.09
+====================================================  ==============================================  ==========
+
+The capacitance miss is ``u_ram3`` ``dout1[6]`` (0.03 pF, slack -0.00).
+The balance put the latest clk_core groups at 6.171 ns on the routed wires,
+above the 6.0 ns insertion limit, against 6.085 ns predicted. Not traced yet:
+how much of the loss from -0.053 ns to -0.454 ns comes from the incremental
+route's wires on the core registers' read path and how much from the later
+capture clocks.

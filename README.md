@@ -13,38 +13,31 @@ OpenRAM SRAMs and the PLL macro.
 
 The design is not signed off. The partition `tpg_part` gives SIGNOFF PASS
 at 54% utilization on a 610 x 345.44 um outline with its front end spread
-(run `tpg_part-signoff-7`). The top is routed on its 3,880 x 1,275 um
-outline (run `tpg_top-route-10`, its test-mode hold stage in run
-`tpg_top-hold-1`), and its sign-off (`tpg_top-signoff-5`) fails on slack
-and electrical limits alone, besides the record that waits for a passing
-run: setup in
-func at ss misses by -1.323 ns (152 of 7,365 endpoints), and 29 pins miss
-the 0.5 ns slew limit at ss (worst 0.531 ns) and one SRAM output its
-capacitance limit (28.2 fF against 27.56 fF).
-Routing, antennas, DRC and LVS are clean, hold passes in every mode and
-corner, and the clock pins stay within 150 ps at tt. Flat timing of both
-levels adds, in func at ss, a clock insertion of up to 6.230 ns against the
-6.0 ns limit and boundary skew of up to 0.391 ns against 0.25 ns.
+(runs `tpg_part-signoff-7` and, rebuilt from an empty build folder,
+`tpg_part-signoff-8`). The top's sign-off figures of record are those of a
+layout built from the RTL before its last three changes (runs
+`tpg_top-route-10`, `tpg_top-hold-1` and `tpg_top-signoff-5` on the 3,880 x
+1,275 um outline). That sign-off fails on slack and electrical limits alone,
+besides the record that waits for a passing run: setup in func at ss misses
+by -1.323 ns (152 of 7,365 endpoints), and 29 pins miss the 0.5 ns slew
+limit at ss and one SRAM output its capacitance limit. Routing, antennas,
+DRC and LVS are clean there, hold passes in every mode and corner, and the
+clock pins stay within 150 ps at tt. Flat timing of both levels adds, in
+func at ss, a clock insertion of up to 6.230 ns against the 6.0 ns limit and
+boundary skew of up to 0.391 ns against 0.25 ns.
 
-The setup miss is the tracker's paths to the RMW engines at both ends of
-the row: 147 of the 152 failing endpoints start at the tracker's single
-`u_ring/u_tracker/lane_half` flop, whose select fan-out reached lanes at
-both ends of the row through 4.7 ns of repeaters. Rebuilds and repairs of
-the layout alone did not close it: the routed tops of runs
-`tpg_top-route-6` (-1.038 ns), `-8`, `-10` (-1.323 ns), the ECO stage with
-a fitted estimate (`tpg_top-eco-2`, -2.210 ns) and a placement without the
-synthesis buffers (`tpg_top-route-11`, stopped at global route). The RTL
-now gives each tracker lane its own copy of the flop (section "RTL
-freeze"). The top rebuilt from it (run `tpg_top-route-12`) meets setup at
-global route on the fitted wire values (+0.002 ns, against -1.101 ns at
-the same point of `tpg_top-route-10`). Its detailed route has not yet
-converged: 20 violations are left in one window of the tracker's logic
-beside the middle clock hub. Extracted at ss, that unconverged route
-misses setup by -0.175 ns on one endpoint (`scan_out[7]`), where
-`tpg_top-route-10`'s route missed by -1.005 ns on 55 before its ECO stage. So the sign-off figures above are still those of
-`tpg_top-route-10`, which was built from the RTL before that change. Every
-known miss stands in `signoff/pending` with its figure and cause, and
-release 1.0 has not been made.
+The top is being rebuilt from the current RTL (section "RTL freeze"), run
+`tpg_top-route-13`. It meets setup at global route within 0.019 ns, with no
+overflow, and its detailed route converged with 0 violations. Extracted at
+ss, the routed top misses setup by -0.154 ns (TNS -0.307 ns) before the ECO
+stage, against -1.005 ns on 55 for `tpg_top-route-10`. After the ECO
+stage's clock balance, repairs and incremental route it misses by -0.454 ns
+(TNS -1.067 ns), worst on the core registers' read data, with no slew miss,
+one SRAM output 0.00 ns over its capacitance limit, and its latest clk_core
+groups at 6.171 ns against the 6.0 ns insertion limit. Its test-mode hold
+stage, final views and sign-off have not yet run, so the new layout has no
+sign-off figures. Every known miss stands in `signoff/pending` with its
+figure and cause, and release 1.0 has not been made.
 
 ## Targets and results
 
@@ -67,7 +60,7 @@ estimates.
 | plain latency | 12 cycles | 9 cycles | bench run latency |
 | ToT latency | 16 cycles | 13 cycles | bench run latency |
 | partition cells | about 15,000 | 9,625 synthesized, 13,676 placed with tree, buffers, diodes and taps | tpg_part-signoff-7 |
-| top cells | about 14,000 | 23,712 synthesized (the specification's outline section explains the difference) | tpg_top-signoff-3 |
+| top cells | about 14,000 | 25,570 synthesized (the specification's outline section explains the difference) | tpg_top-route-13 |
 | cells in the final netlists, both levels | about 74,000 | 77,568 without antenna diodes, 81,652 with them (top 37,868, each partition 10,946; taps and fillers aside) | tpg_top-hold-1, tpg_part-signoff-7 |
 | partition utilization | 54% | 54.4% on the final layout (110,939 um2 of cells before, 61.1%) | tpg_part-signoff-7 |
 | partition die area | 202,000 to 220,000 um2 | 210,718 um2 | tpg_part-signoff-7 |
