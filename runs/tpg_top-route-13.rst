@@ -164,3 +164,28 @@ above the 6.0 ns insertion limit, against 6.085 ns predicted. Not traced yet:
 how much of the loss from -0.053 ns to -0.454 ns comes from the incremental
 route's wires on the core registers' read path and how much from the later
 capture clocks.
+
+Test-mode hold stage
+--------------------
+
+On the ECO stage's database, in shift mode::
+
+   5_2_hold_before: shift slow hold worst slack -1.154 ns, total negative slack -21.300 ns
+   5_2_hold_before: shift fast hold worst slack -0.459 ns, total negative slack -13.370 ns
+   5_2_hold: 40 cells resized or added
+   5_2_hold_after: shift slow hold worst slack 0.325 ns, total negative slack 0.000 ns
+   5_2_hold_after: shift fast hold worst slack 0.043 ns, total negative slack 0.000 ns
+
+80 nets of the changed cells and 195 nets with a wire vertex on a worker
+edge inside their own pins were routed again, to 0 violations after one
+antenna round. The func figures of the ECO stage are unchanged by this
+stage, which times shift mode only.
+
+Still open
+----------
+
+- Setup in func at ss (-0.454 ns after the ECO stage) and ff hold in func
+  (-0.020 ns), which a second repair on the routed wires has to take up.
+- The latest clk_core groups at 6.171 ns against the 6.0 ns limit.
+- Fill, final views, sign-off and flat timing of this layout, and a layout
+  picture of it.
