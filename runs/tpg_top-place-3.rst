@@ -4,9 +4,9 @@
    Top placement after the first tracker changes, two placer modes
    ---------------------------------------------------------------------------
 
-=============================================================
+==============================================================
 tpg_top-place-3: tracker changes, wire-length and timing modes
-=============================================================
+==============================================================
 
 The RTL changes of ``tpg_top-place-2`` were synthesized (16,798 cells) and
 placed twice from one floorplan, with 6 threads each. The first placement is

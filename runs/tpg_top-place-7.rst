@@ -4,9 +4,9 @@
    Top placement with soft blockages over the partition channels
    ---------------------------------------------------------------------------
 
-=========================================================
+===========================================================
 tpg_top-place-7: soft blockages over the partition channels
-=========================================================
+===========================================================
 
 Soft placement blockages were added over the 60 um channel above the
 partition row and over the three 20 um channels between partitions. The

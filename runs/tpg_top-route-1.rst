@@ -4,9 +4,9 @@
    First clock tree, global and detailed route of the top
    ---------------------------------------------------------------------------
 
-=====================================================
+=======================================================
 tpg_top-route-1: detailed route stopped, not converging
-=====================================================
+=======================================================
 
 Placement 16 was taken through ``make top-grt`` and ``make top-gds`` at 8
 threads, with the partition of ``tpg_part-signoff-4``.
