@@ -127,6 +127,7 @@ The runs are listed in the following table.
    tpg_top-route-13, top, ECO, , , , , , "stopped in the incremental route's second iteration (DRT-1231 on a wire vertex at an edge of the workers offset by 2 cells)"
    tpg_top-route-13, top, ECO, -0.454, -1.067, -0.020, , "2,835,445, 58%", "247 balance cells, 640 cells changed, 1,569 nets routed again to 0 violations; repaired estimate -0.053 ns; clk_core groups 5.831 to 6.171 ns"
    tpg_top-route-13, top, test hold, -0.454, -1.067, -0.020, , , "func figures of the ECO stage; shift hold from -1.154 ns at ss and -0.459 ns at ff to +0.325 and +0.043 ns, 40 cells, 275 nets routed again to 0 violations"
+   tpg_top-signoff-6, top, sign-off, -0.456, -1.093, , , , "SIGNOFF FAIL on two stale pending rows (removed); open: setup (11 endpoints), one capacitance miss, record; hold and removal pass everywhere"
 
 The partition's detailed routes end with 0 router violations, and its
 sign-off DRC found 0 markers (``tpg_part-signoff-3``). The overflow of

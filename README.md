@@ -14,30 +14,19 @@ OpenRAM SRAMs and the PLL macro.
 The design is not signed off. The partition `tpg_part` gives SIGNOFF PASS
 at 54% utilization on a 610 x 345.44 um outline with its front end spread
 (runs `tpg_part-signoff-7` and, rebuilt from an empty build folder,
-`tpg_part-signoff-8`). The top's sign-off figures of record are those of a
-layout built from the RTL before its last three changes (runs
-`tpg_top-route-10`, `tpg_top-hold-1` and `tpg_top-signoff-5` on the 3,880 x
-1,275 um outline). That sign-off fails on slack and electrical limits alone,
-besides the record that waits for a passing run: setup in func at ss misses
-by -1.323 ns (152 of 7,365 endpoints), and 29 pins miss the 0.5 ns slew
-limit at ss and one SRAM output its capacitance limit. Routing, antennas,
-DRC and LVS are clean there, hold passes in every mode and corner, and the
-clock pins stay within 150 ps at tt. Flat timing of both levels adds, in
-func at ss, a clock insertion of up to 6.230 ns against the 6.0 ns limit and
-boundary skew of up to 0.391 ns against 0.25 ns.
-
-The top is being rebuilt from the current RTL (section "RTL freeze"), run
-`tpg_top-route-13`. It meets setup at global route within 0.019 ns, with no
-overflow, and its detailed route converged with 0 violations. Extracted at
-ss, the routed top misses setup by -0.154 ns (TNS -0.307 ns) before the ECO
-stage, against -1.005 ns on 55 for `tpg_top-route-10`. After the ECO
-stage's clock balance, repairs and incremental route it misses by -0.454 ns
-(TNS -1.067 ns), worst on the core registers' read data, with no slew miss,
-one SRAM output 0.00 ns over its capacitance limit, and its latest clk_core
-groups at 6.171 ns against the 6.0 ns insertion limit. Its test-mode hold
-stage, final views and sign-off have not yet run, so the new layout has no
-sign-off figures. Every known miss stands in `signoff/pending` with its
-figure and cause, and release 1.0 has not been made.
+`tpg_part-signoff-8`). The top, rebuilt from the current RTL (section "RTL
+freeze") on its 3,880 x 1,275 um outline (run `tpg_top-route-13`), was
+signed off in run `tpg_top-signoff-6`: setup in func at ss misses by
+-0.456 ns on 11 of 7,887 endpoints, worst the core registers' read data,
+and one SRAM output is over its capacitance limit (29.42 fF against 27.56
+fF). Hold and removal pass in every mode and corner, and routing, antennas,
+DRC, LVS, the clocks, IR drop and the goals pass. That run also reads FAIL
+because two pending rows had nothing left under them (slew, aspect ratio),
+and they are removed. Flat timing of both levels, the scan-shift and reset
+simulations and the layout picture have not been run on this top yet; the
+picture below is of the previous top (`tpg_top-hold-1`). Every known miss
+stands in `signoff/pending` with its figure and cause, and release 1.0 has
+not been made.
 
 ## Targets and results
 
