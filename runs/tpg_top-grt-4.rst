@@ -34,12 +34,12 @@ edge, each midway between two met5 straps of the top grid, and only VDDA and
 VSSA on its south edge. The other three edges lie where the west stack's
 channel meets the partition row's channel.
 
-==========================  ============  ==========  ===========
- run                         overflow      setup (ns)  hold (ns)
-==========================  ============  ==========  ===========
- grt-1, first floorplan      9,748         +0.110      -0.011
- grt-4, widened floorplan    91            +0.078      +0.051
-==========================  ============  ==========  ===========
+==========================  ============  ===========  ===========
+ run                         overflow      setup (ns)   hold (ns)
+==========================  ============  ===========  ===========
+ grt-1, first floorplan      9,748         +0.110       -0.011
+ grt-4, widened floorplan    91            +0.078       +0.051
+==========================  ============  ===========  ===========
 
 Setup and hold are those of the clock-tree stage. The tree is still the stock
 one: ``clk_core`` reaches the core registers' read data flops 6.82 ns after

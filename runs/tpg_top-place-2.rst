@@ -22,16 +22,16 @@ partition abstract came from ``tpg_part-place-1``.
 The failing endpoints (744 in all) were grouped by start and end module with
 a scratch ``find_timing_paths`` script. The largest groups are listed below.
 
-=========================================  ===========  ===========
- start to end                               endpoints    worst (ns)
-=========================================  ===========  ===========
- u_ring/base_tag to u_ring/u_release        242          -5.459
- u_ring/base_tag to u_ring/u_tracker        398          -3.963
- u_ring/u_release/ready to u_release        20           -3.076
- u_ring/base_half to u_ram7/u_sram          1            -1.948
- u_ring/base_half to u_ring/u_release       53           -1.697
- u_ring/tracker_error_event to u_core_regs  13           -0.774
-=========================================  ===========  ===========
+===========================================  ===========  ===========
+ start to end                                endpoints    worst (ns)
+===========================================  ===========  ===========
+ u_ring/base_tag to u_ring/u_release         242          -5.459
+ u_ring/base_tag to u_ring/u_tracker         398          -3.963
+ u_ring/u_release/ready to u_release         20           -3.076
+ u_ring/base_half to u_ram7/u_sram           1            -1.948
+ u_ring/base_half to u_ring/u_release        53           -1.697
+ u_ring/tracker_error_event to u_core_regs   13           -0.774
+===========================================  ===========  ===========
 
 The report shows the worst path as follows (slow corner, times in ns).
 

@@ -70,20 +70,20 @@ The router progressed far more slowly than that of
 ``tpg_top-route-6`` on the same placement. Violations after each iteration
 are given in the following table.
 
-=========  ===================  ===================
- iteration  tpg_top-route-6      tpg_top-route-7
-=========  ===================  ===================
- 0          42,814               44,154
- 3          4,932                6,872
- 8          424                  1,431
- 12         51                   346
- 16         0                    245
- 17         (antenna rounds)     1,013
- 22                              96
- 28                              43
- 32                              27
- 42                              20
-=========  ===================  ===================
+===========  ===================  ===================
+ iteration    tpg_top-route-6      tpg_top-route-7
+===========  ===================  ===================
+ 0            42,814               44,154
+ 3            4,932                6,872
+ 8            424                  1,431
+ 12           51                   346
+ 16           0                    245
+ 17           (antenna rounds)     1,013
+ 22                                96
+ 28                                43
+ 32                                27
+ 42                                20
+===========  ===================  ===================
 
 The run was stopped in iteration 44, after iteration 43 had taken 38
 minutes and left 20 violations, so it wrote no routed database.
