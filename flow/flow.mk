@@ -175,9 +175,39 @@ build/flow/%/5_2_route.odb: build/flow/%/5_1_grt.odb build/flow/%/route.stamp
 # own electrical repair.
 include flow/eco.mk
 
+# The top runs the ECO stage a second and a third time, each round on the
+# routed database of the one before, with the settings of
+# flow/tpg_top/timing_eco.mk.
+include flow/tpg_top/timing_eco.mk
+.NOTINTERMEDIATE: build/flow/tpg_top/timing.stamp build/flow/tpg_top/5_2_timing.odb
+
+build/flow/tpg_top/timing.stamp: FORCE
+	$(input_hash) flow/common/eco.tcl flow/common/routed_repair.tcl flow/common/worker_edges.tcl flow/common/report.tcl \
+	  $(FLOW_COMMON) flow/tpg_top/config.mk flow/tpg_top/pre_grt.tcl flow/tpg_top/wire_rc.tcl \
+	  flow/tpg_top/clock_groups.tcl flow/tpg_top/clock_balance.tcl flow/tpg_top/route.mk flow/tpg_top/timing_eco.mk \
+	  $(TIMING_INPUTS_tpg_top)
+
+build/flow/tpg_top/5_2_timing.odb: build/flow/tpg_top/5_2_eco.odb build/flow/tpg_top/timing.stamp
+	$(call flow_stage,tpg_top,eco,5_2_timing) $(TIMING_ECO_tpg_top) \
+	  $(or $(ECO_ROUTE_LIMITS_tpg_top),$(FILL_ROUTE_LIMITS_tpg_top),$(ROUTE_LIMITS_tpg_top))
+
+.NOTINTERMEDIATE: build/flow/tpg_top/timing2.stamp build/flow/tpg_top/5_2_timing2.odb
+
+build/flow/tpg_top/timing2.stamp: build/flow/tpg_top/timing.stamp
+	cp $< $@.new
+	echo '$(TIMING_ECO2_tpg_top)' >> $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+build/flow/tpg_top/5_2_timing2.odb: build/flow/tpg_top/5_2_timing.odb build/flow/tpg_top/timing2.stamp
+	$(call flow_stage,tpg_top,eco,5_2_timing2) $(TIMING_ECO2_tpg_top) \
+	  $(or $(ECO_ROUTE_LIMITS_tpg_top),$(FILL_ROUTE_LIMITS_tpg_top),$(ROUTE_LIMITS_tpg_top))
+
+.PHONY: top-timing-eco
+top-timing-eco: build/flow/tpg_top/$(HOLD_INPUT_tpg_top).odb
+
 # The top then repairs hold and removal from its ports in shift mode, which
-# the flow's constraints do not time, on the ECO stage's routed wires, and
-# its fill stage reads that stage's database.
+# the flow's constraints do not time, on the last ECO round's routed wires
+# (HOLD_INPUT_tpg_top), and its fill stage reads that stage's database.
 .NOTINTERMEDIATE: build/flow/tpg_top/hold.stamp build/flow/tpg_top/5_2_hold.odb
 
 build/flow/tpg_top/hold.stamp: FORCE
@@ -185,8 +215,9 @@ build/flow/tpg_top/hold.stamp: FORCE
 	  flow/common/report.tcl $(FLOW_COMMON) flow/tpg_top/config.mk flow/tpg_top/pre_grt.tcl \
 	  flow/tpg_top/wire_rc.tcl constraints/tpg_top.sdc constraints/tpg_top_scan.sdc $(TIMING_INPUTS_tpg_top)
 
-build/flow/tpg_top/5_2_hold.odb: build/flow/tpg_top/5_2_eco.odb build/flow/tpg_top/hold.stamp
-	$(call flow_orfs,tpg_top) run RUN_SCRIPT=flow/tpg_top/test_hold.tcl RUN_LOG_NAME_STEM=5_2_hold
+build/flow/tpg_top/5_2_hold.odb: build/flow/tpg_top/$(HOLD_INPUT_tpg_top).odb build/flow/tpg_top/hold.stamp
+	$(call flow_orfs,tpg_top) run RUN_SCRIPT=flow/tpg_top/test_hold.tcl RUN_LOG_NAME_STEM=5_2_hold \
+	  HOLD_INPUT=$(HOLD_INPUT_tpg_top)
 
 build/flow/tpg_top/5_3_fill.odb: build/flow/tpg_top/5_2_hold.odb
 

@@ -3,16 +3,39 @@
 # Timing and electrical repair on routed wires
 # -----------------------------------------------------------------------------
 
-# The repair session reads 5_2_route.odb and writes 5_2_eco_placed.odb, in
-# which only the changed nets lack their wires. The router then runs in a
-# session of its own (ECO_STEP=route) on that database and writes
-# 5_2_eco.odb. A router call that fails drops every routed wire of its
-# session, so the repaired database is kept for a new session.
+# The repair session reads ECO_INPUT.odb (5_2_route.odb where unset) and
+# writes ECO_OUTPUT_placed.odb (ECO_OUTPUT is 5_2_eco where unset), in which
+# only the changed nets lack their wires. The router then runs in a session
+# of its own (ECO_STEP=route) on that database and writes ECO_OUTPUT.odb. A
+# router call that fails drops every routed wire of its session, so the
+# repaired database is kept for a new session.
+#
+# The stage can run more than once on a level, each round on the routed
+# database of the one before. A round's settings, with the first round's
+# value where unset:
+#   ECO_CLOCK_BALANCE    1  balances the clock groups again (a level's
+#                           clock_balance.tcl) before the repairs
+#   ECO_DESIGN_REPAIR    1  repairs slew and capacitance before timing
+#   ECO_DESIGN_MARGIN   20  slew and capacitance margin of that repair, in
+#                           percent
+#   ECO_MACRO_OUTPUTS    0  moves the cell loads of a macro output pin over
+#                           its capacitance limit beside the pin, and drops
+#                           the net's antenna diodes (see below)
+#   ECO_SETUP_MARGIN        setup margin of the timing repair, in ns
+#                           (SETUP_SLACK_MARGIN)
+#   ECO_REPAIR_PASSES    1  timing repairs, each followed by the
+#                           legalization of the cells that changed so far,
+#                           so that a later pass times the legal places
 set ::clock_tree_built 1
 set scan_stitched 1
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair"}]
-set placed_odb $::env(RESULTS_DIR)/5_2_eco_placed.odb
-set wires_file $::env(RESULTS_DIR)/5_2_eco_wires.txt
+proc eco_setting {name default} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+set eco_input  [eco_setting ECO_INPUT 5_2_route]
+set eco_output [eco_setting ECO_OUTPUT 5_2_eco]
+set placed_odb $::env(RESULTS_DIR)/${eco_output}_placed.odb
+set wires_file $::env(RESULTS_DIR)/${eco_output}_wires.txt
 
 # Signature of each routed net's wire
 proc routed_wires {} {
@@ -90,6 +113,54 @@ proc read_extracted {odb stem} {
   }
 }
 
+# Cell loads of every macro output pin over its capacitance limit, antenna
+# diodes included, moved to the pin, just outside the macro's nearest edge.
+# Returns the moved cells, which the caller legalizes. A line of the violator
+# report that names no pin stops the stage. Removing a diode instead stopped
+# the timing repair that followed with EST-0104 (inconsistent parasitics
+# state).
+proc place_macro_output_loads {} {
+  global block
+  utl::teeStringBegin
+  report_check_types -max_capacitance -violators
+  set text [utl::teeStringEnd]
+  set moved {}
+  foreach line [split $text \n] {
+    if {![regexp {\(VIOLATED\)\s*$} $line]} continue
+    if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      error "eco: capacitance violator line not understood: $line"
+    }
+    set inst [$block findInst [file dirname $name]]
+    if {$inst eq "NULL" || [set iterm [$inst findITerm [file tail $name]]] eq "NULL"} {
+      error "eco: capacitance violator $name is not a pin of the database"
+    }
+    if {[[$inst getMaster] getType] ne "BLOCK" || ![$iterm isOutputSignal]} continue
+    set pin_box   [$iterm getBBox]
+    set macro_box [$inst getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set gap [expr {3 * [$block getDbUnitsPerMicron]}]
+    set distances [list \
+      [list [expr {$x - [$macro_box xMin]}] [expr {[$macro_box xMin] - $gap}] $y] \
+      [list [expr {[$macro_box xMax] - $x}] [expr {[$macro_box xMax] + $gap}] $y] \
+      [list [expr {$y - [$macro_box yMin]}] $x [expr {[$macro_box yMin] - $gap}]] \
+      [list [expr {[$macro_box yMax] - $y}] $x [expr {[$macro_box yMax] + $gap}]]]
+    lassign [lindex [lsort -integer -index 0 $distances] 0] -> target_x target_y
+    set net [$iterm getNet]
+    foreach load [$net getITerms] {
+      set cell [$load getInst]
+      if {$cell eq $inst} continue
+      set master [$cell getMaster]
+      if {![string match CORE* [$master getType]] || [$cell getPlacementStatus] ne "PLACED"} continue
+      $cell setLocation [expr {$target_x - [$master getWidth] / 2}] [expr {$target_y - [$master getHeight] / 2}]
+      lappend moved $cell
+      puts "eco: [$cell getName] moved beside $name"
+    }
+  }
+  puts "eco: [llength $moved] loads of macro outputs over their capacitance limit moved"
+  return $moved
+}
+
 # Violations listed in a router DRC report
 proc drc_count {report} {
   set channel [open $report]
@@ -104,7 +175,7 @@ if {$step eq "repair"} {
   # Routed database
   # ---------------------------------------------------------------------------
 
-  set stage_input $::env(RESULTS_DIR)/5_2_route.odb
+  set stage_input $::env(RESULTS_DIR)/$eco_input.odb
   source flow/common/open.tcl
   source flow/common/routed_repair.tcl
   set_dont_use $::env(DONT_USE_CELLS)
@@ -151,19 +222,20 @@ if {$step eq "repair"} {
   # Extracted parasitics
   # ---------------------------------------------------------------------------
 
-  set named_odb $results/5_2_eco_named.odb
+  set named_odb $results/${eco_output}_named.odb
   write_db $named_odb
-  read_extracted $named_odb 5_2_eco_routed
+  read_extracted $named_odb ${eco_output}_routed
 
   # A level may balance its clock groups again on the extracted wires
   # before the repairs, which then time the balanced tree.
   set clock_balance flow/$level/clock_balance.tcl
-  if {[file exists $clock_balance]} {
+  set balance [expr {[file exists $clock_balance] && [eco_setting ECO_CLOCK_BALANCE 1]}]
+  if {$balance} {
     source $clock_balance
     set clock_base [placed_clock_arrivals $named_odb]
   }
   file delete $named_odb
-  eco_summary 5_2_eco_before
+  eco_summary ${eco_output}_before
 
   # ---------------------------------------------------------------------------
   # Repair
@@ -184,8 +256,19 @@ if {$step eq "repair"} {
   # that change new guides when it ends.
   global_route -start_incremental
 
-  if {[file exists $clock_balance]} {
+  if {$balance} {
     balance_clock_groups $clock_base
+  }
+
+  # A macro output pin over its capacitance limit, with the repairs unable
+  # to mend it: the output drives a single buffer, which the placer put some
+  # way from the pin, and the net carries antenna diodes, since the macro's
+  # view gives its outputs no diffusion area. Its cell loads and diodes are
+  # moved to the pin, outside the macro, and legalized with the changed
+  # cells.
+  set moved_loads {}
+  if {[eco_setting ECO_MACRO_OUTPUTS 0]} {
+    set moved_loads [place_macro_output_loads]
   }
 
   # Removing a buffer merges two routed nets, and the global router then stops
@@ -193,61 +276,71 @@ if {$step eq "repair"} {
   # nets routed again came out longer than their estimate here, which left 72
   # slew misses where the repair had left 42 (run tpg_top-route-6), so the
   # margins are those of the global route stage.
-  repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal
-  eco_summary 5_2_eco_repaired
-
-  # Only new and resized cells move, and they keep the placement's padding.
-  # The later stages legalize without it, so the routed layout does not meet
-  # it everywhere and it is set for these cells alone.
-  set changed [changed_cells $masters]
-
-  # Tie cells whose padding the routed input does not meet are legalized
-  # with them. The route stage's antenna repair places its diodes without
-  # the tie cells' padding, and in run tpg_top-route-10 put ANTENNA_2068
-  # against u_ram0/_3_, which stopped this stage at the placement check
-  # below (DPL-0033).
-  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-  set row_cells [dict create]
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  if {[eco_setting ECO_DESIGN_REPAIR 1]} {
+    set design_margin [eco_setting ECO_DESIGN_MARGIN 20]
+    repair_design -slew_margin $design_margin -cap_margin $design_margin
   }
-  set tie_cells 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1" || $inst in $changed} continue
-    set box [$inst getBBox]
-    set low  [expr {[$box xMin] - $site_width}]
-    set high [expr {[$box xMax] + $site_width}]
-    foreach entry [dict get $row_cells [$box yMin]] {
-      lassign $entry x_min x_max other
-      if {$other ne $inst && $x_max > $low && $x_min < $high} {
-        lappend changed $inst
-        incr tie_cells
-        break
+  set setup_margin [eco_setting ECO_SETUP_MARGIN $::env(SETUP_SLACK_MARGIN)]
+  set passes [eco_setting ECO_REPAIR_PASSES 1]
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal
+    eco_summary ${eco_output}_repaired[expr {$passes > 1 ? $pass : ""}]
+
+    # Only new and resized cells move, and they keep the placement's padding.
+    # The later stages legalize without it, so the routed layout does not meet
+    # it everywhere and it is set for these cells alone.
+    set changed [concat [changed_cells $masters] $moved_loads]
+
+    # Tie cells whose padding the routed input does not meet are legalized
+    # with them. The route stage's antenna repair places its diodes without
+    # the tie cells' padding, and in run tpg_top-route-10 put ANTENNA_2068
+    # against u_ram0/_3_, which stopped this stage at the placement check
+    # below (DPL-0033).
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set row_cells [dict create]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+    set tie_cells 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1" || $inst in $changed} continue
+      set box [$inst getBBox]
+      set low  [expr {[$box xMin] - $site_width}]
+      set high [expr {[$box xMax] + $site_width}]
+      foreach entry [dict get $row_cells [$box yMin]] {
+        lassign $entry x_min x_max other
+        if {$other ne $inst && $x_max > $low && $x_min < $high} {
+          lappend changed $inst
+          incr tie_cells
+          break
+        }
       }
     }
-  }
-  puts "eco: $tie_cells tie cells within their padding of a neighbour, legalized again"
+    puts "eco: $tie_cells tie cells within their padding of a neighbour, legalized again"
 
-  set padding $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-  foreach inst $changed {
-    dpl::set_padding_inst $inst $padding $padding
-  }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+    set padding $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+    foreach inst $changed {
+      dpl::set_padding_inst $inst $padding $padding
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    puts "eco: [llength $changed] cells resized or added"
+    if {$pass < $passes} {
+      eco_summary ${eco_output}_legalized$pass
     }
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  puts "eco: [llength $changed] cells resized or added"
 
   # Nets whose pins, or whose pins' cells, changed
   set pins_after [net_pins]
@@ -262,7 +355,7 @@ if {$step eq "repair"} {
   }
   puts "eco: [dict size $touched] nets changed, $new_nets of them new"
 
-  global_route -end_incremental -congestion_report_file $reports/5_2_eco_congestion.rpt
+  global_route -end_incremental -congestion_report_file $reports/${eco_output}_congestion.rpt
 
   # Every other net gets its wire back
   set restored 0
@@ -284,7 +377,7 @@ if {$step eq "repair"} {
 
   # ECO_ROUTE_MINUTES bounds the router's session
   set limit [expr {[info exists ::env(ECO_ROUTE_MINUTES)] ? $::env(ECO_ROUTE_MINUTES) : 240}]
-  set route_log $::env(LOG_DIR)/5_2_eco_route.log
+  set route_log $::env(LOG_DIR)/${eco_output}_route.log
   set ::env(ECO_STEP) route
   puts "eco: router session, log $route_log"
   if {[catch {
@@ -357,7 +450,7 @@ if {$step eq "repair"} {
 
   # A router call that ends with violations stops the stage once the wires
   # below are counted.
-  set route_failed [catch {route_detailed 5_2_eco} route_message]
+  set route_failed [catch {route_detailed $eco_output} route_message]
   global_connect
 
   # ---------------------------------------------------------------------------
@@ -380,14 +473,14 @@ if {$step eq "repair"} {
   puts "eco: [dict size $wires_before] routed nets before, [dict size $wires_after] after"
   puts "eco: $kept of [llength $untouched] untouched nets routed after, $moved of them with new wires"
 
-  set input_report $reports/5_2_route_drc.rpt
+  set input_report $reports/${eco_input}_drc.rpt
   set input_violations "no report"
   if {[file exists $input_report]} {
     set input_violations [drc_count $input_report]
   }
   set eco_violations "no report"
-  if {[file exists $reports/5_2_eco_drc.rpt]} {
-    set eco_violations [drc_count $reports/5_2_eco_drc.rpt]
+  if {[file exists $reports/${eco_output}_drc.rpt]} {
+    set eco_violations [drc_count $reports/${eco_output}_drc.rpt]
   }
   puts "eco: $eco_violations router violations, $input_violations in the routed input"
 
@@ -395,8 +488,8 @@ if {$step eq "repair"} {
     error "eco: $route_message"
   }
   if {[llength $lost] > 0} {
-    write_db $results/5_2_eco_rejected.odb
-    error "eco: [llength $lost] untouched nets lost their wires (first [lindex $lost 0]), database kept as 5_2_eco_rejected.odb"
+    write_db $results/${eco_output}_rejected.odb
+    error "eco: [llength $lost] untouched nets lost their wires (first [lindex $lost 0]), database kept as ${eco_output}_rejected.odb"
   }
 
   # ---------------------------------------------------------------------------
@@ -405,19 +498,19 @@ if {$step eq "repair"} {
 
   report_design_area
   source flow/common/checks.tcl
-  write_db $results/5_2_eco.odb
+  write_db $results/$eco_output.odb
 
   # ---------------------------------------------------------------------------
   # Reports
   # ---------------------------------------------------------------------------
 
-  read_extracted $results/5_2_eco.odb 5_2_eco
-  eco_summary 5_2_eco_after
+  read_extracted $results/$eco_output.odb $eco_output
+  eco_summary ${eco_output}_after
   set clock_balance flow/$level/clock_balance.tcl
   if {[file exists $clock_balance]} {
     source $clock_balance
-    report_clock_groups 5_2_eco_after
+    report_clock_groups ${eco_output}_after
   }
-  set report_stage 5_2_eco
+  set report_stage $eco_output
   source flow/common/report.tcl
 }
