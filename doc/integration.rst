@@ -149,7 +149,7 @@ the flops directly. The tester changes an input 10 to 20 ns after the rising
 edge of ``scan_clk`` and strobes an output 20 ns after it, at the pins.
 
 Every flop is on one of ten chains, which are listed in the following table
-with their lengths in run ``tpg_top-route-6``.
+with their lengths in run ``tpg_top-route-13``.
 
 =======  ==================  ==================  ==========  =============================
  chain    ports               domain              flops       lockup latches
@@ -158,17 +158,18 @@ with their lengths in run ``tpg_top-route-6``.
  2, 3     scan_in/out[3:2]    u_part1             843, 844    none
  4, 5     scan_in/out[5:4]    u_part2             843, 844    none
  6, 7     scan_in/out[7:6]    u_part3             843, 844    none
- 8        scan_in/out[8]      top, core           2,989       none
- 9        scan_in/out[9]      top, ref then sc    120         scan_lockup_9_1, open while
+ 8        scan_in/out[8]      top, core           3,248       none
+ 9        scan_in/out[9]      top, ref then sc    122         scan_lockup_9_1, open while
                                                               the ref-domain clock is low
 =======  ==================  ==================  ==========  =============================
 
-The longest chain, 8, sets the shift length at 2,989 cycles. Every chain ends
+The longest chain, 8, sets the shift length at 3,248 cycles. Every chain ends
 on a flop with an asynchronous reset or set, so ``scan_out`` is known once the
 resets have acted. The scan shift simulation of the final netlist shifted
-every chain (3,245 cycles, no wrong or unknown bit) on the final files of
-run ``tpg_top-route-6`` (``make check-scan-shift``), and the four-state
-reset simulation (``make check-reset-x``) passed on the same files.
+every chain (3,504 cycles, no wrong or unknown bit) on the final files of
+run ``tpg_top-route-13`` after its second ECO round (``make
+check-scan-shift``), and the four-state reset simulation (``make
+check-reset-x``) passed on the same files.
 
 5. Outline, pins and keep-outs
 ==============================

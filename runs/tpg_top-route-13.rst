@@ -181,6 +181,78 @@ edge inside their own pins were routed again, to 0 violations after one
 antenna round. The func figures of the ECO stage are unchanged by this
 stage, which times shift mode only.
 
+Second ECO round
+----------------
+
+Commit 89d4359 (settings ``TIMING_ECO_tpg_top`` in
+``flow/tpg_top/timing_eco.mk``), on the first round's routed database with
+its own extraction: no clock balance, no slew repair, the loads of a macro
+output over its capacitance limit moved beside the pin, and timing repair
+in two passes with a setup margin of 0.25 ns. A first try stopped in the
+repair with EST-0104 (inconsistent parasitics state) after it had removed
+the antenna diode of ``u_ram3`` ``dout1[6]``; the diode is now moved with
+the buffer instead.
+
+Before the first round, the read path ``access_addr[7]`` to
+``read_data[6]`` had +0.811 ns (a scratch session on the routed database
+and the first round's extraction of it). Its last net, 1,450 um from
+``wire2276`` to ``read_data[6]``, carried 66 antenna diodes. The first
+round's slew repair put seven buffers on the path, three of them clkbuf_2
+and buf_4 on long nets, and its setup repair one more, and the path came out
+at -0.454 ns. The single buffer
+on ``u_ram3`` ``dout1[6]`` stood 90 um from the pin, with one diode: 26.66
+fF of net (5.11 fF of it the pin) and the loads, 29.42 fF in all.
+
+The repair, at ss, after each pass::
+
+   5_2_timing_before: slow setup worst slack -0.454 ns, total negative slack -1.067 ns
+   eco: ANTENNA_52 moved beside u_ram3/u_sram/dout1[6]
+   eco: wire7629 moved beside u_ram3/u_sram/dout1[6]
+   5_2_timing_repaired1: slow setup worst slack 0.081 ns, total negative slack 0.000 ns
+   5_2_timing_legalized1: slow setup worst slack 0.081 ns, total negative slack 0.000 ns
+   5_2_timing_repaired2: slow setup worst slack 0.250 ns, total negative slack 0.000 ns
+   5_2_timing_repaired2: fast hold  worst slack 0.050 ns, total negative slack 0.000 ns
+
+The first pass inserted 7 buffers and 6 hold buffers, resized 29 cells and
+cloned one; 65 cells were changed in all, and the largest legalization move
+was 19.6 um. The figures after the legalization equal those before it, so
+the nets of the moved cells were not estimated again there, and the second
+pass worked on the same estimate (not traced further). 136 nets changed
+(30 new), and with 195 nets that had a wire vertex on a worker edge inside
+their own pins, 331 nets were routed again: 0 violations after the first
+call (1 h 16 min), then one antenna round for 2 nets (26 min)::
+
+   eco: 38345 of 38345 untouched nets routed after, 1162 of them with new wires
+   eco: 0 router violations, 0 in the routed input
+   Design area 2835850 um^2 58% utilization.
+   5_2_timing_after: slow setup worst slack -0.134 ns, total negative slack -0.426 ns
+   5_2_timing_after: fast hold  worst slack 0.048 ns, total negative slack 0.000 ns
+   5_2_timing_after: 2 slew and 0 capacitance misses
+   5_2_timing_after: clk_core groups at 5.833 .. 6.171 ns
+
+The capacitance miss is gone and func hold passes. The worst path is still
+``access_addr[7]`` to ``read_data[6]`` (-0.134 ns), then the tracker's
+write-back decision to RMW 6 (``writeback_row[2]`` of RMW 7 to
+``stage_decrement`` and ``stage_write`` of RMW 6, -0.09 and -0.06 ns), which
+runs 1,300 um west from the engine to the tracker and back. The two slew
+misses are on inputs of the round's new cells: ``clone11556/A`` (0.86 ns)
+and ``wire11396/A`` (0.75 ns). Between the repair's estimate and the routed
+result the worst path lost 0.38 ns, as in the first round.
+
+Test-mode hold stage and final views after round 2
+--------------------------------------------------
+
+The hold stage read ``5_2_timing.odb``. In shift mode it took hold from
+-1.154 ns at ss and -0.459 ns at ff to +0.350 and +0.050 ns with 24 cells,
+and routed 48 nets of the changed cells and 178 worker-edge nets again. It
+wrote its database and reports and then stopped with an error ("invalid
+command name"), because its script, ``flow/tpg_top/test_hold.tcl``, was
+edited while it ran (the input name became ``HOLD_INPUT``). Fill, final,
+GDS and abstract followed with that database (``HOLD_INPUT_tpg_top`` set to
+``5_2_timing`` and the hold stamp taken as old). The sign-off of those files
+is ``tpg_top-signoff-7``, and ``tpg_top-route-13-eco2-routed.png`` is their
+layout (met1 to met5).
+
 Still open
 ----------
 
