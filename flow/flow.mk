@@ -175,8 +175,8 @@ build/flow/%/5_2_route.odb: build/flow/%/5_1_grt.odb build/flow/%/route.stamp
 # own electrical repair.
 include flow/eco.mk
 
-# The top runs the ECO stage a second and a third time, each round on the
-# routed database of the one before, with the settings of
+# The top runs the ECO stage a second time, and on demand a third, each
+# round on the routed database of the one before, with the settings of
 # flow/tpg_top/timing_eco.mk.
 include flow/tpg_top/timing_eco.mk
 .NOTINTERMEDIATE: build/flow/tpg_top/timing.stamp build/flow/tpg_top/5_2_timing.odb
@@ -202,12 +202,14 @@ build/flow/tpg_top/5_2_timing2.odb: build/flow/tpg_top/5_2_timing.odb build/flow
 	$(call flow_stage,tpg_top,eco,5_2_timing2) $(TIMING_ECO2_tpg_top) \
 	  $(or $(ECO_ROUTE_LIMITS_tpg_top),$(FILL_ROUTE_LIMITS_tpg_top),$(ROUTE_LIMITS_tpg_top))
 
-.PHONY: top-timing-eco
-top-timing-eco: build/flow/tpg_top/$(HOLD_INPUT_tpg_top).odb
+.PHONY: top-timing-eco top-timing-eco2
+top-timing-eco:  build/flow/tpg_top/5_2_timing.odb
+top-timing-eco2: build/flow/tpg_top/5_2_timing2.odb
 
 # The top then repairs hold and removal from its ports in shift mode, which
-# the flow's constraints do not time, on the last ECO round's routed wires
-# (HOLD_INPUT_tpg_top), and its fill stage reads that stage's database.
+# the flow's constraints do not time, on the routed wires of the ECO round
+# that HOLD_INPUT_tpg_top names, and its fill stage reads that stage's
+# database.
 .NOTINTERMEDIATE: build/flow/tpg_top/hold.stamp build/flow/tpg_top/5_2_hold.odb
 
 build/flow/tpg_top/hold.stamp: FORCE

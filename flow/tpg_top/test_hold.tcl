@@ -1,7 +1,7 @@
 # -----------------------------------------------------------------------------
 # test_hold.tcl
 # Top test-mode hold stage: hold and removal from the ports in shift mode,
-# repaired on the routed wires of the last ECO round (HOLD_INPUT)
+# repaired on the routed wires of an ECO round (HOLD_INPUT)
 # -----------------------------------------------------------------------------
 
 # The flow's constraints (mode flow) time the ports against the functional
@@ -12,12 +12,13 @@
 # timed in the test modes only, and only sign-off saw them. The routed top of
 # run tpg_top-route-10 missed removal by -1.160 ns at ss from ref_rst_n to
 # u_ref_reset_sync/stage1 and hold by -0.075 ns at ff from reg_addr[7] in
-# shift and capture (run tpg_top-signoff-4). This stage reads the last ECO
-# round's database with the shift mode's constraints, repairs hold on its
-# extracted wires, legalizes the new buffers, routes their nets again and
-# writes 5_2_hold.odb. In a scratch session on that run's ECO database the same
-# repair put 27 hold buffers on the reset, register-port and scan-data paths
-# and left +0.250 ns at ss and +0.051 ns at ff in shift mode. Capture mode
+# shift and capture (run tpg_top-signoff-4). This stage reads an ECO
+# round's database (HOLD_INPUT) with the shift mode's constraints, repairs
+# hold on its extracted wires, legalizes the new buffers, routes their nets
+# again and writes 5_2_hold.odb. In a scratch session on that run's ECO
+# database the same repair put 27 hold buffers on the reset, register-port
+# and scan-data paths and left +0.250 ns at ss and +0.051 ns at ff in shift
+# mode. Capture mode
 # shares these port constraints and is judged at sign-off.
 set ::env(SIGNOFF_MODE) shift
 set ::clock_tree_built 1
