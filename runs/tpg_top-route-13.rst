@@ -239,6 +239,46 @@ misses are on inputs of the round's new cells: ``clone11556/A`` (0.86 ns)
 and ``wire11396/A`` (0.75 ns). Between the repair's estimate and the routed
 result the worst path lost 0.38 ns, as in the first round.
 
+Third ECO round
+---------------
+
+Commit 89d4359 (settings ``TIMING_ECO2_tpg_top``), on the second round's
+routed database: slew and capacitance repair at no margin, then setup with
+a margin of 0.4 ns in two passes. The slew repair found one of the two
+misses and put one buffer on it. The setup repair inserted 14 buffers,
+resized 45 cells, swapped pins on 12 and cloned one; its largest
+legalization move was 110.9 um. 67 cells changed, 151 nets (19 new), and
+with 178 worker-edge nets 329 nets were routed again, to 0 violations in
+one call (1 h) with no antenna round::
+
+   5_2_timing2_repaired1: slow setup worst slack 0.278 ns, total negative slack 0.000 ns
+   5_2_timing2_repaired2: slow setup worst slack 0.374 ns, total negative slack 0.000 ns
+   5_2_timing2_after: slow setup worst slack -0.189 ns, total negative slack -0.378 ns
+   5_2_timing2_after: fast hold  worst slack 0.050 ns, total negative slack 0.000 ns
+   5_2_timing2_after: 2 slew and 0 capacitance misses
+   5_2_timing2_after: clk_core groups at 5.816 .. 6.152 ns
+
+The worst path is now ``u_ring/base_tag[1]`` to ``u_ram4``'s write and
+chip selects (-0.19 ns, -0.04 ns after round 2). Read on both rounds'
+databases with their extractions, its last segments run from
+``u_ring/wire1219`` (2,467, 911 um) east to ``u_ram4/wire1188`` (3,041,
+557 um) and back west through five buffers to ``u_ram4/_1_`` beside the
+SRAM (2,070, 492 um). The round put ``rebuffer11585`` between the first
+two, and the segment to ``wire1188`` came out 0.22 ns slower. The slew
+misses are ``ANTENNA_1011/DIODE`` and
+``u_ring/g_sram[5].u_rmw/writeback_row[6]/SCD`` (0.53 ns each). The round is
+no better than the second, so the hold stage and the final views keep
+reading the second round's database (``make top-timing-eco2`` builds the
+third).
+
+Across the three rounds the routed result came out 0.38 to 0.56 ns worse
+than the repair's estimate on the worst path. What differs between the two
+is not traced: the new nets are estimated from placement with the fitted
+wire values, and the nets of cells that legalization moved are not
+estimated again before the next pass (the figures before and after
+legalization are equal). The detour through ``wire1188`` was placed before
+any ECO round and no round moved it.
+
 Test-mode hold stage and final views after round 2
 --------------------------------------------------
 

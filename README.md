@@ -9,24 +9,26 @@ with their crossing tag. The core runs at 75 MHz from an on-chip PLL. The top
 level `tpg_top` holds four hardened partitions `tpg_part`, eight 256 x 32
 OpenRAM SRAMs and the PLL macro.
 
-![Routed top level, met1 to met5, run tpg_top-hold-1](runs/tpg_top-hold-1-routed.png)
+![Routed top level, met1 to met5, run tpg_top-route-13 after its second ECO round](runs/tpg_top-route-13-eco2-routed.png)
 
 The design is not signed off. The partition `tpg_part` gives SIGNOFF PASS
 at 54% utilization on a 610 x 345.44 um outline with its front end spread
 (runs `tpg_part-signoff-7` and, rebuilt from an empty build folder,
 `tpg_part-signoff-8`). The top, rebuilt from the current RTL (section "RTL
 freeze") on its 3,880 x 1,275 um outline (run `tpg_top-route-13`), was
-signed off in run `tpg_top-signoff-6`: setup in func at ss misses by
--0.456 ns on 11 of 7,887 endpoints, worst the core registers' read data,
-and one SRAM output is over its capacitance limit (29.42 fF against 27.56
-fF). Hold and removal pass in every mode and corner, and routing, antennas,
-DRC, LVS, the clocks, IR drop and the goals pass. That run also reads FAIL
-because two pending rows had nothing left under them (slew, aspect ratio),
-and they are removed. Flat timing of both levels, the scan-shift and reset
-simulations and the layout picture have not been run on this top yet; the
-picture below is of the previous top (`tpg_top-hold-1`). Every known miss
-stands in `signoff/pending` with its figure and cause, and release 1.0 has
-not been made.
+repaired on its routed wires in two ECO rounds and signed off in run
+`tpg_top-signoff-7`: setup in func at ss misses by -0.135 ns on 7 of 7,887
+endpoints, worst the core registers' read data, and two inputs of cells
+that the second round added are over the 0.5 ns slew limit (0.86 and 0.75
+ns at ss). Hold and removal pass in every mode and corner, and DRC, LVS,
+antennas, the clocks, IR drop, gate-level simulation and the goals pass. A
+third ECO round came out worse (-0.189 ns) and is not used. The project's
+own flat timing of both levels fails in func at ss on the same setup miss,
+on clk_core insertion (6.340 ns against 6.0 ns) and on boundary skew (up to
+0.429 ns against 0.25 ns); the scan-shift, four-state reset, PLL supply and
+final floorplan checks pass on the same files. Every known miss stands in
+`signoff/pending` with its figure and cause, and release 1.0 has not been
+made.
 
 ## Targets and results
 
@@ -42,9 +44,9 @@ estimates.
 | core clock, routed partition (sign-off, ss) | 13.333 ns | setup +0.539 ns, hold +0.101 ns at ff | tpg_part-signoff-7 (e630a02) |
 | core clock, top after its clock tree (3,880 um outline) | 13.333 ns | setup +0.081 ns, hold +0.040 ns at ff | tpg_top-grt-6 (472e3ca) |
 | core clock, top after global-route repair (3,880 um outline) | 13.333 ns | setup -0.219 ns (12 endpoints), hold +0.050 ns | tpg_top-grt-6 (472e3ca) |
-| core clock, routed top (sign-off, 3,880 um outline) | 13.333 ns | func: setup -1.323 ns at ss (152 endpoints), +2.979 ns at tt; hold +0.351 ns at ss, +0.051 ns at ff; shift and capture: hold and removal +0.292 ns at ss, +0.095 ns at tt, +0.046 ns at ff | tpg_top-signoff-5 (8806914) |
-| slew and capacitance, routed top | 0.5 ns, the pins' limits | 29 pins over the slew limit at ss (worst 0.531 ns at u_ring/u_tracker/wire11913/A), 1 over capacitance (u_ram2 dout1[14], 28.2 fF against 27.56 fF) | tpg_top-signoff-5 (8806914) |
-| flat timing of both levels (check-flat-timing) | 13.333 ns; PLL EN and TRIM 1.5 ns setup, 0.8 ns hold to REF | func at ss fails: setup -1.313 ns, clock insertion and boundary skew (rows below); func hold +0.353 ns at ss, +0.051 ns at ff; shift and capture pass at ss, tt and ff; EN/TRIM setup +20.378 ns at ss, hold +0.410 ns at ff | make check-flat-timing on the tpg_top-hold-1 files (88269e5) |
+| core clock, routed top (sign-off, 3,880 um outline, after the second ECO round) | 13.333 ns | func: setup -0.135 ns at ss (7 endpoints, 0.447 ns in all), +3.709 ns at tt; hold +0.350 ns at ss, +0.050 ns at ff; shift and capture: hold +0.350 ns at ss, +0.050 ns at ff, removal +0.559 ns at ss, +0.165 ns at ff | tpg_top-signoff-7 (89d4359) |
+| slew and capacitance, routed top | 0.5 ns, the pins' limits | 2 pins over the slew limit at ss and tt (clone11556/A 0.860 ns, wire11396/A 0.747 ns at ss), none over capacitance | tpg_top-signoff-7 (89d4359) |
+| flat timing of both levels (check-flat-timing) | 13.333 ns; PLL EN and TRIM 1.5 ns setup, 0.8 ns hold to REF | func at ss fails: setup -0.134 ns, clock insertion and boundary skew (rows below); func hold +0.350 ns at ss, +0.050 ns at ff; shift and capture pass at ss, tt and ff; EN/TRIM setup +20.422 ns at ss, hold +0.079 ns at ff | make check-flat-timing on the files of tpg_top-signoff-7 |
 | crossings | 2 core cycles each | 2.0000 cycles | bench run workload |
 | plain latency | 12 cycles | 9 cycles | bench run latency |
 | ToT latency | 16 cycles | 13 cycles | bench run latency |
@@ -55,14 +57,14 @@ estimates.
 | partition die area | 202,000 to 220,000 um2 | 210,718 um2 | tpg_part-signoff-7 |
 | top die area, aspect ratio | 5.0 mm2, 2.7 to 3.3 | 4.947 mm2, 3.04 (3,880 x 1,275 um); 2,812,325 um2 of cells and macros, 57% | tpg_top-hold-1 |
 | channels between partitions | 20 um | 20 um | tpg_top-grt-6, check-floorplan |
-| clock insertion | 6.0 ns (5.0 planned) | 5.766 to 6.230 ns at ss routed (flat, latest in u_part1); clk_core groups 5.256 to 5.921 ns on the routed wires before the ECO stage's balance and 5.767 to 6.221 ns after it; 5.752 ns at most after the clock tree | tpg_top-hold-1, tpg_top-route-10 |
-| boundary skew | 0.25 ns | 0.311 to 0.391 ns at ss routed (u_part0 to u_part3; flat), 0.092 to 0.171 ns at ff | tpg_top-hold-1 |
-| test-clock port skew | 1.2 ns | 0.188 ns at ss in shift and capture, routed | tpg_top-signoff-5 |
-| clock pin slew at tt | 150 ps | 102 ps worst, 0 of 3,110 pins over, routed | tpg_top-signoff-5 |
-| digital IR drop | 2% top, 1% partition | top 0.105% (VDD), partition 0.007% | tpg_top-signoff-5, tpg_part-signoff-7 |
-| scan shift, four-state reset (final netlists) | every chain shifts, no unknown after reset | 10 chains, 3,245 shift cycles, 0 wrong or unknown bits; reset simulation passes | make check-scan-shift, make check-reset-x on the tpg_top-hold-1 files |
-| PLL supply drop | 2% at 3 mA | 0.027% VDDA, 0.053% VSSA, no met1 to met4 shape in the keep-out | check-pll-supply on the final top of tpg_top-hold-1 |
-| DRC, LVS, antennas | clean | both levels clean; the top's router ended with 0 violations (DRC density not checked) | tpg_part-signoff-7, tpg_top-signoff-5 |
+| clock insertion | 6.0 ns (5.0 planned) | 5.828 to 6.340 ns at ss routed (flat, 10,012 sinks, latest in u_part3); clk_core groups 5.833 to 6.171 ns after the ECO rounds; 5.722 ns at most after the clock tree | check-flat-timing on the files of tpg_top-signoff-7, tpg_top-route-13 |
+| boundary skew | 0.25 ns | 0.273 to 0.429 ns at ss routed (u_part0 to u_part3; flat), 0.080 to 0.141 ns at ff | check-flat-timing on the files of tpg_top-signoff-7 |
+| test-clock port skew | 1.2 ns | 0.145 ns at ss in shift and capture, routed | tpg_top-signoff-7 |
+| clock pin slew at tt | 150 ps | 121 ps worst, 0 of 3,371 pins over, routed | tpg_top-signoff-7 |
+| digital IR drop | 2% top, 1% partition | top 0.104% (VDD), partition 0.007% | tpg_top-signoff-7, tpg_part-signoff-7 |
+| scan shift, four-state reset (final netlists) | every chain shifts, no unknown after reset | 10 chains, 3,504 shift cycles, 0 wrong or unknown bits; reset simulation passes | make check-scan-shift, make check-reset-x on the files of tpg_top-signoff-7 |
+| PLL supply drop | 2% at 3 mA | 0.027% VDDA, 0.053% VSSA, no met1 to met4 shape in the keep-out | check-pll-supply on the final top of tpg_top-signoff-7 |
+| DRC, LVS, antennas | clean | both levels clean; the top's router ended with 0 violations (DRC density not checked) | tpg_part-signoff-7, tpg_top-signoff-7 |
 
 ## RTL freeze
 
@@ -113,7 +115,7 @@ test it.
 | `make model` | the Murphi models of the SRAM ring (Debian package rumur) |
 | `make part-place`, `make top-place` | each level's flow through placement |
 | `make part-views` | the routed partition with its hand-off views: GDS, LEF, Liberty (three corners), netlist and SPEF |
-| `make top-cts` .. `make top-views` | the top's later stages, its ECO stage for repairs on routed wires (`make top-eco`), its test-mode hold stage on the ECO stage's database, GDS and the flow's views (LEF, slow and fast Liberty) |
+| `make top-cts` .. `make top-views` | the top's later stages: the ECO stage for repairs on routed wires in a first round with the clock balance (`make top-eco`) and a second on its routed database (`make top-timing-eco`, settings in `flow/tpg_top/timing_eco.mk`), the test-mode hold stage on the second round's database, GDS and the flow's views (LEF, slow and fast Liberty); `make top-timing-eco2` runs a third round, which the views do not use |
 | `make handoff-views` | every hand-off view of both levels in `build/handoff`, with a SHA-256 manifest per level |
 | `make port-budgets` | the partition's port budgets from flat timing of both levels |
 | `make wire-rc` | the top's slow-corner wire values per layer, fitted to a routed database and its extraction (`flow/tpg_top/wire_rc.tcl`, which rebuilds the top from global route) |
