@@ -9,7 +9,7 @@
 .NOTINTERMEDIATE: build/flow/%/eco.stamp build/flow/%/5_2_eco.odb
 
 build/flow/%/eco.stamp: FORCE
-	$(input_hash) flow/common/eco.tcl flow/common/routed_repair.tcl flow/common/worker_edges.tcl flow/common/report.tcl \
+	$(input_hash) flow/common/eco.tcl flow/common/routed_repair.tcl flow/common/legalize.tcl flow/common/worker_edges.tcl flow/common/report.tcl \
 	  $(FLOW_COMMON) flow/$*/config.mk $(wildcard flow/$*/pre_grt.tcl flow/$*/wire_rc.tcl flow/$*/clock_groups.tcl flow/$*/clock_balance.tcl) \
 	  $(wildcard flow/$*/route.mk flow/$*/fill.mk) $(TIMING_INPUTS_$*)
 

@@ -182,7 +182,7 @@ include flow/tpg_top/timing_eco.mk
 .NOTINTERMEDIATE: build/flow/tpg_top/timing.stamp build/flow/tpg_top/5_2_timing.odb
 
 build/flow/tpg_top/timing.stamp: FORCE
-	$(input_hash) flow/common/eco.tcl flow/common/routed_repair.tcl flow/common/worker_edges.tcl flow/common/report.tcl \
+	$(input_hash) flow/common/eco.tcl flow/common/routed_repair.tcl flow/common/legalize.tcl flow/common/worker_edges.tcl flow/common/report.tcl \
 	  $(FLOW_COMMON) flow/tpg_top/config.mk flow/tpg_top/pre_grt.tcl flow/tpg_top/wire_rc.tcl \
 	  flow/tpg_top/clock_groups.tcl flow/tpg_top/clock_balance.tcl flow/tpg_top/route.mk flow/tpg_top/timing_eco.mk \
 	  $(TIMING_INPUTS_tpg_top)
@@ -213,7 +213,7 @@ top-timing-eco2: build/flow/tpg_top/5_2_timing2.odb
 .NOTINTERMEDIATE: build/flow/tpg_top/hold.stamp build/flow/tpg_top/5_2_hold.odb
 
 build/flow/tpg_top/hold.stamp: FORCE
-	$(input_hash) flow/tpg_top/test_hold.tcl flow/common/routed_repair.tcl flow/common/worker_edges.tcl \
+	$(input_hash) flow/tpg_top/test_hold.tcl flow/common/routed_repair.tcl flow/common/legalize.tcl flow/common/worker_edges.tcl \
 	  flow/common/report.tcl $(FLOW_COMMON) flow/tpg_top/config.mk flow/tpg_top/pre_grt.tcl \
 	  flow/tpg_top/wire_rc.tcl constraints/tpg_top.sdc constraints/tpg_top_scan.sdc $(TIMING_INPUTS_tpg_top)
 

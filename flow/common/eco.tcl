@@ -178,6 +178,7 @@ if {$step eq "repair"} {
   set stage_input $::env(RESULTS_DIR)/$eco_input.odb
   source flow/common/open.tcl
   source flow/common/routed_repair.tcl
+  source flow/common/legalize.tcl
   set_dont_use $::env(DONT_USE_CELLS)
 
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -320,21 +321,9 @@ if {$step eq "repair"} {
     }
     puts "eco: $tie_cells tie cells within their padding of a neighbour, legalized again"
 
-    set padding $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-    foreach inst $changed {
-      dpl::set_padding_inst $inst $padding $padding
-    }
-    set locked {}
-    foreach inst [$block getInsts] {
-      if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
+    set locked [lock_unchanged $changed]
     detailed_placement
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
+    unlock_cells $locked
     check_placement -verbose
     puts "eco: [llength $changed] cells resized or added"
     if {$pass < $passes} {

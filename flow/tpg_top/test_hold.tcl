@@ -26,6 +26,7 @@ set scan_stitched 1
 set stage_input $::env(RESULTS_DIR)/$::env(HOLD_INPUT).odb
 source flow/common/open.tcl
 source flow/common/routed_repair.tcl
+source flow/common/legalize.tcl
 source flow/common/worker_edges.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -70,17 +71,7 @@ hold_summary 5_2_hold_repaired
 # ---------------------------------------------------------------------------
 
 # Only the new and resized cells move, with the placement's padding
-set padding $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-foreach inst $changed {
-  dpl::set_padding_inst $inst $padding $padding
-}
-set locked {}
-foreach inst [$block getInsts] {
-  if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
+set locked [lock_unchanged $changed]
 global_route -start_incremental
 detailed_placement
 set touched [dict create]
@@ -95,9 +86,7 @@ foreach inst $changed {
   }
 }
 global_route -end_incremental -congestion_report_file $reports/5_2_hold_congestion.rpt
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+unlock_cells $locked
 check_placement -verbose
 puts "5_2_hold: [dict size $touched] nets of the changed cells to route again"
 
