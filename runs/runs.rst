@@ -129,7 +129,7 @@ The runs are listed in the following table.
    tpg_top-route-13, top, test hold, -0.454, -1.067, -0.020, , , "func figures of the ECO stage; shift hold from -1.154 ns at ss and -0.459 ns at ff to +0.325 and +0.043 ns, 40 cells, 275 nets routed again to 0 violations"
    tpg_top-signoff-6, top, sign-off, -0.456, -1.093, , , , "SIGNOFF FAIL on two stale pending rows (removed); open: setup (11 endpoints), one capacitance miss, record; hold and removal pass everywhere"
    tpg_top-route-13, top, ECO round 2, -0.134, -0.426, +0.048, , "2,835,850, 58%", "on the first round's routed database (89d4359): 65 cells changed, 331 nets routed again to 0 violations; repaired estimate +0.250 ns; capacitance miss gone; 2 slew misses on new cells"
-   tpg_top-route-13, top, test hold, -0.134, -0.426, +0.048, , , "on ECO round 2: shift hold +0.350 ns at ss, +0.050 ns at ff; ended in error after its database and reports, its script having been edited while it ran"
+   tpg_top-route-13, top, test hold, -0.134, -0.426, +0.048, , , "on ECO round 2: shift hold +0.350 ns at ss, +0.050 ns at ff; ended in error after its database and reports, its script having been edited while it ran; run again at b0310e1 without error, same netlist, DEF and database"
    tpg_top-signoff-7, top, sign-off, -0.135, -0.447, , , , "SIGNOFF FAIL: setup (7 endpoints, read_data[6]), slew 2 pins at ss and tt, a stale capacitance row, record; hold and removal pass everywhere"
 
 The partition's detailed routes end with 0 router violations, and its

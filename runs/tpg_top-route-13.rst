@@ -293,6 +293,13 @@ GDS and abstract followed with that database (``HOLD_INPUT_tpg_top`` set to
 is ``tpg_top-signoff-7``, and ``tpg_top-route-13-eco2-routed.png`` is their
 layout (met1 to met5).
 
+The hold stage, fill, final, GDS and abstract were then run again with the
+committed flow of commit b0310e1 (``make top-views``, the two ECO rounds
+taken as old), and ended without error. The hold database, the final
+netlist and the final DEF are byte for byte those that were signed off; the
+slow SPEF differs in its date line, and the GDS has the same size and
+differs in 2,058 bytes (its date records were not separated out).
+
 Still open
 ----------
 

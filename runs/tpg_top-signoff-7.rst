@@ -13,7 +13,9 @@ tpg_top-signoff-7: sign-off of the top after ECO round 2
 test-mode hold stage read ``5_2_timing.odb``, and fill, final, GDS and
 abstract followed (``make top-views`` with ``HOLD_INPUT_tpg_top=5_2_timing``
 and the hold stamp taken as old, since the hold stage's script had been
-edited while it ran; see ``tpg_top-route-13``). About 45 min::
+edited while it ran; see ``tpg_top-route-13``). The same stages run again
+with the committed flow gave the same netlist, DEF and hold database. About
+45 min::
 
    FAIL  electrical   22 of 29 items passed
            fail slew/func/ss_100C_1v60: 2 pins over; worst clone11556/A 0.8601 ns (at most 0.5), wire11396/A 0.7471 ns (at most 0.5)
