@@ -279,6 +279,14 @@ estimated again before the next pass (the figures before and after
 legalization are equal). The detour through ``wire1188`` was placed before
 any ECO round and no round moved it.
 
+A scratch session on the second round's routed database (commit b14e4fa)
+repeated a setup repair at 0.4 ns margin, legalized the 57 changed cells (44
+moved), and then estimated the 116 nets of those cells again one by one
+(``est::estimate_parasitic_net``). The worst slack stood at +0.206 ns after
+the repair, after the legalization and after the new estimates, so the
+legalization moves alone do not explain the gap; whether that command
+replaced the nets' parasitics was not checked.
+
 Test-mode hold stage and final views after round 2
 --------------------------------------------------
 
