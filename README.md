@@ -16,8 +16,8 @@ at 54% utilization on a 610 x 345.44 um outline with its front end spread
 (runs `tpg_part-signoff-7` and, rebuilt from an empty build folder,
 `tpg_part-signoff-8`). The top, rebuilt from the current RTL (section "RTL
 freeze") on its 3,880 x 1,275 um outline (run `tpg_top-route-13`), was
-repaired on its routed wires in two ECO rounds and signed off in run
-`tpg_top-signoff-7`: setup in func at ss misses by -0.135 ns on 7 of 7,887
+repaired on its routed wires in two ECO rounds, and its sign-off (run
+`tpg_top-signoff-7`) fails: setup in func at ss misses by -0.135 ns on 7 of 7,887
 endpoints, worst the core registers' read data, and two inputs of cells
 that the second round added are over the 0.5 ns slew limit (0.86 and 0.75
 ns at ss). Hold and removal pass in every mode and corner, and DRC, LVS,
