@@ -134,12 +134,11 @@ Address bits 15:12 select the target domain, as listed in the following table.
 ===========  =========  ===============================================
 
 An access to the core or ref domain while that domain is in reset, or whose
-target enters reset while the access waits, is refused at once. ``reg_ack``
-rises at the first ``clk_sc`` edge after ``reg_req`` when the domain is already
-in reset, and by the third ``clk_sc`` edge after the assertion of the reset
-when the target enters reset while the access waits. The block discards a
-write, returns 0 on a read and sets the sticky
-REFUSED bit. An access that its target has already carried out completes
+target enters reset while the access waits, is refused at once. A refused
+access gets ``reg_ack`` by the later of the first ``clk_sc`` edge after
+``reg_req`` and the third ``clk_sc`` edge after the assertion of the reset.
+The block discards a write, returns 0 on a read and sets the sticky REFUSED
+bit. An access that its target has already carried out completes
 normally. An access that meets a reset of its target therefore either
 completes or is refused, and REFUSED tells which.
 
