@@ -202,9 +202,23 @@ build/flow/tpg_top/5_2_timing2.odb: build/flow/tpg_top/5_2_timing.odb build/flow
 	$(call flow_stage,tpg_top,eco,5_2_timing2) $(TIMING_ECO2_tpg_top) \
 	  $(or $(ECO_ROUTE_LIMITS_tpg_top),$(FILL_ROUTE_LIMITS_tpg_top),$(ROUTE_LIMITS_tpg_top))
 
-.PHONY: top-timing-eco top-timing-eco2
+# The clock round, on the second round's routed database, feeds the hold
+# stage.
+.NOTINTERMEDIATE: build/flow/tpg_top/clock.stamp build/flow/tpg_top/5_2_clock.odb
+
+build/flow/tpg_top/clock.stamp: build/flow/tpg_top/timing.stamp
+	cp $< $@.new
+	echo '$(CLOCK_ECO_tpg_top)' >> $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+build/flow/tpg_top/5_2_clock.odb: build/flow/tpg_top/5_2_timing.odb build/flow/tpg_top/clock.stamp
+	$(call flow_stage,tpg_top,eco,5_2_clock) $(CLOCK_ECO_tpg_top) \
+	  $(or $(ECO_ROUTE_LIMITS_tpg_top),$(FILL_ROUTE_LIMITS_tpg_top),$(ROUTE_LIMITS_tpg_top))
+
+.PHONY: top-timing-eco top-timing-eco2 top-clock-eco
 top-timing-eco:  build/flow/tpg_top/5_2_timing.odb
 top-timing-eco2: build/flow/tpg_top/5_2_timing2.odb
+top-clock-eco:   build/flow/tpg_top/5_2_clock.odb
 
 # The top then repairs hold and removal from its ports in shift mode, which
 # the flow's constraints do not time, on the routed wires of the ECO round

@@ -26,6 +26,11 @@
 #   ECO_REPAIR_PASSES    1  timing repairs, each followed by the
 #                           legalization of the cells that changed so far,
 #                           so that a later pass times the legal places
+#   ECO_SETUP_REPAIR     1  repairs setup in each pass; at 0 a pass
+#                           repairs hold only
+#   ECO_CLOCK_EDITS         edits on named clock buffers after the
+#                           repairs, each "remove NAME" or "resize NAME
+#                           MASTER" (see apply_clock_edits)
 set ::clock_tree_built 1
 set scan_stitched 1
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair"}]
@@ -161,6 +166,76 @@ proc place_macro_output_loads {} {
   return $moved
 }
 
+# Edits on named clock buffers, as a level's settings list them. A removed
+# buffer's loads move to its input net, and the buffer and its output net go,
+# so that only the input net is routed again; a resized one keeps its nets and
+# is legalized with the other changed cells. The edits come after the
+# repairs: a repair that follows the removal of a cell on extracted wires
+# stopped with EST-0104 (see place_macro_output_loads). A name that the
+# database does not hold, or a cell that is no clock buffer or delay cell,
+# stops the stage.
+proc apply_clock_edits {edits} {
+  global block
+  foreach edit $edits {
+    lassign $edit action name master
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: clock edit on $name, which the database does not hold"
+    }
+    set old [[$inst getMaster] getName]
+    if {![regexp {__(clkbuf|clkdlybuf4s\d+)_\d+$} $old]} {
+      error "eco: clock edit on $name, a $old, which is no clock buffer"
+    }
+    switch -- $action {
+      remove {
+        set input  ""
+        set output ""
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            set input $iterm
+          } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set output $iterm
+          }
+        }
+        if {$input eq "" || $output eq ""} {
+          error "eco: clock buffer $name has no connected input or output"
+        }
+        set upstream   [$input getNet]
+        set downstream [$output getNet]
+        if {[llength [$downstream getBTerms]] > 0} {
+          error "eco: clock buffer $name drives a port"
+        }
+        set loads {}
+        foreach iterm [$downstream getITerms] {
+          if {$iterm ne $output} {
+            lappend loads $iterm
+          }
+        }
+        $input disconnect
+        $output disconnect
+        foreach load $loads {
+          $load disconnect
+          $load connect $upstream
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $downstream
+        puts "eco: clock buffer $name ($old) removed, [llength $loads] loads moved to [$upstream getName]"
+      }
+      resize {
+        set new [[ord::get_db] findMaster $master]
+        if {$new eq "NULL"} {
+          error "eco: clock edit on $name names an unknown master $master"
+        }
+        $inst swapMaster $new
+        puts "eco: clock buffer $name resized from $old to $master"
+      }
+      default {
+        error "eco: clock edit '$edit' is neither remove nor resize"
+      }
+    }
+  }
+}
+
 # Violations listed in a router DRC report
 proc drc_count {report} {
   set channel [open $report]
@@ -231,7 +306,8 @@ if {$step eq "repair"} {
   # before the repairs, which then time the balanced tree.
   set clock_balance flow/$level/clock_balance.tcl
   set balance [expr {[file exists $clock_balance] && [eco_setting ECO_CLOCK_BALANCE 1]}]
-  if {$balance} {
+  set clock_groups [expr {[file exists $clock_balance] && ($balance || [llength [eco_setting ECO_CLOCK_EDITS {}]] > 0)}]
+  if {$clock_groups} {
     source $clock_balance
     set clock_base [placed_clock_arrivals $named_odb]
   }
@@ -283,10 +359,16 @@ if {$step eq "repair"} {
   }
   set setup_margin [eco_setting ECO_SETUP_MARGIN $::env(SETUP_SLACK_MARGIN)]
   set passes [eco_setting ECO_REPAIR_PASSES 1]
+  set clock_edits [eco_setting ECO_CLOCK_EDITS {}]
   for {set pass 1} {$pass <= $passes} {incr pass} {
-    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+    if {[eco_setting ECO_SETUP_REPAIR 1]} {
+      repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+    }
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal
     eco_summary ${eco_output}_repaired[expr {$passes > 1 ? $pass : ""}]
+    if {$pass == $passes && [llength $clock_edits] > 0} {
+      apply_clock_edits $clock_edits
+    }
 
     # Only new and resized cells move, and they keep the placement's padding.
     # The later stages legalize without it, so the routed layout does not meet
@@ -328,6 +410,23 @@ if {$step eq "repair"} {
     puts "eco: [llength $changed] cells resized or added"
     if {$pass < $passes} {
       eco_summary ${eco_output}_legalized$pass
+    }
+  }
+
+  # What the clock edits changed at each clock group, on the placement
+  # estimate of the legalized database against the same estimate before them
+  if {[llength $clock_edits] > 0 && $clock_groups} {
+    set edited_odb $results/${eco_output}_edited.odb
+    write_db $edited_odb
+    set clock_now [placed_clock_arrivals $edited_odb]
+    file delete $edited_odb
+    dict for {domain values} $clock_now {
+      dict for {name arrival} $values {
+        set change [expr {$arrival - [dict get $clock_base $domain $name]}]
+        if {abs($change) >= 0.001} {
+          puts [format "eco: clock edits moved %s group %s by %+.3f ns on the placement estimate" $domain $name $change]
+        }
+      }
     }
   }
 

@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # timing_eco.mk
-# Settings of the top's second and third ECO rounds
+# Settings of the top's later ECO rounds
 # -----------------------------------------------------------------------------
 
 # The first round (5_2_eco) balances the clock groups and repairs slew,
@@ -38,5 +38,35 @@ TIMING_ECO_tpg_top = ECO_INPUT=5_2_eco ECO_OUTPUT=5_2_timing ECO_CLOCK_BALANCE=0
 TIMING_ECO2_tpg_top = ECO_INPUT=5_2_timing ECO_OUTPUT=5_2_timing2 ECO_CLOCK_BALANCE=0 ECO_DESIGN_REPAIR=1 \
   ECO_DESIGN_MARGIN=0 ECO_MACRO_OUTPUTS=1 ECO_SETUP_MARGIN=0.4 ECO_REPAIR_PASSES=2
 
+# The clock round (5_2_clock) reads the second round's routed database with
+# its own extracted wires. The clock tree stage and the first round's balance
+# time a partition's registers from its clock pin with the partition's slow
+# view, 1.911 ns at most. On the files of sign-off run tpg_top-signoff-7,
+# flat timing of both levels gave 1.97 to 2.18 ns inside u_part3 (OCV derate
+# included), so every partition was balanced late against the top's
+# registers: clk_core insertion reached 6.340 ns in u_part3 and boundary skew
+# 0.273 to 0.429 ns. Each partition's clock therefore comes earlier by the
+# figure that centres its pairs of the flat boundary report at ss, from the
+# registers of the partition to the top's (-0.284 to +0.127, -0.347 to
+# +0.063, -0.273 to +0.143 and -0.429 to -0.041 ns for u_part0 to u_part3)
+# and from the top's to the partition's (-0.048 to +0.134, +0.016 to +0.198,
+# -0.063 to +0.119 and +0.120 to +0.302 ns): about 0.08, 0.14, 0.065 and
+# 0.23 ns. The edits below give that on the round's extracted wires, as
+# replacement of one cell in a scratch session measured it or, for a
+# removal, as the delay of the stage that goes: clkbuf_2 in place of
+# clock_balance_delay11160 (-0.073 ns) and of clk_core_delay9479
+# (-0.060 ns); clk_core_delay9349 removed (0.142 ns stage behind u_part1's
+# receiver); clock_balance_delay11365 removed and clk_core_delay9507, which
+# then drives the branch buffer of u_part3, made a clkbuf_2. No delay cell
+# of the top's own groups changes. The round also repairs slew and
+# capacitance with 10% of margin, for the two slew misses that the second
+# round left on the 1,180 um net11397 (clone11556/A 0.86 ns, wire11396/A
+# 0.75 ns), and hold, but not setup, which the clock edits do not reach.
+CLOCK_ECO_tpg_top = ECO_INPUT=5_2_timing ECO_OUTPUT=5_2_clock ECO_CLOCK_BALANCE=0 ECO_DESIGN_REPAIR=1 \
+  ECO_DESIGN_MARGIN=10 ECO_MACRO_OUTPUTS=1 ECO_SETUP_REPAIR=0 ECO_REPAIR_PASSES=1 \
+  ECO_CLOCK_EDITS="{resize clock_balance_delay11160 sky130_fd_sc_hd__clkbuf_2} \
+    {resize clk_core_delay9479 sky130_fd_sc_hd__clkbuf_2} {remove clk_core_delay9349} \
+    {remove clock_balance_delay11365} {resize clk_core_delay9507 sky130_fd_sc_hd__clkbuf_2}"
+
 # The round that the test-mode hold stage reads
-HOLD_INPUT_tpg_top = 5_2_timing
+HOLD_INPUT_tpg_top = 5_2_clock
