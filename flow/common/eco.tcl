@@ -28,9 +28,10 @@
 #                           so that a later pass times the legal places
 #   ECO_SETUP_REPAIR     1  repairs setup in each pass; at 0 a pass
 #                           repairs hold only
-#   ECO_CLOCK_EDITS         edits on named clock buffers after the
-#                           repairs, each "remove NAME" or "resize NAME
-#                           MASTER" (see apply_clock_edits)
+#   ECO_EDITS               named edits after the repairs, each "remove
+#                           NAME" or "resize NAME MASTER" of a clock
+#                           buffer, or "buffer PIN MASTER X Y" (see
+#                           apply_edits)
 set ::clock_tree_built 1
 set scan_stitched 1
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair"}]
@@ -166,18 +167,33 @@ proc place_macro_output_loads {} {
   return $moved
 }
 
-# Edits on named clock buffers, as a level's settings list them. A removed
-# buffer's loads move to its input net, and the buffer and its output net go,
-# so that only the input net is routed again; a resized one keeps its nets and
-# is legalized with the other changed cells. The edits come after the
-# repairs: a repair that follows the removal of a cell on extracted wires
-# stopped with EST-0104 (see place_macro_output_loads). A name that the
-# database does not hold, or a cell that is no clock buffer or delay cell,
-# stops the stage.
-proc apply_clock_edits {edits} {
+# Named edits, as a level's settings list them. A removed clock buffer's
+# loads move to its input net, and the buffer and its output net go, so that
+# only the input net is routed again; a resized one keeps its nets. "buffer
+# PIN MASTER X Y" puts a new buffer of MASTER at X Y um ahead of the input
+# pin PIN alone. Resized and new cells are legalized with the other changed
+# cells. The edits come after the repairs: a repair that follows the removal
+# of a cell on extracted wires stopped with EST-0104 (see
+# place_macro_output_loads). A name that the database does not hold, a
+# removal or resize of a cell that is no clock buffer or delay cell, or an
+# unknown master stops the stage.
+proc apply_edits {edits} {
   global block
   foreach edit $edits {
-    lassign $edit action name master
+    lassign $edit action name master x y
+    if {$action eq "buffer"} {
+      set pin [sta::sta_to_db_pin [get_pins -quiet $name]]
+      if {$pin eq "" || $pin eq "NULL" || ![$pin isInputSignal]} {
+        error "eco: buffer edit on $name, which is no input pin of the database"
+      }
+      if {[[ord::get_db] findMaster $master] eq "NULL" || ![string is double -strict $x] || ![string is double -strict $y]} {
+        error "eco: buffer edit '$edit' needs a known master and a place in um"
+      }
+      set new [insert_buffer -buffer_cell $master -load_pins [get_pins $name] -location [list $x $y] \
+        -buffer_name eco_buffer -net_name eco_buffer_net]
+      puts "eco: [get_full_name $new] ($master) inserted at $x $y um ahead of $name"
+      continue
+    }
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
       error "eco: clock edit on $name, which the database does not hold"
@@ -230,7 +246,7 @@ proc apply_clock_edits {edits} {
         puts "eco: clock buffer $name resized from $old to $master"
       }
       default {
-        error "eco: clock edit '$edit' is neither remove nor resize"
+        error "eco: edit '$edit' is neither remove, resize nor buffer"
       }
     }
   }
@@ -306,7 +322,7 @@ if {$step eq "repair"} {
   # before the repairs, which then time the balanced tree.
   set clock_balance flow/$level/clock_balance.tcl
   set balance [expr {[file exists $clock_balance] && [eco_setting ECO_CLOCK_BALANCE 1]}]
-  set clock_groups [expr {[file exists $clock_balance] && ($balance || [llength [eco_setting ECO_CLOCK_EDITS {}]] > 0)}]
+  set clock_groups [expr {[file exists $clock_balance] && ($balance || [llength [eco_setting ECO_EDITS {}]] > 0)}]
   if {$clock_groups} {
     source $clock_balance
     set clock_base [placed_clock_arrivals $named_odb]
@@ -359,15 +375,15 @@ if {$step eq "repair"} {
   }
   set setup_margin [eco_setting ECO_SETUP_MARGIN $::env(SETUP_SLACK_MARGIN)]
   set passes [eco_setting ECO_REPAIR_PASSES 1]
-  set clock_edits [eco_setting ECO_CLOCK_EDITS {}]
+  set edits [eco_setting ECO_EDITS {}]
   for {set pass 1} {$pass <= $passes} {incr pass} {
     if {[eco_setting ECO_SETUP_REPAIR 1]} {
       repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
     }
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal
     eco_summary ${eco_output}_repaired[expr {$passes > 1 ? $pass : ""}]
-    if {$pass == $passes && [llength $clock_edits] > 0} {
-      apply_clock_edits $clock_edits
+    if {$pass == $passes && [llength $edits] > 0} {
+      apply_edits $edits
     }
 
     # Only new and resized cells move, and they keep the placement's padding.
@@ -413,9 +429,9 @@ if {$step eq "repair"} {
     }
   }
 
-  # What the clock edits changed at each clock group, on the placement
-  # estimate of the legalized database against the same estimate before them
-  if {[llength $clock_edits] > 0 && $clock_groups} {
+  # What the edits changed at each clock group, on the placement estimate of
+  # the legalized database against the same estimate before them
+  if {[llength $edits] > 0 && $clock_groups} {
     set edited_odb $results/${eco_output}_edited.odb
     write_db $edited_odb
     set clock_now [placed_clock_arrivals $edited_odb]
@@ -424,7 +440,7 @@ if {$step eq "repair"} {
       dict for {name arrival} $values {
         set change [expr {$arrival - [dict get $clock_base $domain $name]}]
         if {abs($change) >= 0.001} {
-          puts [format "eco: clock edits moved %s group %s by %+.3f ns on the placement estimate" $domain $name $change]
+          puts [format "eco: edits moved %s group %s by %+.3f ns on the placement estimate" $domain $name $change]
         }
       }
     }

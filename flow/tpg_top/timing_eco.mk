@@ -58,15 +58,23 @@ TIMING_ECO2_tpg_top = ECO_INPUT=5_2_timing ECO_OUTPUT=5_2_timing2 ECO_CLOCK_BALA
 # (-0.060 ns); clk_core_delay9349 removed (0.142 ns stage behind u_part1's
 # receiver); clock_balance_delay11365 removed and clk_core_delay9507, which
 # then drives the branch buffer of u_part3, made a clkbuf_2. No delay cell
-# of the top's own groups changes. The round also repairs slew and
-# capacitance with 10% of margin, for the two slew misses that the second
-# round left on the 1,180 um net11397 (clone11556/A 0.86 ns, wire11396/A
-# 0.75 ns), and hold, but not setup, which the clock edits do not reach.
-CLOCK_ECO_tpg_top = ECO_INPUT=5_2_timing ECO_OUTPUT=5_2_clock ECO_CLOCK_BALANCE=0 ECO_DESIGN_REPAIR=1 \
-  ECO_DESIGN_MARGIN=10 ECO_MACRO_OUTPUTS=1 ECO_SETUP_REPAIR=0 ECO_REPAIR_PASSES=1 \
-  ECO_CLOCK_EDITS="{resize clock_balance_delay11160 sky130_fd_sc_hd__clkbuf_2} \
+# of the top's own groups changes.
+#
+# The second round left two slew misses on net11397, which wire11397
+# (x 1,313 um) drives to wire11396 (x 658 um, 0.75 ns at ss) and on to
+# clone11556 (x 135 um, 0.86 ns), whose output no setup check times. A
+# repair of slew and capacitance at 10% margin in this round put a buf_16 at
+# x 914 um ahead of both, which left clone11556/A at 0.501 ns and made
+# read_data[15], through wire11396, 0.13 ns slower (-0.119 ns; first run of
+# this round in tpg_top-route-13). A buf_8 beside wire11396 now drives
+# clone11556 alone, so net11397 ends at wire11396, and the round makes no
+# slew or setup repair. It repairs hold.
+CLOCK_ECO_tpg_top = ECO_INPUT=5_2_timing ECO_OUTPUT=5_2_clock ECO_CLOCK_BALANCE=0 ECO_DESIGN_REPAIR=0 \
+  ECO_MACRO_OUTPUTS=1 ECO_SETUP_REPAIR=0 ECO_REPAIR_PASSES=1 \
+  ECO_EDITS="{resize clock_balance_delay11160 sky130_fd_sc_hd__clkbuf_2} \
     {resize clk_core_delay9479 sky130_fd_sc_hd__clkbuf_2} {remove clk_core_delay9349} \
-    {remove clock_balance_delay11365} {resize clk_core_delay9507 sky130_fd_sc_hd__clkbuf_2}"
+    {remove clock_balance_delay11365} {resize clk_core_delay9507 sky130_fd_sc_hd__clkbuf_2} \
+    {buffer clone11556/A sky130_fd_sc_hd__buf_8 650 375}"
 
 # The round that the test-mode hold stage reads
 HOLD_INPUT_tpg_top = 5_2_clock
