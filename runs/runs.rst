@@ -131,6 +131,9 @@ The runs are listed in the following table.
    tpg_top-route-13, top, ECO round 2, -0.134, -0.426, +0.048, , "2,835,850, 58%", "on the first round's routed database (89d4359): 65 cells changed, 331 nets routed again to 0 violations; repaired estimate +0.250 ns; capacitance miss gone; 2 slew misses on new cells"
    tpg_top-route-13, top, test hold, -0.134, -0.426, +0.048, , , "on ECO round 2: shift hold +0.350 ns at ss, +0.050 ns at ff; ended in error after its database and reports, its script having been edited while it ran; run again at b0310e1 without error, same netlist, DEF and database"
    tpg_top-signoff-7, top, sign-off, -0.135, -0.447, , , , "SIGNOFF FAIL: setup (7 endpoints, read_data[6]), slew 2 pins at ss and tt, a stale capacitance row, record; hold and removal pass everywhere"
+   tpg_top-route-13, top, clock round, -0.134, -0.429, +0.050, , "2,835,884, 58%", "on the second round's routed database (98d5fb8): 5 delay cells resized or removed on the partition branches, a buf_8 for the two slew misses, 1 hold buffer; 189 nets routed again to 0 violations; clk_core groups 5.817 to 6.171 ns"
+   tpg_top-route-13, top, test hold, -0.134, -0.429, +0.050, , "2,836,114, 58%", "on the clock round: shift hold from -1.154 ns at ss and -0.459 ns at ff to +0.350 and +0.050 ns, 23 cells, 221 nets routed again"
+   tpg_top-signoff-8, top, sign-off, -0.135, -0.449, +0.050, , , "SIGNOFF OPEN: setup (7 endpoints, read_data[6]), record; electrical, clocks, DRC and LVS pass; flat timing: insertion 6.178 ns, boundary skew 0.219 ns at most"
 
 The partition's detailed routes end with 0 router violations, and its
 sign-off DRC found 0 markers (``tpg_part-signoff-3``). The overflow of
@@ -161,6 +164,7 @@ floorplan (not kept), and ``tpg_top-eco-2`` runs the ECO stage of
 ``tpg_top-route-12`` rebuilds the top from synthesis with one ``lane_half``
 flop per tracker lane, and ``tpg_top-route-13`` with the release logic's
 overtaken rows and the register port's settling edges, in an empty build
-folder. ``signoff.csv`` is written by the sign-off
+folder; its clock round moves the partitions' clock branches on the routed
+wires, and ``tpg_top-signoff-8`` is the sign-off of the files after it. ``signoff.csv`` is written by the sign-off
 command's ``--record`` option and holds the figures that later runs are
 compared with.

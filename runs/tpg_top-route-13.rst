@@ -308,11 +308,91 @@ netlist and the final DEF are byte for byte those that were signed off; the
 slow SPEF differs in its date line, and the GDS has the same size and
 differs in 2,058 bytes (its date records were not separated out).
 
+Clock round
+-----------
+
+Flat timing of the files of ``tpg_top-signoff-7`` put clk_core insertion at
+5.828 to 6.340 ns at ss (latest in ``u_part3``) and boundary skew at -0.284,
+-0.347, -0.273 and -0.429 ns for ``u_part0`` to ``u_part3``. Every worst pair
+runs from a partition register to a top register that is earlier. The
+partitions' registers lay 1.97 to 2.18 ns behind their clock pins, against
+the 1.911 ns of the slow view that the clock tree stage and the balance
+count, so each partition was balanced late. Its pairs across the boundary
+spread as follows (ns, signed capture minus launch):
+
+==========  =======================  =======================  ===============
+ partition   partition to top         top to partition         advance chosen
+==========  =======================  =======================  ===============
+ u_part0     -0.284 .. +0.127         -0.048 .. +0.134         0.08
+ u_part1     -0.347 .. +0.063         +0.016 .. +0.198         0.14
+ u_part2     -0.273 .. +0.143         -0.063 .. +0.119         0.065
+ u_part3     -0.429 .. -0.041         +0.120 .. +0.302         0.23
+==========  =======================  =======================  ===============
+
+The advance is the figure that centres both ranges. A scratch session on
+the second round's routed database and extraction replaced each delay cell
+of each partition branch in turn with faster clock buffers. One step from
+clkbuf_1 to clkbuf_2 gained 0.06 to 0.08 ns at best, and larger cells less
+or nothing, so ``u_part1`` and ``u_part3`` also need a removal. The round
+(commit d3759a5, settings ``CLOCK_ECO_tpg_top``) resizes
+``clock_balance_delay11160`` and ``clk_core_delay9479`` to clkbuf_2,
+removes ``clk_core_delay9349`` and ``clock_balance_delay11365``, and
+resizes ``clk_core_delay9507`` to clkbuf_2. On the placement estimate
+these moved the partition groups by -0.077, -0.146, -0.059 and -0.259 ns
+and no other group.
+
+The first run of the round also repaired slew and capacitance at 10%
+margin for the two slew misses of round 2 on net11397. That repair put a
+buf_16 (``wire11580``) at x 914 um ahead of both loads. Routed (213 nets,
+0 violations at iteration 6) and extracted, ``clone11556/A`` stayed at
+0.501 ns, and ``read_data[15]``, whose path runs through ``wire11396``, went
+from +0.013 to -0.119 ns (setup -0.134 ns, TNS -0.550 ns). That run was
+stopped in the hold stage that followed.
+
+The second run (commit 98d5fb8) makes no slew or setup repair. A buf_8
+(``eco_buffer11581``) beside ``wire11396`` drives ``clone11556``, whose
+output no setup check times, so net11397 ends at ``wire11396``. Hold repair
+put in one buffer. 5 cells were changed and 11 nets (2 new). With 178
+worker-edge nets, 189 nets were routed again, to 0 violations at iteration 5,
+and two antenna rounds of one net each followed, about 27 minutes for the
+whole stage::
+
+   5_2_clock_after: slow setup worst slack -0.134 ns, total negative slack -0.429 ns
+   5_2_clock_after: fast hold  worst slack 0.050 ns, total negative slack 0.000 ns
+   5_2_clock_after: 0 slew and 0 capacitance misses
+   5_2_clock_after: clk_core groups at 5.817 .. 6.171 ns
+
+Test-mode hold stage and final views after the clock round
+----------------------------------------------------------
+
+The hold stage read ``5_2_clock.odb``. It took shift hold from -1.154 ns
+at ss and -0.459 ns at ff to +0.350 and +0.050 ns with 23 cells, and routed
+46 nets of the changed cells and 175 worker-edge nets again. Fill, final,
+GDS and abstract followed (``make top-views``, the first two ECO rounds
+taken as old). The final design area is 2,836,114 um2 (58%). The final
+netlist holds 40,300 instances: 40,287 standard cells (2,559 of them
+antenna diodes), the four partitions, the eight SRAMs and the PLL. The
+sign-off of these files is ``tpg_top-signoff-8``, and
+``tpg_top-route-13-clock-routed.png`` is their layout (met1 to met5).
+
+Flat timing of both levels on these files (``make check-flat-timing``):
+
+=============================  ======================  ======================
+ figure (func, ss)              after round 2           after the clock round
+=============================  ======================  ======================
+ setup                          -0.134 ns               -0.134 ns
+ clk_core insertion             5.828 .. 6.340 ns       5.828 .. 6.178 ns
+ latest register                u_part3                 u_ring RMW 5 capture
+ partitions' registers          5.941 .. 6.340 ns       5.877 .. 6.090 ns
+ boundary skew                  0.273 .. 0.429 ns       0.201 .. 0.219 ns
+=============================  ======================  ======================
+
 Still open
 ----------
 
-- Setup in func at ss (-0.454 ns after the ECO stage) and ff hold in func
-  (-0.020 ns), which a second repair on the routed wires has to take up.
-- The latest clk_core groups at 6.171 ns against the 6.0 ns limit.
-- Fill, final views, sign-off and flat timing of this layout, and a layout
-  picture of it.
+- Setup in func at ss: -0.134 ns on the core registers' read path
+  (``access_addr[7]`` to ``read_data[6]``) and on the tracker's write-back
+  decision to RMW 6 and 7, all top paths that the clock round does not
+  reach.
+- clk_core insertion: the top's own latest group (RMW 5's capture flops)
+  at 6.178 ns against the 6.0 ns limit.
