@@ -87,8 +87,10 @@ held. The findings are listed in the following table.
                   100 um
  FR2    high      Boundary skew at ss is up to 0.376 ns at     With the engines placed by the placer the    clock report of tpg_top-grt-6;
                   u_part1 against 0.25 ns                      tree gives 0.209 ns at most; the partition   check-flat-timing on a routed top
-                                                               counts at its view's single insertion        fails it on tpg_top-hold-1 (0.391 ns
-                                                               figure, so flat timing judges it again       at u_part1; open, in signoff/pending)
+                                                               counts at its view's single insertion        passes it on tpg_top-route-13 after its
+                                                               figure, so flat timing judges it again;      clock round (0.201 to 0.219 ns)
+                                                               a clock round on the routed database
+                                                               centres each partition's pairs
  FR3    medium    The clock-tree figures of the               The section gives the figures of the new     4_cts log of the top run
                   specification came from the old outline      outline's run
  FR4    medium    Branches end up to 0.307 ns past the         Padding in three passes with a reserve       4_cts log of tpg_top-route-10:

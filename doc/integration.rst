@@ -23,7 +23,7 @@ clock crosses its boundary.
 These notes give what the chip needs from the views alone. The top's last
 routed run is ``tpg_top-route-13`` on a 3,880 x 1,275 um outline, with the
 partition of ``tpg_part-signoff-8``, and its sign-off is
-``tpg_top-signoff-7``, which fails on setup and on the slew limit. Figures
+``tpg_top-signoff-8``, which is open on setup. Figures
 that name the first routed run, ``tpg_top-route-5`` on the 3,520 um outline,
 have not been taken again on the new outline and hold only as of that run. Top timing figures rest on the PLL abstract and on the
 SRAM's typical-only Liberty, so they are estimates.
@@ -58,12 +58,12 @@ and 2% at 3 mA for the PLL supply.
 ==========  ======  =================  =========================================  ====================
  level       net     drop               load                                       run
 ==========  ======  =================  =========================================  ====================
- tpg_top     VDD     0.10%, 1.88 mV     167.1 mW (about 93 mA), the whole          tpg_top-signoff-7
+ tpg_top     VDD     0.10%, 1.88 mV     167.1 mW (about 93 mA), the whole          tpg_top-signoff-8
                                         block's workload power, with 3 mA taken
                                         for each SRAM
- tpg_top     VSS     0.04%, 0.73 mV     as VDD                                     tpg_top-signoff-7
- tpg_top     VDDA    0.03%, 0.49 mV     5.4 mW, 3 mA                               tpg_top-signoff-7
- tpg_top     VSSA    0.05%, 0.96 mV     5.4 mW, 3 mA                               tpg_top-signoff-7
+ tpg_top     VSS     0.04%, 0.73 mV     as VDD                                     tpg_top-signoff-8
+ tpg_top     VDDA    0.03%, 0.49 mV     5.4 mW, 3 mA                               tpg_top-signoff-8
+ tpg_top     VSSA    0.05%, 0.96 mV     5.4 mW, 3 mA                               tpg_top-signoff-8
  tpg_part    VDD     0.008%, 0.14 mV    8.02 mW (about 4.5 mA)                     tpg_part-signoff-6
 ==========  ======  =================  =========================================  ====================
 
@@ -342,15 +342,15 @@ What was run on each view, and what was not, is listed in the following table.
 ===============  ======================================================  ==========================================
  partition GDS    DRC and LVS clean (tpg_part-signoff-7)                  nothing
  top GDS          DRC and LVS clean, antennas clean                       density in the DRC
-                  (tpg_top-signoff-7)
+                  (tpg_top-signoff-8)
  netlists         bench on both final netlists, equivalence and           nothing
-                  gate-level simulation (tpg_top-signoff-7); scan shift
+                  gate-level simulation (tpg_top-signoff-8); scan shift
                   and four-state reset simulations (its files)
  SPEF             slow, typical and fast read by flat timing, which       nothing
-                  fails at the top (tpg_top-signoff-7's files), and by
+                  fails at the top (tpg_top-signoff-8's files), and by
                   the port-budget runs
  SDC              read in every mode without a warning by the sign-off    nothing
-                  (tpg_top-signoff-7) and by the port-budget runs
+                  (tpg_top-signoff-8) and by the port-budget runs
  Liberty, LEF     every Liberty view parsed by sta and yosys, every       a comparison of any Liberty view with
                   LEF by OpenROAD. The partition views time the top in    flat timing of its layout
                   its own sign-off
@@ -454,9 +454,9 @@ with the whole cycle, to build its distribution to every flop.
 The figures in this section come from ``make port-budgets``
 (``scripts/port_budgets.tcl``) on the final netlists and SPEF of run
 ``tpg_top-route-6`` with the partition of ``tpg_part-signoff-7``, stitched
-across the boundary as in flat timing. That top misses setup and its
-boundary skew (``signoff/pending``), so the figures are those of a layout
-that is not closed. They rest on the PLL abstract and the SRAM's
+across the boundary as in flat timing. That top missed setup and its
+boundary skew limit, so the figures are those of a layout that was not
+closed. They rest on the PLL abstract and the SRAM's
 typical-only Liberty, so they are estimates. The budgets have not been
 written into the partition's constraints yet, and the partition has not been
 signed off against them.

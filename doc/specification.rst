@@ -852,6 +852,22 @@ captures at 5.31 ns. Of those 0.71 ns, 0.14 ns is the two groups' own
 difference and the rest the 5% late and early derates on a tree of about
 5.7 ns, of which the shared part of the two clock paths gives back 0.12 ns.
 
+A partition's registers lie later behind its clock pin than the 1.911 ns
+that the balance counts for it: flat timing of both levels puts them 1.97 to
+2.18 ns behind the pin of ``u_part3`` at ss, with the SDC's derate (files of
+run ``tpg_top-signoff-7``). Balanced to the top's latest group, each
+partition would come late against the top's registers. A clock round on the
+routed database of the last timing repair therefore makes each partition's
+clock pin earlier by the figure that centres its pairs of registers across
+the boundary in flat timing (0.08, 0.14, 0.065 and 0.23 ns for ``u_part0``
+to ``u_part3``), by removing or resizing delay cells on the partition's own
+branch; no cell of the top's own groups changes. On the final files of run
+``tpg_top-route-13`` (sign-off run ``tpg_top-signoff-8``), flat timing gives
+boundary skew of 0.201 to 0.219 ns and the partitions' registers at 5.877 to
+6.090 ns, below the top's own latest group at 6.178 ns. That group, the
+capture flops of RMW 5, lies over the 6.0 ns limit, which the balance cannot
+take back, as explained above.
+
 9. Verification
 ===============
 

@@ -9,26 +9,26 @@ with their crossing tag. The core runs at 75 MHz from an on-chip PLL. The top
 level `tpg_top` holds four hardened partitions `tpg_part`, eight 256 x 32
 OpenRAM SRAMs and the PLL macro.
 
-![Routed top level, met1 to met5, run tpg_top-route-13 after its second ECO round](runs/tpg_top-route-13-eco2-routed.png)
+![Routed top level, met1 to met5, run tpg_top-route-13 after its clock round](runs/tpg_top-route-13-clock-routed.png)
 
 The design is not signed off. The partition `tpg_part` gives SIGNOFF PASS
 at 54% utilization on a 610 x 345.44 um outline with its front end spread
 (runs `tpg_part-signoff-7` and, rebuilt from an empty build folder,
 `tpg_part-signoff-8`). The top, rebuilt from the current RTL (section "RTL
 freeze") on its 3,880 x 1,275 um outline (run `tpg_top-route-13`), was
-repaired on its routed wires in two ECO rounds, and its sign-off (run
-`tpg_top-signoff-7`) fails: setup in func at ss misses by -0.135 ns on 7 of 7,887
-endpoints, worst the core registers' read data, and two inputs of cells
-that the second round added are over the 0.5 ns slew limit (0.86 and 0.75
-ns at ss). Hold and removal pass in every mode and corner, and DRC, LVS,
-antennas, the clocks, IR drop, gate-level simulation and the goals pass. A
-third ECO round came out worse (-0.189 ns) and is not used. The project's
-own flat timing of both levels fails in func at ss on the same setup miss,
-on clk_core insertion (6.340 ns against 6.0 ns) and on boundary skew (up to
-0.429 ns against 0.25 ns); the scan-shift, four-state reset, PLL supply and
-final floorplan checks pass on the same files. Every known miss stands in
-`signoff/pending` with its figure and cause, and release 1.0 has not been
-made.
+repaired on its routed wires in two ECO rounds and a clock round that moved
+the partitions' clock branches. Its sign-off (run `tpg_top-signoff-8`) is
+open on one check: setup in func at ss misses by -0.135 ns on 7 of 7,887
+endpoints, worst the core registers' read data. Slew, capacitance, hold and
+removal pass in every mode and corner, and DRC, LVS, antennas, the clocks,
+IR drop, gate-level simulation and the goals pass. A third ECO round came
+out worse (-0.189 ns) and is not used. The project's own flat timing of
+both levels fails in func at ss on the same setup miss and on clk_core
+insertion (6.178 ns against 6.0 ns, at the capture flops of RMW 5), and
+passes boundary skew (0.219 ns at most against 0.25 ns); the scan-shift,
+four-state reset, PLL supply and final floorplan checks pass on the same
+files. Every known miss stands in `signoff/pending` with its figure and
+cause, and release 1.0 has not been made.
 
 ## Targets and results
 
@@ -42,29 +42,29 @@ estimates.
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, routed partition (sign-off, ss) | 13.333 ns | setup +0.539 ns, hold +0.101 ns at ff | tpg_part-signoff-7 (e630a02) |
-| core clock, top after its clock tree (3,880 um outline) | 13.333 ns | setup +0.081 ns, hold +0.040 ns at ff | tpg_top-grt-6 (472e3ca) |
-| core clock, top after global-route repair (3,880 um outline) | 13.333 ns | setup -0.219 ns (12 endpoints), hold +0.050 ns | tpg_top-grt-6 (472e3ca) |
-| core clock, routed top (sign-off, 3,880 um outline, after the second ECO round) | 13.333 ns | func: setup -0.135 ns at ss (7 endpoints, 0.447 ns in all), +3.709 ns at tt; hold +0.350 ns at ss, +0.050 ns at ff; shift and capture: hold +0.350 ns at ss, +0.050 ns at ff, removal +0.559 ns at ss, +0.165 ns at ff | tpg_top-signoff-7 (89d4359) |
-| slew and capacitance, routed top | 0.5 ns, the pins' limits | 2 pins over the slew limit at ss and tt (clone11556/A 0.860 ns, wire11396/A 0.747 ns at ss), none over capacitance | tpg_top-signoff-7 (89d4359) |
-| flat timing of both levels (check-flat-timing) | 13.333 ns; PLL EN and TRIM 1.5 ns setup, 0.8 ns hold to REF | func at ss fails: setup -0.134 ns, clock insertion and boundary skew (rows below); func hold +0.350 ns at ss, +0.050 ns at ff; shift and capture pass at ss, tt and ff; EN/TRIM setup +20.422 ns at ss, hold +0.079 ns at ff | make check-flat-timing on the files of tpg_top-signoff-7 |
+| core clock, top after its clock tree (3,880 um outline) | 13.333 ns | setup -0.499 ns (TNS -3.787 ns), hold +0.040 ns at ff | tpg_top-route-13 (bc24dd7) |
+| core clock, top after global-route repair (3,880 um outline) | 13.333 ns | setup -0.019 ns (TNS -0.038 ns, 2 endpoints), hold +0.048 ns at ff | tpg_top-route-13 (bc24dd7) |
+| core clock, routed top (sign-off, 3,880 um outline, after the clock round) | 13.333 ns | func: setup -0.135 ns at ss (7 endpoints, 0.449 ns in all), +3.602 ns at tt; hold +0.350 ns at ss, +0.050 ns at ff; shift and capture: hold +0.350 ns at ss, +0.050 ns at ff, removal +0.575 ns at ss, +0.169 ns at ff | tpg_top-signoff-8 (98d5fb8) |
+| slew and capacitance, routed top | 0.5 ns, the pins' limits | 0 pins over in every mode and corner; worst slew 0.411 ns at ss (u_ram7 addr1[6]), worst capacitance 26.64 fF against 27.56 fF (u_ram5 dout1[27]) | tpg_top-signoff-8 (98d5fb8) |
+| flat timing of both levels (check-flat-timing) | 13.333 ns; PLL EN and TRIM 1.5 ns setup, 0.8 ns hold to REF | func at ss fails: setup -0.134 ns and clock insertion (row below); func hold +0.350 ns at ss, +0.050 ns at ff; shift and capture pass at ss, tt and ff; EN/TRIM setup +20.422 ns at ss, hold +0.079 ns at ff | make check-flat-timing on the files of tpg_top-signoff-8 |
 | crossings | 2 core cycles each | 2.0000 cycles | bench run workload |
 | plain latency | 12 cycles | 9 cycles | bench run latency |
 | ToT latency | 16 cycles | 13 cycles | bench run latency |
 | partition cells | about 15,000 | 9,625 synthesized, 13,676 placed with tree, buffers, diodes and taps | tpg_part-signoff-7 |
 | top cells | about 14,000 | 25,570 synthesized (the specification's outline section explains the difference) | tpg_top-route-13 |
-| cells in the final netlists, both levels | about 74,000 | 77,568 without antenna diodes, 81,652 with them (top 37,868, each partition 10,946; taps and fillers aside) | tpg_top-hold-1, tpg_part-signoff-7 |
+| cells in the final netlists, both levels | about 74,000 | 79,825 without antenna diodes, 84,084 with them (top 40,300 with 2,559 diodes and its 13 macros, each partition 10,946 with 425 diodes; taps and fillers aside) | tpg_top-route-13 after the clock round, tpg_part-signoff-7 |
 | partition utilization | 54% | 54.4% on the final layout (110,939 um2 of cells before, 61.1%) | tpg_part-signoff-7 |
 | partition die area | 202,000 to 220,000 um2 | 210,718 um2 | tpg_part-signoff-7 |
-| top die area, aspect ratio | 5.0 mm2, 2.7 to 3.3 | 4.947 mm2, 3.04 (3,880 x 1,275 um); 2,812,325 um2 of cells and macros, 57% | tpg_top-hold-1 |
+| top die area, aspect ratio | 5.0 mm2, 2.7 to 3.3 | 4.947 mm2, 3.04 (3,880 x 1,275 um); 2,836,114 um2 of cells and macros, 58% | tpg_top-route-13 after the clock round |
 | channels between partitions | 20 um | 20 um | tpg_top-grt-6, check-floorplan |
-| clock insertion | 6.0 ns (5.0 planned) | 5.828 to 6.340 ns at ss routed (flat, 10,012 sinks, latest in u_part3); clk_core groups 5.833 to 6.171 ns after the ECO rounds; 5.722 ns at most after the clock tree | check-flat-timing on the files of tpg_top-signoff-7, tpg_top-route-13 |
-| boundary skew | 0.25 ns | 0.273 to 0.429 ns at ss routed (u_part0 to u_part3; flat), 0.080 to 0.141 ns at ff | check-flat-timing on the files of tpg_top-signoff-7 |
-| test-clock port skew | 1.2 ns | 0.145 ns at ss in shift and capture, routed | tpg_top-signoff-7 |
-| clock pin slew at tt | 150 ps | 121 ps worst, 0 of 3,371 pins over, routed | tpg_top-signoff-7 |
-| digital IR drop | 2% top, 1% partition | top 0.104% (VDD), partition 0.007% | tpg_top-signoff-7, tpg_part-signoff-7 |
-| scan shift, four-state reset (final netlists) | every chain shifts, no unknown after reset | 10 chains, 3,504 shift cycles, 0 wrong or unknown bits; reset simulation passes | make check-scan-shift, make check-reset-x on the files of tpg_top-signoff-7 |
-| PLL supply drop | 2% at 3 mA | 0.027% VDDA, 0.053% VSSA, no met1 to met4 shape in the keep-out | check-pll-supply on the final top of tpg_top-signoff-7 |
-| DRC, LVS, antennas | clean | both levels clean; the top's router ended with 0 violations (DRC density not checked) | tpg_part-signoff-7, tpg_top-signoff-7 |
+| clock insertion | 6.0 ns (5.0 planned) | 5.828 to 6.178 ns at ss routed (flat, 10,012 sinks, latest the capture flops of RMW 5; the partitions' registers 5.877 to 6.090 ns); clk_core groups 5.817 to 6.171 ns after the clock round; 5.722 ns at most after the clock tree | check-flat-timing on the files of tpg_top-signoff-8, tpg_top-route-13 |
+| boundary skew | 0.25 ns | 0.201 to 0.219 ns at ss routed (u_part0 to u_part3; flat), 0.077 to 0.104 ns at ff | check-flat-timing on the files of tpg_top-signoff-8 |
+| test-clock port skew | 1.2 ns | 0.145 ns at ss in shift and capture, routed | tpg_top-signoff-8 |
+| clock pin slew at tt | 150 ps | 121 ps worst, 0 of 3,371 pins over, routed | tpg_top-signoff-8 |
+| digital IR drop | 2% top, 1% partition | top 0.104% (VDD), partition 0.007% | tpg_top-signoff-8, tpg_part-signoff-7 |
+| scan shift, four-state reset (final netlists) | every chain shifts, no unknown after reset | 10 chains, 3,504 shift cycles, 0 wrong or unknown bits; reset simulation passes | make check-scan-shift, make check-reset-x on the files of tpg_top-signoff-8 |
+| PLL supply drop | 2% at 3 mA | 0.027% VDDA, 0.053% VSSA, no met1 to met4 shape in the keep-out | check-pll-supply on the final top of tpg_top-signoff-8 |
+| DRC, LVS, antennas | clean | both levels clean; the top's router ended with 0 violations (DRC density not checked) | tpg_part-signoff-7, tpg_top-signoff-8 |
 
 ## RTL freeze
 
@@ -115,7 +115,7 @@ test it.
 | `make model` | the Murphi models of the SRAM ring (Debian package rumur) |
 | `make part-place`, `make top-place` | each level's flow through placement |
 | `make part-views` | the routed partition with its hand-off views: GDS, LEF, Liberty (three corners), netlist and SPEF |
-| `make top-cts` .. `make top-views` | the top's later stages: the ECO stage for repairs on routed wires in a first round with the clock balance (`make top-eco`) and a second on its routed database (`make top-timing-eco`, settings in `flow/tpg_top/timing_eco.mk`), the test-mode hold stage on the second round's database, GDS and the flow's views (LEF, slow and fast Liberty); `make top-timing-eco2` runs a third round, which the views do not use |
+| `make top-cts` .. `make top-views` | the top's later stages: the ECO stage for repairs on routed wires in a first round with the clock balance (`make top-eco`), a second on its routed database (`make top-timing-eco`) and a clock round on the second's (`make top-clock-eco`, which brings the partitions' clocks earlier; settings in `flow/tpg_top/timing_eco.mk`), the test-mode hold stage on the clock round's database, GDS and the flow's views (LEF, slow and fast Liberty); `make top-timing-eco2` runs a third timing round on the second's database, which the views do not use and which was last run at commit 89d4359 |
 | `make handoff-views` | every hand-off view of both levels in `build/handoff`, with a SHA-256 manifest per level |
 | `make port-budgets` | the partition's port budgets from flat timing of both levels |
 | `make wire-rc` | the top's slow-corner wire values per layer, fitted to a routed database and its extraction (`flow/tpg_top/wire_rc.tcl`, which rebuilds the top from global route) |
