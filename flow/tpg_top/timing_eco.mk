@@ -41,13 +41,12 @@ TIMING_ECO2_tpg_top = ECO_INPUT=5_2_timing ECO_OUTPUT=5_2_timing2 ECO_CLOCK_BALA
 # The clock round (5_2_clock) reads the second round's routed database with
 # its own extracted wires. The clock tree stage and the first round's balance
 # time a partition's registers from its clock pin with the partition's slow
-# view, 1.911 ns at most. On the files of sign-off run tpg_top-signoff-7,
-# flat timing of both levels gave 1.97 to 2.18 ns inside u_part3 (OCV derate
-# included), so every partition was balanced late against the top's
-# registers: clk_core insertion reached 6.340 ns in u_part3 and boundary skew
-# 0.273 to 0.429 ns. Each partition's clock therefore comes earlier by the
-# figure that centres its pairs of the flat boundary report at ss, from the
-# registers of the partition to the top's (-0.284 to +0.127, -0.347 to
+# view, 1.911 ns at most, while flat timing of both levels puts them 1.97 to
+# 2.18 ns behind the pin (OCV derate included), so the balance leaves every
+# partition late against the top's registers. Each partition's clock comes
+# earlier by the figure that centres its pairs of the flat boundary report
+# at ss on the second round's final files (sign-off run tpg_top-signoff-7),
+# from the partition's registers to the top's (-0.284 to +0.127, -0.347 to
 # +0.063, -0.273 to +0.143 and -0.429 to -0.041 ns for u_part0 to u_part3)
 # and from the top's to the partition's (-0.048 to +0.134, +0.016 to +0.198,
 # -0.063 to +0.119 and +0.120 to +0.302 ns): about 0.08, 0.14, 0.065 and
@@ -60,15 +59,13 @@ TIMING_ECO2_tpg_top = ECO_INPUT=5_2_timing ECO_OUTPUT=5_2_timing2 ECO_CLOCK_BALA
 # then drives the branch buffer of u_part3, made a clkbuf_2. No delay cell
 # of the top's own groups changes.
 #
-# The second round left two slew misses on net11397, which wire11397
-# (x 1,313 um) drives to wire11396 (x 658 um, 0.75 ns at ss) and on to
-# clone11556 (x 135 um, 0.86 ns), whose output no setup check times. A
-# repair of slew and capacitance at 10% margin in this round put a buf_16 at
-# x 914 um ahead of both, which left clone11556/A at 0.501 ns and made
-# read_data[15], through wire11396, 0.13 ns slower (-0.119 ns; first run of
-# this round in tpg_top-route-13). A buf_8 beside wire11396 now drives
-# clone11556 alone, so net11397 ends at wire11396, and the round makes no
-# slew or setup repair. It repairs hold.
+# On net11397, wire11397 (x 1,313 um) drives wire11396 (x 658 um) and
+# clone11556 (x 135 um), whose output no setup check times; the second
+# round's wires left both inputs over the slew limit. A buf_8 beside
+# wire11396 drives clone11556 alone, so net11397 ends at wire11396. A slew
+# repair with margin puts its buffer ahead of both loads instead and slows
+# read_data[15] through wire11396 (run record tpg_top-route-13), so the
+# round makes no slew or setup repair. It repairs hold.
 CLOCK_ECO_tpg_top = ECO_INPUT=5_2_timing ECO_OUTPUT=5_2_clock ECO_CLOCK_BALANCE=0 ECO_DESIGN_REPAIR=0 \
   ECO_MACRO_OUTPUTS=1 ECO_SETUP_REPAIR=0 ECO_REPAIR_PASSES=1 \
   ECO_EDITS="{resize clock_balance_delay11160 sky130_fd_sc_hd__clkbuf_2} \
