@@ -193,10 +193,15 @@ build/flow/tpg_top/5_2_timing.odb: build/flow/tpg_top/5_2_eco.odb build/flow/tpg
 
 .NOTINTERMEDIATE: build/flow/tpg_top/timing2.stamp build/flow/tpg_top/5_2_timing2.odb
 
+# A later round's stamp is the second round's with the later round's settings.
+define round_stamp
+cp $< $@.new
+echo '$(1)' >> $@.new
+if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
 build/flow/tpg_top/timing2.stamp: build/flow/tpg_top/timing.stamp
-	cp $< $@.new
-	echo '$(TIMING_ECO2_tpg_top)' >> $@.new
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	$(call round_stamp,$(TIMING_ECO2_tpg_top))
 
 build/flow/tpg_top/5_2_timing2.odb: build/flow/tpg_top/5_2_timing.odb build/flow/tpg_top/timing2.stamp
 	$(call flow_stage,tpg_top,eco,5_2_timing2) $(TIMING_ECO2_tpg_top) \
@@ -207,9 +212,7 @@ build/flow/tpg_top/5_2_timing2.odb: build/flow/tpg_top/5_2_timing.odb build/flow
 .NOTINTERMEDIATE: build/flow/tpg_top/clock.stamp build/flow/tpg_top/5_2_clock.odb
 
 build/flow/tpg_top/clock.stamp: build/flow/tpg_top/timing.stamp
-	cp $< $@.new
-	echo '$(CLOCK_ECO_tpg_top)' >> $@.new
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	$(call round_stamp,$(CLOCK_ECO_tpg_top))
 
 build/flow/tpg_top/5_2_clock.odb: build/flow/tpg_top/5_2_timing.odb build/flow/tpg_top/clock.stamp
 	$(call flow_stage,tpg_top,eco,5_2_clock) $(CLOCK_ECO_tpg_top) \
