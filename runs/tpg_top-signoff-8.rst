@@ -60,3 +60,15 @@ The project's own checks on the same final files:
 - ``make check-reset-x``, ``make check-pll-supply`` (VDDA 0.027%, VSSA
   0.053% at 3 mA; no met1 to met4 shape in the keep-out) and ``make
   check-floorplan-final`` pass.
+
+The flow's own final report of the same database (``6_final.log``) reads
+slow setup -0.347 ns (TNS -16.642 ns). Its worst paths run from the port
+``core_rst_n`` through the test-mode reset bypass, past the two hold cells
+that the test-mode hold stage put on the port, to the reset pins of the
+release logic, under the functional SDC's one-period bound from that port.
+The flow leaves ``test_mode`` free, so it times that bypass in the
+functional constraints; the sign-off's func mode holds ``test_mode`` low by
+case analysis and times the port through its synchronizer (recovery
++0.863 ns), and its shift and capture modes time the bypass from the port
+on ``clk_scan`` (+5.256 ns at ss in flat timing). Below those paths, the
+report's setup misses are those of the sign-off (-0.13 ns).
