@@ -56,7 +56,7 @@ estimates.
 | partition utilization | 54% | 54.4% on the final layout (110,939 um2 of cells before, 61.1%) | tpg_part-signoff-7 |
 | partition die area | 202,000 to 220,000 um2 | 210,718 um2 | tpg_part-signoff-7 |
 | top die area, aspect ratio | 5.0 mm2, 2.7 to 3.3 | 4.947 mm2, 3.04 (3,880 x 1,275 um); 2,836,114 um2 of cells and macros, 58% | tpg_top-route-13 after the clock round |
-| channels between partitions | 20 um | 20 um | tpg_top-grt-6, check-floorplan |
+| channels between partitions | 20 um | 20 um | check-floorplan-final on the files of tpg_top-signoff-8 |
 | clock insertion | 6.0 ns (5.0 planned) | 5.828 to 6.178 ns at ss routed (flat, 10,012 sinks, latest the capture flops of RMW 5; the partitions' registers 5.877 to 6.090 ns); clk_core groups 5.817 to 6.171 ns after the clock round; 5.722 ns at most after the clock tree | check-flat-timing on the files of tpg_top-signoff-8, tpg_top-route-13 |
 | boundary skew | 0.25 ns | 0.201 to 0.219 ns at ss routed (u_part0 to u_part3; flat), 0.077 to 0.104 ns at ff | check-flat-timing on the files of tpg_top-signoff-8 |
 | test-clock port skew | 1.2 ns | 0.145 ns at ss in shift and capture, routed | tpg_top-signoff-8 |
